@@ -86,7 +86,8 @@ Bits      Field
 
 The registers are listed below. A write sets the pending value, and the next
 accepted SOF block makes every pending value active for its field. Width and
-height are limited to their range when written. Writes to other addresses are
+height are limited to their range when written, taking the whole 16-bit value
+(300 gives 120, 0 gives 2). The other registers take the low bits listed. Writes to other addresses are
 ignored. A core reset restores the reset values, and a fabric reset alone
 keeps them.
 
@@ -138,12 +139,13 @@ header's layout is in the specification's section 6.4.
 4.2 Fabric behaviour expected
 -----------------------------
 
-The fabric stores each frame written on fab_wr and returns frames on fab_rd
-in the order written, each exactly once and unchanged, or not at all. A
-fabric reset empties its store. The block finds the frame that it wants by
-its header, so the fabric may drop or truncate a frame, and the block reads
-only frames that it knows to be complete. fab_rd_last is not read by the
-block.
+The fabric stores each frame written on fab_wr and returns every frame on
+fab_rd in the order written, each exactly once and unchanged. A fabric reset
+empties its store. The block finds the frame that it wants by its header and
+skips older frames, and it reads only frames that it knows to be complete. A
+frame that the fabric loses stalls the block until the next reset.
+fab_rd_last is not read by the block. Note that a complete frame whose last
+block has two empty candidates ends with a beat equal to a close beat.
 
 5 Conflicts and their outcomes
 ==============================

@@ -116,7 +116,9 @@ field before it wrote.
 2.4 Field tags and the previous field
 -------------------------------------
 
-Each field gets a 16-bit tag, counted up by one at every SOF. The tag counter
+Each field gets a 16-bit tag. The tag counter is incremented when an SOF
+block is accepted and the field takes the new value, so the first field after
+a fabric reset has tag 1. The tag counter
 is cleared by a fabric reset and by power-up, and is kept through a core reset
 alone, so a tag is never reused while an older frame with the same tag can
 still be in the fabric.
@@ -424,6 +426,9 @@ as follows.
 * When the background write of block (H-1, W-1) lands, the window becomes
   rows max(0, H-6) to H-1, and stays so until the next SOF.
 * A reset of either domain empties the window.
+* A write of the previous field that lands after the SOF block is registered
+  does not change the window. When an SOF follows the last block of a field
+  within two slots, the bottom rows of that field are therefore not served.
 
 Row r-7 is not served while row r is written, so the row whose ring slot is
 written next is never read while a lookup is in flight. A request sampled at
@@ -513,11 +518,12 @@ The effects of each reset are listed below.
   fabric side completes the beat that it offers, closes an open frame with a
   close beat, discards the rest of its FIFO and then waits. The prefetch
   fabric side drops fab_rd_ready and discards its FIFO. After release the
-  core clears the scatter memory and waits for both crossings (section 9.4)
-  before it raises me_ready. The first field after the reset has no previous
-  field.
+  core clears the scatter memory and raises me_ready once its own crossing
+  flags have cleared (section 9.4). Beats then wait in the egress until its
+  fabric side has finished its handshake. The first field after the reset has
+  no previous field.
 * **rst_fab_n alone.** The fabric sides are reset at once: fab_wr_valid and
-  fab_rd_ready fall and the frame-open flag is cleared. Within four clk_core
+  fab_rd_ready fall and the frame-open flag is cleared. Within six clk_core
   cycles the core sees it, lowers me_ready, abandons the field in progress,
   empties the window, and clears its scatter ring and row state. The tag
   counter and the fabric's contents restart, and the configuration registers
@@ -544,7 +550,10 @@ handshake of one side follows these rules.
 * While the flag is set, the side makes no FIFO transfer and its port makes no
   transfer.
 * The side clears its FIFO pointer and its pointer synchronizer only while it
-  sees the peer's flag set, because the peer then ignores that pointer.
+  sees the peer's flag set, because the peer then ignores that pointer, or
+  while its own domain is in reset. The own reset counts as a clear, because
+  a long reset can hold the synchronizer while the peer's whole episode
+  passes.
 * The flag clears when the own domain is out of reset, at least 16 cycles have
   passed since it was set, the pointer was cleared during this episode, and
   the side's port is idle.
