@@ -37,7 +37,7 @@ package bvt_model_pkg;
   endfunction
 
   function automatic bit entry_is_empty(bit [31:0] entry);
-    return entry[9:3] == 7'd127;
+    return int'(entry[9:3]) == ERROR_EMPTY;
   endfunction
 
   function automatic int entry_vx(bit [31:0] entry);
@@ -46,15 +46,6 @@ package bvt_model_pkg;
 
   function automatic int entry_vy(bit [31:0] entry);
     return int'($signed(entry[20:10]));
-  endfunction
-
-  function automatic bit [31:0] make_entry(int vx, int vy, int error, int age);
-    bit [31:0] entry;
-    entry[31:21] = 11'(vx);
-    entry[20:10] = 11'(vy);
-    entry[9:3]   = 7'(error);
-    entry[2:0]   = 3'(age);
-    return entry;
   endfunction
 
   function automatic bit [63:0] header_beat(int width, int height, bit [15:0] tag);
@@ -299,14 +290,12 @@ package bvt_model_pkg;
 
   class bvt_frame;
     int        field_number;
-    bit [15:0] tag;
     bit        closed;
     int        rows;
     bit [63:0] beats [$];
 
     function new(bvt_field field);
       field_number = field.number;
-      tag          = field.tag;
       closed       = 1'b0;
       rows         = 0;
       beats.push_back(header_beat(field.width, field.height, field.tag));
@@ -383,7 +372,6 @@ package bvt_model_pkg;
     int null_blocks;
     int blocks_dropped;
     int confirmations;
-    int config_writes;
     int fields_complete;
     int fields_short;
     int fields_present;
@@ -401,7 +389,6 @@ package bvt_model_pkg;
       null_blocks      = 0;
       blocks_dropped   = 0;
       confirmations    = 0;
-      config_writes    = 0;
       fields_complete  = 0;
       fields_short     = 0;
       fields_present   = 0;
@@ -423,7 +410,6 @@ package bvt_model_pkg;
     // ------------------------------------------------------------------------
 
     function void write_register(int address, bit [15:0] value);
-      config_writes++;
       case (address)
         REGISTER_FG_HIGH:   pending_fg_high   = int'(value[6:0]);
         REGISTER_BG_LOW:    pending_bg_low    = int'(value[6:0]);

@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# bvt.toml
+# Sign-off configuration of the base revision
+# ----------------------------------------------------------------------------
+
+include = "signoff/bvt.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/bvt/base/1_2_yosys.v"
+odb   = "build/flow/results/ihp-sg13g2/bvt/base/6_final.odb"
+gds   = "build/flow/results/ihp-sg13g2/bvt/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bvt_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bvt_shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched by the flow after global placement"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["fab_rd_last"]
+reason = "frames on the fabric read stream are found by their header beats"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
