@@ -103,7 +103,6 @@ module bvt #(
   logic [6:0]  res_height;
 
   // project to scatter banks and drain
-  logic             slot_phase;
   logic [3:0]       req_valid;
   logic [3:0][7:0]  req_addr;
   logic [31:0]      req_entry;
@@ -261,7 +260,6 @@ module bvt #(
     .res_tag       (res_tag),
     .res_width     (res_width),
     .res_height    (res_height),
-    .slot_phase    (slot_phase),
     .req_valid     (req_valid),
     .req_addr      (req_addr),
     .req_entry     (req_entry),
@@ -283,7 +281,6 @@ module bvt #(
     .clk         (clk_core),
     .rst_n       (core_rst_n),
     .flush       (flush),
-    .slot_phase  (slot_phase),
     .req_valid   (req_valid[0]),
     .req_addr    (req_addr[0]),
     .req_entry   (req_entry),
@@ -298,7 +295,6 @@ module bvt #(
     .clk         (clk_core),
     .rst_n       (core_rst_n),
     .flush       (flush),
-    .slot_phase  (slot_phase),
     .req_valid   (req_valid[1]),
     .req_addr    (req_addr[1]),
     .req_entry   (req_entry),
@@ -313,7 +309,6 @@ module bvt #(
     .clk         (clk_core),
     .rst_n       (core_rst_n),
     .flush       (flush),
-    .slot_phase  (slot_phase),
     .req_valid   (req_valid[2]),
     .req_addr    (req_addr[2]),
     .req_entry   (req_entry),
@@ -328,7 +323,6 @@ module bvt #(
     .clk         (clk_core),
     .rst_n       (core_rst_n),
     .flush       (flush),
-    .slot_phase  (slot_phase),
     .req_valid   (req_valid[3]),
     .req_addr    (req_addr[3]),
     .req_entry   (req_entry),
@@ -343,7 +337,6 @@ module bvt #(
     .clk           (clk_core),
     .rst_n         (core_rst_n),
     .flush         (flush),
-    .slot_phase    (slot_phase),
     .desc_valid    (desc_valid),
     .desc_tag      (desc_tag),
     .desc_width    (desc_width),

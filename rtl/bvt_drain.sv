@@ -11,7 +11,6 @@ module bvt_drain
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              flush,
-  input  logic                              slot_phase,
 
   // field descriptor at the queue head
   input  logic                              desc_valid,
@@ -42,7 +41,8 @@ module bvt_drain
   typedef enum logic [1:0] {
     DRAIN_INIT,
     DRAIN_HEADER,
-    DRAIN_ROWS
+    DRAIN_ROWS,
+    DRAIN_SETTLE
   } drain_state_t;
 
   typedef struct packed {
@@ -59,6 +59,66 @@ module bvt_drain
 
   localparam logic [5:0] LAST_PAIR = 6'd59;
 
+  // --------------------------------------------------------------------------
+  // Slot phase
+  // --------------------------------------------------------------------------
+
+  // Local copy of the slot phase, following the rule of the project unit.
+  logic slot_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_phase <= 1'b0;
+    end else if (flush) begin
+      slot_phase <= 1'b0;
+    end else begin
+      slot_phase <= ~slot_phase;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Descriptor capture
+  // --------------------------------------------------------------------------
+
+  logic          head_valid;
+  logic          head_closed;
+  logic          head_complete;
+  logic [6:0]    head_rows;
+  logic [15:0]   head_tag;
+  logic [6:0]    head_width;
+  logic [6:0]    head_height;
+  logic [2:0]    head_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid    <= 1'b0;
+      head_closed   <= 1'b0;
+      head_complete <= 1'b0;
+      head_rows     <= 7'd0;
+    end else if (flush) begin
+      head_valid    <= 1'b0;
+      head_closed   <= 1'b0;
+      head_complete <= 1'b0;
+      head_rows     <= 7'd0;
+    end else begin
+      head_valid    <= desc_valid;
+      head_closed   <= desc_closed;
+      head_complete <= desc_complete;
+      head_rows     <= desc_rows;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_tag    <= desc_tag;
+    head_width  <= desc_width;
+    head_height <= desc_height;
+    head_base   <= desc_base;
+  end
+
+  // --------------------------------------------------------------------------
+  // Row scan
+  // --------------------------------------------------------------------------
+
   drain_state_t  state;
   drain_state_t  state_next;
   logic [6:0]    row_index;
@@ -67,33 +127,27 @@ module bvt_drain
   logic [5:0]    pair_next;
   logic          pop_next;
 
-  drain_item_t   issue_item;
-  logic [3:0]    issue_banks;
-  logic [7:0]    issue_addr;
-  drain_item_t   item_stage [3];
+  drain_item_t       issue_item;
+  logic [3:0]        issue_banks;
+  logic [7:0]        issue_addr;
+  drain_item_t [2:0] item_stage;
 
-  logic [1:0]    buffer_count;
-  logic          buffer_half;
-  logic          buffer_write;
-  logic          buffer_pop;
+  logic [1:0]    entry_full;
+  logic          second_beat;
   logic          credit;
-
-  // --------------------------------------------------------------------------
-  // Row scan
-  // --------------------------------------------------------------------------
 
   logic [2:0]    ring_row;
   logic [5:0]    pair_last;
   logic          row_last;
 
-  assign ring_row  = desc_base + row_index[2:0];
-  assign pair_last = 6'((desc_width - 7'd1) >> 1);
+  assign ring_row  = head_base + row_index[2:0];
+  assign pair_last = 6'((head_width - 7'd1) >> 1);
   assign row_last  = pair_index == pair_last;
 
-  // An issue needs a buffer entry for every item that has not yet written
-  // its first beat. An entry whose first beat leaves at this edge is free
-  // before the new item arrives.
-  assign credit = ({2'b00, item_stage[1].occupy} + {1'b0, buffer_count} - {2'b00, buffer_write}) <= 3'd1;
+  // An issue needs a buffer entry for every item that has not yet been
+  // written out. An entry whose second beat leaves at this edge is free.
+  assign credit = ({1'b0, item_stage[1].occupy} + {1'b0, entry_full[0]} + {1'b0, entry_full[1]}
+                   - {1'b0, second_beat}) <= 2'd1;
 
   always_comb begin
     state_next  = state;
@@ -122,7 +176,7 @@ module bvt_drain
       end
 
       DRAIN_HEADER: begin
-        if (desc_valid && credit) begin
+        if (head_valid && credit) begin
           issue_item.occupy = 1'b1;
           issue_item.header = 1'b1;
           issue_item.single = 1'b1;
@@ -133,13 +187,13 @@ module bvt_drain
       end
 
       DRAIN_ROWS: begin
-        if (row_index < desc_rows) begin
+        if (row_index < head_rows) begin
           if (credit) begin
             issue_banks        = ring_row[0] ? 4'b1100 : 4'b0011;
             issue_item.occupy  = 1'b1;
             issue_item.parity  = ring_row[0];
-            issue_item.single  = desc_width[0] & row_last;
-            issue_item.last    = desc_complete & row_last & (row_index == desc_height - 7'd1);
+            issue_item.single  = head_width[0] & row_last;
+            issue_item.last    = head_complete & row_last & (row_index == head_height - 7'd1);
             issue_item.row_end = row_last;
             issue_item.ring    = ring_row;
             if (row_last) begin
@@ -149,19 +203,24 @@ module bvt_drain
               pair_next = pair_index + 6'd1;
             end
           end
-        end else if (desc_closed) begin
-          if (desc_complete) begin
+        end else if (head_closed) begin
+          if (head_complete) begin
             pop_next   = 1'b1;
-            state_next = DRAIN_HEADER;
+            state_next = DRAIN_SETTLE;
           end else if (credit) begin
             issue_item.occupy = 1'b1;
             issue_item.close  = 1'b1;
             issue_item.single = 1'b1;
             issue_item.last   = 1'b1;
             pop_next          = 1'b1;
-            state_next        = DRAIN_HEADER;
+            state_next        = DRAIN_SETTLE;
           end
         end
+      end
+
+      // the descriptor registers show the next head one slot after a pop
+      DRAIN_SETTLE: begin
+        state_next = DRAIN_HEADER;
       end
 
       default: begin
@@ -205,9 +264,9 @@ module bvt_drain
   // item pipeline, stage 0 is the read request, stage 2 meets the read data
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      item_stage <= '{default: '0};
+      item_stage <= '0;
     end else if (flush) begin
-      item_stage <= '{default: '0};
+      item_stage <= '0;
     end else begin
       item_stage[0] <= slot_phase ? issue_item : '0;
       item_stage[1] <= item_stage[0];
@@ -240,81 +299,147 @@ module bvt_drain
   // Beat buffer
   // --------------------------------------------------------------------------
 
-  logic [63:0] incoming_even;
-  logic [63:0] incoming_odd;
-  logic [63:0] read_even;
-  logic [63:0] read_odd;
-  logic        incoming;
+  logic [1:0][63:0] entry_even;
+  logic [1:0][63:0] entry_odd;
+  logic [1:0]       entry_single;
+  logic [1:0]       entry_last;
+  logic [1:0]       take_low;
+  logic [1:0]       take_high;
+  logic [1:0]       take_fixed;
+  logic [1:0]       take_hold;
+  logic [1:0]       take_odd_hold;
+  logic             write_slot;
+  logic             read_slot;
+  logic [63:0]      fixed_beat;
 
-  logic [63:0] head_even;
-  logic [63:0] head_odd;
-  logic        head_single;
-  logic        head_last;
-  logic [63:0] tail_even;
-  logic [63:0] tail_odd;
-  logic        tail_single;
-  logic        tail_last;
+  logic [3:0][63:0] bank_beat;
 
-  if (CANDIDATES == 2) begin : gen_beat_pair
-    assign read_even = {drain_rdata[{item_stage[2].parity, 1'b0}][1], drain_rdata[{item_stage[2].parity, 1'b0}][0]};
-    assign read_odd  = {drain_rdata[{item_stage[2].parity, 1'b1}][1], drain_rdata[{item_stage[2].parity, 1'b1}][0]};
-  end else begin : gen_beat_single
-    assign read_even = {ENTRY_EMPTY, drain_rdata[{item_stage[2].parity, 1'b0}][0]};
-    assign read_odd  = {ENTRY_EMPTY, drain_rdata[{item_stage[2].parity, 1'b1}][0]};
-  end
-
-  always_comb begin
-    if (item_stage[2].header) begin
-      incoming_even = {desc_height, desc_width, 8'd0, HEADER_MARK, desc_tag, 6'd0, HEADER_MARK};
-    end else if (item_stage[2].close) begin
-      incoming_even = {ENTRY_EMPTY, ENTRY_EMPTY};
-    end else begin
-      incoming_even = read_even;
+  for (genvar b = 0; b < 4; b++) begin : gen_bank_beat
+    if (CANDIDATES == 2) begin : gen_pair
+      assign bank_beat[b] = {drain_rdata[b][1], drain_rdata[b][0]};
+    end else begin : gen_single
+      assign bank_beat[b] = {ENTRY_EMPTY, drain_rdata[b][0]};
     end
   end
 
-  assign incoming_odd = read_odd;
-  assign incoming     = item_stage[2].occupy;
+  assign fixed_beat = item_stage[2].header
+                    ? {head_height, head_width, 8'd0, HEADER_MARK, head_tag, 6'd0, HEADER_MARK}
+                    : {ENTRY_EMPTY, ENTRY_EMPTY};
 
-  // The first beat of an entry waits for room for two, the second follows.
-  assign buffer_write = (buffer_count != 2'd0) & (buffer_half | eg_room2);
-  assign buffer_pop   = buffer_write & (buffer_half | head_single);
+  // load selects, registered with stage 2 of the item they load
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      take_low      <= 2'd0;
+      take_high     <= 2'd0;
+      take_fixed    <= 2'd0;
+      take_hold     <= 2'd3;
+      take_odd_hold <= 2'd3;
+      write_slot    <= 1'b0;
+    end else if (flush) begin
+      take_low      <= 2'd0;
+      take_high     <= 2'd0;
+      take_fixed    <= 2'd0;
+      take_hold     <= 2'd3;
+      take_odd_hold <= 2'd3;
+      write_slot    <= 1'b0;
+    end else begin
+      for (int i = 0; i < 2; i++) begin
+        take_low[i]      <= item_stage[1].occupy & (write_slot == i[0])
+                          & ~item_stage[1].header & ~item_stage[1].close & ~item_stage[1].parity;
+        take_high[i]     <= item_stage[1].occupy & (write_slot == i[0])
+                          & ~item_stage[1].header & ~item_stage[1].close & item_stage[1].parity;
+        take_fixed[i]    <= item_stage[1].occupy & (write_slot == i[0])
+                          & (item_stage[1].header | item_stage[1].close);
+        take_hold[i]     <= ~(item_stage[1].occupy & (write_slot == i[0]));
+        take_odd_hold[i] <= ~(item_stage[1].occupy & (write_slot == i[0])
+                              & ~item_stage[1].header & ~item_stage[1].close);
+      end
+      write_slot <= write_slot ^ item_stage[2].occupy;
+    end
+  end
+
+  // The selects are one-hot registers, so each entry bit is a plain
+  // and-or of four sources.
+  for (genvar i = 0; i < 2; i++) begin : gen_entry
+    logic take_none;
+
+    assign take_none = ~(take_low[i] | take_high[i] | take_fixed[i]);
+
+    always_ff @(posedge clk) begin
+      entry_even[i] <= ({64{take_low[i]}}      & bank_beat[0])
+                     | ({64{take_high[i]}}     & bank_beat[2])
+                     | ({64{take_fixed[i]}}    & fixed_beat)
+                     | ({64{take_hold[i]}}     & entry_even[i]);
+      entry_odd[i]  <= ({64{take_low[i]}}      & bank_beat[1])
+                     | ({64{take_high[i]}}     & bank_beat[3])
+                     | ({64{take_odd_hold[i]}} & entry_odd[i]);
+      if (!take_none) begin
+        entry_single[i] <= item_stage[2].single;
+        entry_last[i]   <= item_stage[2].last;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Egress write
+  // --------------------------------------------------------------------------
+
+  // The room flag does not yet count a beat written at this edge, so a new
+  // entry starts only after an edge without a write. The second beat of a
+  // started entry always has room.
+  logic       start;
+  logic       pop;
+  logic       second_next;
+  logic       read_slot_next;
+  logic [3:0] beat_select;
+  logic [3:0] beat_select_next;
+
+  assign start = entry_full[read_slot] & ~second_beat & ~eg_wr_valid & eg_room2;
+  assign pop   = second_beat | (start & entry_single[read_slot]);
+
+  assign second_next    = start & ~entry_single[read_slot];
+  assign read_slot_next = read_slot ^ pop;
+
+  // one-hot beat select for the next edge, index {slot, odd half}
+  always_comb begin
+    beat_select_next = 4'd0;
+    beat_select_next[{read_slot_next, second_next}] = 1'b1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      buffer_count <= 2'd0;
-      buffer_half  <= 1'b0;
+      entry_full  <= 2'd0;
+      read_slot   <= 1'b0;
+      second_beat <= 1'b0;
+      beat_select <= 4'd1;
+      eg_wr_valid <= 1'b0;
     end else if (flush) begin
-      buffer_count <= 2'd0;
-      buffer_half  <= 1'b0;
+      entry_full  <= 2'd0;
+      read_slot   <= 1'b0;
+      second_beat <= 1'b0;
+      beat_select <= 4'd1;
+      eg_wr_valid <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + 2'(incoming) - 2'(buffer_pop);
-      buffer_half  <= buffer_write & ~buffer_pop;
+      for (int i = 0; i < 2; i++) begin
+        if (take_low[i] || take_high[i] || take_fixed[i]) begin
+          entry_full[i] <= 1'b1;
+        end else if (pop && read_slot == i[0]) begin
+          entry_full[i] <= 1'b0;
+        end
+      end
+      read_slot   <= read_slot_next;
+      second_beat <= second_next;
+      beat_select <= beat_select_next;
+      eg_wr_valid <= second_beat | start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_pop && buffer_count == 2'd2) begin
-      head_even   <= tail_even;
-      head_odd    <= tail_odd;
-      head_single <= tail_single;
-      head_last   <= tail_last;
-    end else if (incoming && (buffer_count == 2'd0 || (buffer_pop && buffer_count == 2'd1))) begin
-      head_even   <= incoming_even;
-      head_odd    <= incoming_odd;
-      head_single <= item_stage[2].single;
-      head_last   <= item_stage[2].last;
-    end
-    if (incoming && (buffer_count == 2'd2 || (!buffer_pop && buffer_count == 2'd1))) begin
-      tail_even   <= incoming_even;
-      tail_odd    <= incoming_odd;
-      tail_single <= item_stage[2].single;
-      tail_last   <= item_stage[2].last;
-    end
+    eg_wr_beat <= ({64{beat_select[0]}} & entry_even[0])
+                | ({64{beat_select[1]}} & entry_odd[0])
+                | ({64{beat_select[2]}} & entry_even[1])
+                | ({64{beat_select[3]}} & entry_odd[1]);
+    eg_wr_last <= entry_last[read_slot] & (second_beat | entry_single[read_slot]);
   end
-
-  assign eg_wr_valid = buffer_write;
-  assign eg_wr_beat  = buffer_half ? head_odd : head_even;
-  assign eg_wr_last  = head_last & (buffer_half | head_single);
 
 endmodule

@@ -233,7 +233,6 @@ module bvt_ingress
   logic        padding;
   logic [6:0]  row;
   logic [6:0]  col;
-  logic        output_gap;
 
   logic        slot_free;
   logic        head_block;
@@ -247,7 +246,7 @@ module bvt_ingress
   logic        previous_present;
   logic        padding_next;
 
-  assign slot_free       = ~output_gap & (~blk_valid | blk_ready);
+  assign slot_free       = ~blk_valid;
   assign head_block      = head_valid & ~padding & ~buffer_head.configuration;
   assign head_emit       = head_block & (buffer_head.start_of_field | (field_open & ~row_full));
   assign emit            = slot_free & (padding | head_emit);
@@ -331,20 +330,18 @@ module bvt_ingress
 
   logic [28:0] blk_background;
 
+  // A block is emitted only into an empty output register, so the update's
+  // ready never reaches the emit logic and blocks leave at most every
+  // second cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      blk_valid  <= 1'b0;
-      output_gap <= 1'b0;
+      blk_valid <= 1'b0;
     end else if (flush) begin
-      blk_valid  <= 1'b0;
-      output_gap <= 1'b0;
-    end else begin
-      output_gap <= emit;
-      if (emit) begin
-        blk_valid <= 1'b1;
-      end else if (blk_ready) begin
-        blk_valid <= 1'b0;
-      end
+      blk_valid <= 1'b0;
+    end else if (emit) begin
+      blk_valid <= 1'b1;
+    end else if (blk_ready) begin
+      blk_valid <= 1'b0;
     end
   end
 

@@ -63,6 +63,35 @@ module bvt_lookup
   endfunction
 
   // --------------------------------------------------------------------------
+  // Weight recoding
+  // --------------------------------------------------------------------------
+
+  // Weights of 0, 1, 3, 5, 7 and 8 are each a sum of at most two signed
+  // terms, a in {0, 4, 8} and b in {0, +1, -1}. The blend keeps its sums
+  // in carry-save form until the response stage, and all vector sums are
+  // exact modulo 2^18, error sums modulo 2^13.
+  typedef struct packed {
+    logic eight;
+    logic four;
+    logic plus;
+    logic minus;
+  } recode_t;
+
+  function automatic recode_t recode(
+    input logic [3:0] weight
+  );
+    recode = '0;
+    case (weight)
+      4'd1    : recode.plus = 1'b1;
+      4'd3    : {recode.four, recode.minus} = 2'b11;
+      4'd5    : {recode.four, recode.plus} = 2'b11;
+      4'd7    : {recode.eight, recode.minus} = 2'b11;
+      4'd8    : recode.eight = 1'b1;
+      default : ;
+    endcase
+  endfunction
+
+  // --------------------------------------------------------------------------
   // Stage clocks
   // --------------------------------------------------------------------------
 
@@ -184,31 +213,26 @@ module bvt_lookup
   end
 
   // --------------------------------------------------------------------------
-  // L2 neighbour weights
+  // L2 weights
   // --------------------------------------------------------------------------
 
-  logic [3:0]      weight_left;
-  logic [3:0]      weight_top;
-  logic            answer_2;
-  logic [3:0][6:0] weight_2;
-  logic            row_parity_2;
-  logic            column_parity_2;
-
-  assign weight_left = 4'd8 - weight_x_1;
-  assign weight_top  = 4'd8 - weight_y_1;
+  logic       answer_2;
+  logic [3:0] weight_x_2;
+  logic [3:0] weight_y_2;
+  logic       row_parity_2;
+  logic       column_parity_2;
 
   always_ff @(posedge stage_clk[2] or negedge rst_n) begin
     if (!rst_n) begin
       answer_2        <= 1'b0;
-      weight_2        <= '0;
+      weight_x_2      <= '0;
+      weight_y_2      <= '0;
       row_parity_2    <= 1'b0;
       column_parity_2 <= 1'b0;
     end else begin
       answer_2        <= answer_1;
-      weight_2[0]     <= {3'd0, weight_left} * {3'd0, weight_top};
-      weight_2[1]     <= {3'd0, weight_x_1}  * {3'd0, weight_top};
-      weight_2[2]     <= {3'd0, weight_left} * {3'd0, weight_y_1};
-      weight_2[3]     <= {3'd0, weight_x_1}  * {3'd0, weight_y_1};
+      weight_x_2      <= weight_x_1;
+      weight_y_2      <= weight_y_1;
       row_parity_2    <= row_parity_1;
       column_parity_2 <= column_parity_1;
     end
@@ -218,95 +242,239 @@ module bvt_lookup
   // L3 read data at the blend unit
   // --------------------------------------------------------------------------
 
+  // The read data crosses from the background pair channels in this
+  // stage, so only the bank order and the empty flags are formed here.
+  logic [3:0] bank_empty;
+  logic [1:0] parity_2;
+
+  assign parity_2 = {row_parity_2, column_parity_2};
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_empty[bank] = (rd_data[bank][9:3] == ERROR_EMPTY);
+    end
+  end
+
   logic             answer_3;
-  logic [3:0][6:0]  weight_3;
+  recode_t          left_code_3;
+  recode_t          right_code_3;
+  recode_t          top_code_3;
+  recode_t          bottom_code_3;
+  logic [3:0]       empty_3;
   logic [3:0][28:0] neighbour_3;
 
   // neighbour index 2i+j sits in bank {row parity ^ i, column parity ^ j}
   always_ff @(posedge stage_clk[3] or negedge rst_n) begin
     if (!rst_n) begin
       answer_3    <= 1'b0;
-      weight_3    <= '0;
+      left_code_3   <= '0;
+      right_code_3  <= '0;
+      top_code_3    <= '0;
+      bottom_code_3 <= '0;
+      empty_3     <= '0;
       neighbour_3 <= '0;
     end else begin
-      answer_3 <= answer_2;
-      weight_3 <= weight_2;
+      answer_3   <= answer_2;
+      left_code_3   <= recode(4'd8 - weight_x_2);
+      right_code_3  <= recode(weight_x_2);
+      top_code_3    <= recode(4'd8 - weight_y_2);
+      bottom_code_3 <= recode(weight_y_2);
       for (int index = 0; index < 4; index++) begin
-        neighbour_3[index] <= rd_data[{row_parity_2, column_parity_2} ^ 2'(index)][31:3];
+        empty_3[index]     <= bank_empty[parity_2 ^ 2'(index)];
+        neighbour_3[index] <= rd_data[parity_2 ^ 2'(index)][31:3];
       end
     end
   end
 
   // --------------------------------------------------------------------------
-  // L4 empty replacement and weighted products
+  // L4 empty replacement and horizontal blend
   // --------------------------------------------------------------------------
 
-  logic [3:0]        empty;
-  logic [3:0][28:0]  replaced;
-  logic [2:0]        empty_count;
+  // Each neighbour takes the first non-empty one at index offset 0, 1
+  // (horizontal), 2 (vertical) or 3 (diagonal).
+  logic [3:0][1:0]  source_offset;
+  logic [3:0][28:0] replaced;
+  logic [2:0]       empty_count;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      empty[index] = (neighbour_3[index][6:0] == ERROR_EMPTY);
-    end
-
-    // order: horizontal, vertical, diagonal neighbour
-    for (int index = 0; index < 4; index++) begin
-      if (!empty[index]) begin
-        replaced[index] = neighbour_3[index];
-      end else if (!empty[index ^ 1]) begin
-        replaced[index] = neighbour_3[index ^ 1];
-      end else if (!empty[index ^ 2]) begin
-        replaced[index] = neighbour_3[index ^ 2];
+      if (!empty_3[index]) begin
+        source_offset[index] = 2'd0;
+      end else if (!empty_3[index ^ 1]) begin
+        source_offset[index] = 2'd1;
+      end else if (!empty_3[index ^ 2]) begin
+        source_offset[index] = 2'd2;
       end else begin
-        replaced[index] = neighbour_3[index ^ 3];
+        source_offset[index] = 2'd3;
       end
     end
 
-    empty_count = 3'(empty[0]) + 3'(empty[1]) + 3'(empty[2]) + 3'(empty[3]);
+    for (int index = 0; index < 4; index++) begin
+      replaced[index] = neighbour_3[2'(index) ^ source_offset[index]];
+    end
+
+    empty_count = 3'(empty_3[0]) + 3'(empty_3[1]) + 3'(empty_3[2]) + 3'(empty_3[3]);
   end
 
-  logic signed [3:0][18:0] product_x;
-  logic signed [3:0][18:0] product_y;
+  // term a, carrying the +1 of a negated term b in its free bit 0
+  function automatic logic [17:0] term_a(
+    input logic [17:0] value,
+    input recode_t     code
+  );
+    if (code.eight) begin
+      term_a = {value[14:0], 3'd0};
+    end else if (code.four) begin
+      term_a = {value[15:0], 2'd0};
+    end else begin
+      term_a = '0;
+    end
+    term_a[0] = code.minus;
+  endfunction
 
+  function automatic logic [17:0] term_b(
+    input logic [17:0] value,
+    input recode_t     code
+  );
+    if (code.plus) begin
+      term_b = value;
+    end else if (code.minus) begin
+      term_b = ~value;
+    end else begin
+      term_b = '0;
+    end
+  endfunction
+
+  // three-to-two carry-save step, {sum, carry}
+  function automatic logic [35:0] carry_save(
+    input logic [17:0] first,
+    input logic [17:0] second,
+    input logic [17:0] third
+  );
+    logic [17:0] sum;
+    logic [17:0] carry;
+
+    sum        = first ^ second ^ third;
+    carry      = (first & second) | (first & third) | (second & third);
+    carry_save = {sum, carry[16:0], 1'b0};
+  endfunction
+
+  logic [1:0][2:0][17:0] row_value_left;
+  logic [1:0][2:0][17:0] row_value_right;
+
+  // components 0 vx, 1 vy, 2 error, widened to 18 bits
   always_comb begin
-    for (int index = 0; index < 4; index++) begin
-      product_x[index] = $signed(replaced[index][28:18]) * $signed({1'b0, weight_3[index]});
-      product_y[index] = $signed(replaced[index][17:7]) * $signed({1'b0, weight_3[index]});
+    for (int row = 0; row < 2; row++) begin
+      row_value_left[row][0]  = 18'($signed(replaced[2*row][28:18]));
+      row_value_left[row][1]  = 18'($signed(replaced[2*row][17:7]));
+      row_value_left[row][2]  = 18'(replaced[2*row][6:0]);
+      row_value_right[row][0] = 18'($signed(replaced[2*row+1][28:18]));
+      row_value_right[row][1] = 18'($signed(replaced[2*row+1][17:7]));
+      row_value_right[row][2] = 18'(replaced[2*row+1][6:0]);
     end
   end
 
-  logic             answer_4;
-  logic [1:0]       empty_count_4;
-  logic [3:0][17:0] product_x_4;
-  logic [3:0][17:0] product_y_4;
-  logic [3:0][12:0] product_error_4;
+  // The rounding constant 32 enters as 4 in each row, since the vertical
+  // weights add up to 8.
+  localparam logic [17:0] ROUND_ROW = 18'd4;
 
-  // A weighted vector is within -2^16 to 2^16 - 64, so 18 bits hold it.
+  logic [1:0][2:0][35:0] row_step_1;
+  logic [1:0][2:0][35:0] row_step_2;
+  logic [1:0][2:0][35:0] row_step_3;
+
+  always_comb begin
+    for (int row = 0; row < 2; row++) begin
+      for (int part = 0; part < 3; part++) begin
+        row_step_1[row][part] = carry_save(term_a(row_value_left[row][part], left_code_3),
+                                           term_b(row_value_left[row][part], left_code_3),
+                                           term_a(row_value_right[row][part], right_code_3));
+        row_step_2[row][part] = carry_save(row_step_1[row][part][35:18],
+                                           row_step_1[row][part][17:0],
+                                           term_b(row_value_right[row][part], right_code_3));
+        row_step_3[row][part] = carry_save(row_step_2[row][part][35:18],
+                                           row_step_2[row][part][17:0],
+                                           ROUND_ROW);
+      end
+    end
+  end
+
+  logic                  answer_4;
+  logic [1:0]            empty_count_4;
+  recode_t               top_code_4;
+  recode_t               bottom_code_4;
+  logic [1:0][2:0][35:0] row_sum_4;
+
+  // row 0 is the top pair (n00, n01), row 1 the bottom pair (n10, n11)
   always_ff @(posedge stage_clk[4] or negedge rst_n) begin
     if (!rst_n) begin
-      answer_4        <= 1'b0;
-      empty_count_4   <= '0;
-      product_x_4     <= '0;
-      product_y_4     <= '0;
-      product_error_4 <= '0;
+      answer_4      <= 1'b0;
+      empty_count_4 <= '0;
+      top_code_4    <= '0;
+      bottom_code_4 <= '0;
+      row_sum_4     <= '0;
     end else begin
-      answer_4      <= answer_3 & ~empty_count[2];
+      answer_4      <= answer_3 & ~(&empty_3);
       empty_count_4 <= empty_count[1:0];
-      for (int index = 0; index < 4; index++) begin
-        product_x_4[index]     <= product_x[index][17:0];
-        product_y_4[index]     <= product_y[index][17:0];
-        product_error_4[index] <= {6'd0, replaced[index][6:0]} * {6'd0, weight_3[index]};
-      end
+      top_code_4    <= top_code_3;
+      bottom_code_4 <= bottom_code_3;
+      row_sum_4     <= row_step_3;
     end
   end
 
   // --------------------------------------------------------------------------
-  // L5 sums, error and confidence
+  // L5 vertical blend
   // --------------------------------------------------------------------------
 
-  localparam logic [17:0] ROUND_VECTOR = 18'd32;
-  localparam logic [12:0] ROUND_ERROR  = 13'd32;
+  logic [2:0][7:0][17:0] column_term;
+  logic [2:0][35:0]      column_step_1a;
+  logic [2:0][35:0]      column_step_1b;
+  logic [2:0][35:0]      column_step_2a;
+  logic [2:0][35:0]      column_step_2b;
+  logic [2:0][35:0]      column_step_3;
+  logic [2:0][35:0]      column_step_4;
+
+  always_comb begin
+    for (int part = 0; part < 3; part++) begin
+      column_term[part][0] = term_a(row_sum_4[0][part][35:18], top_code_4);
+      column_term[part][1] = term_b(row_sum_4[0][part][35:18], top_code_4);
+      column_term[part][2] = term_a(row_sum_4[0][part][17:0],  top_code_4);
+      column_term[part][3] = term_b(row_sum_4[0][part][17:0],  top_code_4);
+      column_term[part][4] = term_a(row_sum_4[1][part][35:18], bottom_code_4);
+      column_term[part][5] = term_b(row_sum_4[1][part][35:18], bottom_code_4);
+      column_term[part][6] = term_a(row_sum_4[1][part][17:0],  bottom_code_4);
+      column_term[part][7] = term_b(row_sum_4[1][part][17:0],  bottom_code_4);
+
+      column_step_1a[part] = carry_save(column_term[part][0], column_term[part][1], column_term[part][2]);
+      column_step_1b[part] = carry_save(column_term[part][3], column_term[part][4], column_term[part][5]);
+      column_step_2a[part] = carry_save(column_step_1a[part][35:18], column_step_1a[part][17:0],
+                                        column_step_1b[part][35:18]);
+      column_step_2b[part] = carry_save(column_step_1b[part][17:0], column_term[part][6],
+                                        column_term[part][7]);
+      column_step_3[part]  = carry_save(column_step_2a[part][35:18], column_step_2a[part][17:0],
+                                        column_step_2b[part][35:18]);
+      column_step_4[part]  = carry_save(column_step_3[part][35:18], column_step_3[part][17:0],
+                                        column_step_2b[part][17:0]);
+    end
+  end
+
+  logic             answer_5;
+  logic [1:0]       empty_count_5;
+  logic [2:0][35:0] blend_5;
+
+  always_ff @(posedge stage_clk[5] or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_5      <= 1'b0;
+      empty_count_5 <= '0;
+      blend_5       <= '0;
+    end else begin
+      answer_5      <= answer_4;
+      empty_count_5 <= empty_count_4;
+      blend_5       <= column_step_4;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Final sums, confidence and response registers
+  // --------------------------------------------------------------------------
 
   logic [17:0] sum_x;
   logic [17:0] sum_y;
@@ -314,48 +482,27 @@ module bvt_lookup
   logic [4:0]  confidence_raw;
   logic [3:0]  confidence;
 
-  // Both vector sums fit in 18 bits, so the additions may wrap.
-  assign sum_x     = product_x_4[0] + product_x_4[1] + product_x_4[2] + product_x_4[3] + ROUND_VECTOR;
-  assign sum_y     = product_y_4[0] + product_y_4[1] + product_y_4[2] + product_y_4[3] + ROUND_VECTOR;
-  assign sum_error = product_error_4[0] + product_error_4[1] + product_error_4[2] + product_error_4[3] + ROUND_ERROR;
+  assign sum_x     = blend_5[0][35:18] + blend_5[0][17:0];
+  assign sum_y     = blend_5[1][35:18] + blend_5[1][17:0];
+  assign sum_error = blend_5[2][30:18] + blend_5[2][12:0];
 
   // 15 - (error >> 3) is the inverse of the error's top four bits.
-  assign confidence_raw = {1'b0, ~sum_error[12:9]} - {2'b00, empty_count_4, 1'b0};
+  assign confidence_raw = {1'b0, ~sum_error[12:9]} - {2'b00, empty_count_5, 1'b0};
   assign confidence     = (confidence_raw[4] || confidence_raw == 5'd0) ? 4'd1 : confidence_raw[3:0];
-
-  logic [21:0] vector_5;
-  logic [6:0]  error_5;
-  logic [3:0]  confidence_5;
-
-  always_ff @(posedge stage_clk[5] or negedge rst_n) begin
-    if (!rst_n) begin
-      vector_5     <= '0;
-      error_5      <= ERROR_EMPTY;
-      confidence_5 <= '0;
-    end else if (answer_4) begin
-      vector_5     <= {sum_x[16:6], sum_y[16:6]};
-      error_5      <= sum_error[12:6];
-      confidence_5 <= confidence;
-    end else begin
-      vector_5     <= '0;
-      error_5      <= ERROR_EMPTY;
-      confidence_5 <= '0;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Response registers
-  // --------------------------------------------------------------------------
 
   always_ff @(posedge stage_clk[6] or negedge rst_n) begin
     if (!rst_n) begin
       ip_rsp_vector     <= '0;
       ip_rsp_error      <= ERROR_EMPTY;
       ip_rsp_confidence <= '0;
+    end else if (answer_5) begin
+      ip_rsp_vector     <= {sum_x[16:6], sum_y[16:6]};
+      ip_rsp_error      <= sum_error[12:6];
+      ip_rsp_confidence <= confidence;
     end else begin
-      ip_rsp_vector     <= vector_5;
-      ip_rsp_error      <= error_5;
-      ip_rsp_confidence <= confidence_5;
+      ip_rsp_vector     <= '0;
+      ip_rsp_error      <= ERROR_EMPTY;
+      ip_rsp_confidence <= '0;
     end
   end
 

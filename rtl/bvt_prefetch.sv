@@ -69,7 +69,7 @@ module bvt_prefetch
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] write_pointer_gray;
   logic [POINTER_BITS-1:0] read_pointer_sync;
-  logic [POINTER_BITS-1:0] read_pointer_gray_seen;
+  logic [POINTER_BITS-1:0] read_pointer_seen;
   logic [POINTER_BITS-1:0] words_used;
   logic                    input_valid;
   logic [63:0]             input_beat;
@@ -88,34 +88,46 @@ module bvt_prefetch
   logic                    read_header;
 
   // output buffer
-  logic [63:0]           buffer_beat   [BUFFER_DEPTH];
-  logic                  buffer_header [BUFFER_DEPTH];
-  logic [INDEX_BITS-1:0] buffer_write_index;
-  logic [INDEX_BITS-1:0] buffer_read_index;
+  logic [63:0]             buffer_beat   [BUFFER_DEPTH];
+  logic                    buffer_header [BUFFER_DEPTH];
+  logic [BUFFER_DEPTH-1:0] buffer_write_enable;
+  logic [BUFFER_DEPTH-1:0] entry_next;
+  logic [BUFFER_DEPTH-1:0] entry_wanted;
+  logic [INDEX_BITS-1:0]   buffer_write_index;
+  logic [INDEX_BITS-1:0]   buffer_read_index;
+  logic [INDEX_BITS-1:0]   read_index_next;
   logic [COUNT_BITS-1:0] buffer_count;
   logic [COUNT_BITS-1:0] buffer_reserved;
   logic                  head_valid;
   logic                  second_valid;
   logic                  head_header;
-  logic [15:0]           head_tag;
-  logic [6:0]            head_width;
-  logic [6:0]            head_height;
-  logic [INDEX_BITS-1:0] beat_index;
+  logic                  head_next;
+  logic                  head_wanted;
+  logic [INDEX_BITS-1:0]   offer_index_next;
+  logic [BUFFER_DEPTH-1:0] offer_select;
+  logic [63:0]             offer_word;
   logic [1:0]            pop_count;
+
+  // beat offer
+  logic [63:0] offer_beat;
+  logic        offer_valid;
+  logic        offer_valid_next;
+  logic        start_offer;
+  logic        start_offer_next;
+  logic        take;
 
   // field tracking
   seek_state_t state;
   seek_state_t next_state;
+  logic [15:0] field_tag;
   logic [15:0] wanted_tag;
-  logic [6:0]  wanted_width;
-  logic [6:0]  wanted_height;
-  logic [15:0] target_tag;
-  logic [6:0]  target_width;
-  logic [6:0]  target_height;
-  logic        header_match;
-  logic        quick_start;
-  logic        stream_take;
+  logic [6:0]  field_width;
+  logic [6:0]  field_height;
+  logic [6:0]  last_column;
+  logic [6:0]  last_row;
+  logic        field_settle;
   logic        stream_start;
+  logic        stream_take;
   logic        stream_last;
   logic [6:0]  stream_column;
   logic [6:0]  stream_row;
@@ -167,15 +179,15 @@ module bvt_prefetch
   // pointer that the peer's reset clears is never used before its flag is seen.
   always_ff @(posedge clk_fab or negedge rst_fab_n) begin
     if (!rst_fab_n) begin
-      read_pointer_gray_seen <= '0;
+      read_pointer_seen <= '0;
     end else if (fab_clear) begin
-      read_pointer_gray_seen <= '0;
+      read_pointer_seen <= '0;
     end else begin
-      read_pointer_gray_seen <= read_pointer_sync;
+      read_pointer_seen <= gray_to_binary(read_pointer_sync);
     end
   end
 
-  assign words_used = write_pointer - gray_to_binary(read_pointer_gray_seen);
+  assign words_used = write_pointer - read_pointer_seen;
 
   // port registers
   always_ff @(posedge clk_fab or negedge rst_fab_n) begin
@@ -188,10 +200,11 @@ module bvt_prefetch
     end
   end
 
+  // The beat register follows the port, and input_valid marks a taken beat.
   always_ff @(posedge clk_fab or negedge rst_fab_n) begin
     if (!rst_fab_n) begin
       input_beat <= '0;
-    end else if (fab_rd_ready) begin
+    end else begin
       input_beat <= fab_rd_data;
     end
   end
@@ -294,16 +307,37 @@ module bvt_prefetch
   // Output buffer
   // ---------------------------------------------------------------------------
 
+  // one-hot write enable of the entry that the returning read fills
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      buffer_write_enable <= '0;
+    end else if (core_flag) begin
+      buffer_write_enable <= '0;
+    end else begin
       for (int i = 0; i < BUFFER_DEPTH; i++) begin
+        buffer_write_enable[i] <= read_pending & (buffer_write_index + INDEX_BITS'(read_returning) == INDEX_BITS'(i));
+      end
+    end
+  end
+
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : gen_entry
+    logic size_match;
+
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
         buffer_beat[i]   <= '0;
         buffer_header[i] <= 1'b0;
+      end else if (buffer_write_enable[i]) begin
+        buffer_beat[i]   <= {read_data[1], read_data[0]};
+        buffer_header[i] <= read_header;
       end
-    end else if (read_returning) begin
-      buffer_beat[buffer_write_index]   <= {read_data[1], read_data[0]};
-      buffer_header[buffer_write_index] <= read_header;
     end
+
+    // header comparison of every entry, so that only single bits pass the
+    // read index multiplexer
+    assign size_match      = (buffer_beat[i][56:50] == field_width) & (buffer_beat[i][63:57] == field_height);
+    assign entry_next[i]   = buffer_header[i] & size_match & (buffer_beat[i][31:16] == field_tag);
+    assign entry_wanted[i] = buffer_header[i] & size_match & (buffer_beat[i][31:16] == wanted_tag);
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -319,7 +353,7 @@ module bvt_prefetch
       if (read_returning) begin
         buffer_write_index <= buffer_write_index + INDEX_BITS'(1);
       end
-      buffer_read_index <= buffer_read_index + INDEX_BITS'(pop_count);
+      buffer_read_index <= read_index_next;
       buffer_count      <= buffer_count + COUNT_BITS'(read_returning) - COUNT_BITS'(pop_count);
     end
   end
@@ -327,50 +361,44 @@ module bvt_prefetch
   assign head_valid   = (buffer_count != '0);
   assign second_valid = (buffer_count > COUNT_BITS'(1));
   assign head_header  = buffer_header[buffer_read_index];
-  assign head_tag     = buffer_beat[buffer_read_index][31:16];
-  assign head_width   = buffer_beat[buffer_read_index][56:50];
-  assign head_height  = buffer_beat[buffer_read_index][63:57];
-  assign beat_index   = buffer_read_index + INDEX_BITS'(pf_field_open);
-  assign pf_beat      = buffer_beat[beat_index];
+  assign head_next    = entry_next[buffer_read_index];
+  assign head_wanted  = entry_wanted[buffer_read_index];
 
   // ---------------------------------------------------------------------------
   // Header seek and field stream
   // ---------------------------------------------------------------------------
 
-  // The header wanted by a field carries the tag of the field before it.
-  assign target_tag    = pf_field_open ? (pf_field_tag - 16'd1) : wanted_tag;
-  assign target_width  = pf_field_open ? pf_field_width         : wanted_width;
-  assign target_height = pf_field_open ? pf_field_height        : wanted_height;
-
-  assign header_match = head_header
-                      & (head_tag == target_tag)
-                      & (head_width == target_width)
-                      & (head_height == target_height);
-
-  // The update unit asks for the beat of the SOF block in the cycle of
-  // pf_field_open, so the beat behind a matching parked header is offered
-  // then, and both leave together.
-  assign quick_start = pf_field_open & pf_field_use & head_valid & second_valid & header_match;
-  assign pf_valid    = pf_field_open ? quick_start : ((state == STREAM) & head_valid);
-  assign stream_take = pf_valid & pf_ready;
-  assign stream_last = (stream_column == wanted_width - 7'd1) & (stream_row == wanted_height - 7'd1);
+  // field_tag is the tag of the open field, which the next field's header
+  // carries. wanted_tag is the tag of the header that the open field takes.
+  // A field that uses the previous frame has the size of the field before it
+  // and the next tag, so the header that it needs is the one that head_next
+  // finds while the field before it is open. That comparison is registered in
+  // start_offer, and the beat behind the header waits in offer_beat, which lets
+  // the SOF beat go out in the cycle of pf_field_open.
+  assign pf_valid    = pf_field_open ? (pf_field_use & start_offer) : offer_valid;
+  assign pf_beat     = offer_beat;
+  assign take        = pf_valid & pf_ready;
+  assign stream_take = take & (state == STREAM);
+  assign stream_last = (stream_column == last_column) & (stream_row == last_row);
 
   always_comb begin
-    next_state   = state;
-    pop_count    = {1'b0, stream_take};
-    stream_start = 1'b0;
+    next_state       = state;
+    pop_count        = 2'd0;
+    stream_start     = 1'b0;
+    offer_valid_next = 1'b0;
 
     if (pf_field_open) begin
       if (!pf_field_use) begin
         next_state = HOLD;
-      end else if (head_valid) begin
-        pop_count    = stream_take ? 2'd2 : 2'd1;
-        stream_start = header_match;
-        next_state   = header_match ? STREAM : MATCH;
+      end else if (start_offer) begin
+        next_state       = STREAM;
+        pop_count        = take ? 2'd2 : 2'd1;
+        stream_start     = 1'b1;
+        offer_valid_next = ~take;
       end else begin
         next_state = MATCH;
       end
-    end else if (pf_field_done) begin
+    end else if (pf_field_done && (state != STREAM)) begin
       next_state = SEEK;
     end else begin
       case (state)
@@ -378,15 +406,18 @@ module bvt_prefetch
           pop_count = {1'b0, head_valid & ~head_header};
         end
         MATCH: begin
-          pop_count    = {1'b0, head_valid};
-          stream_start = head_valid & header_match;
-          if (head_valid && header_match) begin
-            next_state = STREAM;
+          pop_count = {1'b0, head_valid & ~field_settle};
+          if (head_valid && head_wanted && !field_settle) begin
+            next_state       = STREAM;
+            stream_start     = 1'b1;
+            offer_valid_next = second_valid;
           end
         end
         STREAM: begin
-          if (stream_take && stream_last) begin
-            next_state = HOLD;
+          pop_count        = {1'b0, take};
+          offer_valid_next = head_valid & ~take;
+          if (take && stream_last) begin
+            next_state = SEEK;
           end
         end
         default: begin
@@ -395,6 +426,8 @@ module bvt_prefetch
     end
   end
 
+  // The stream ends with its last beat, not with pf_field_done, because the
+  // update unit registers the last block before it takes the block's beat.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       state <= SEEK;
@@ -405,15 +438,32 @@ module bvt_prefetch
     end
   end
 
+  // The field registers of the update unit hold their values for the whole
+  // field, so copies taken at every edge change one cycle after them.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      wanted_tag    <= '0;
-      wanted_width  <= '0;
-      wanted_height <= '0;
-    end else if (pf_field_open) begin
-      wanted_tag    <= target_tag;
-      wanted_width  <= pf_field_width;
-      wanted_height <= pf_field_height;
+      field_tag    <= '0;
+      field_width  <= '0;
+      field_height <= '0;
+      last_column  <= '0;
+      last_row     <= '0;
+      field_settle <= 1'b0;
+    end else begin
+      field_tag    <= pf_field_tag;
+      field_width  <= pf_field_width;
+      field_height <= pf_field_height;
+      last_column  <= pf_field_width - 7'd1;
+      last_row     <= pf_field_height - 7'd1;
+      field_settle <= pf_field_open;
+    end
+  end
+
+  // wanted_tag follows field_tag one cycle later, and MATCH waits for it
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      wanted_tag <= '0;
+    end else begin
+      wanted_tag <= field_tag - 16'd1;
     end
   end
 
@@ -423,15 +473,61 @@ module bvt_prefetch
       stream_column <= '0;
       stream_row    <= '0;
     end else if (stream_start) begin
-      stream_column <= stream_take ? 7'd1 : 7'd0;
+      stream_column <= (pf_field_open & take) ? 7'd1 : 7'd0;
       stream_row    <= '0;
     end else if (stream_take) begin
-      if (stream_column == wanted_width - 7'd1) begin
+      if (stream_column == last_column) begin
         stream_column <= '0;
         stream_row    <= stream_row + 7'd1;
       end else begin
         stream_column <= stream_column + 7'd1;
       end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Beat offer registers
+  // ---------------------------------------------------------------------------
+
+  // Outside STREAM the head is a header, so the beat on offer is the one
+  // behind it. The offer is formed from registers only, which makes every
+  // beat wait one cycle after a take; the update unit takes one beat per two
+  // cycles at most.
+  assign read_index_next  = buffer_read_index + INDEX_BITS'(pop_count);
+  assign offer_index_next = read_index_next + INDEX_BITS'(next_state != STREAM);
+  assign start_offer_next = ((state == SEEK) | (state == HOLD)) & ~pf_field_open & head_next & second_valid;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      offer_valid <= 1'b0;
+      start_offer <= 1'b0;
+      offer_select <= BUFFER_DEPTH'(2);
+    end else if (core_flag) begin
+      offer_valid <= 1'b0;
+      start_offer <= 1'b0;
+      offer_select <= BUFFER_DEPTH'(2);
+    end else begin
+      offer_valid <= offer_valid_next;
+      start_offer <= start_offer_next;
+      for (int i = 0; i < BUFFER_DEPTH; i++) begin
+        offer_select[i] <= (offer_index_next == INDEX_BITS'(i));
+      end
+    end
+  end
+
+  // one-hot selection, so that each select register drives one gate per bit
+  always_comb begin
+    offer_word = '0;
+    for (int i = 0; i < BUFFER_DEPTH; i++) begin
+      offer_word = offer_word | (buffer_beat[i] & {64{offer_select[i]}});
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      offer_beat <= '0;
+    end else begin
+      offer_beat <= offer_word;
     end
   end
 

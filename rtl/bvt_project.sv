@@ -23,8 +23,7 @@ module bvt_project
   input  logic [6:0]        res_width,
   input  logic [6:0]        res_height,
 
-  // slot phase and bank requests
-  output logic              slot_phase,
+  // bank requests
   output logic [3:0]        req_valid,
   output logic [3:0][7:0]   req_addr,
   output logic [31:0]       req_entry,
@@ -48,6 +47,8 @@ module bvt_project
   // Slot phase
   // --------------------------------------------------------------------------
 
+  logic slot_phase;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_phase <= 1'b0;
@@ -55,6 +56,48 @@ module bvt_project
       slot_phase <= 1'b0;
     end else begin
       slot_phase <= ~slot_phase;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Block register
+  // --------------------------------------------------------------------------
+
+  // A result is taken into this register whenever it is empty or issues at
+  // this edge, and issues at an even edge once its rows are free.
+  logic              block_valid;
+  logic [6:0]        block_row;
+  logic [6:0]        block_col;
+  logic [31:0]       block_entry;
+  logic              block_keep;
+  logic              block_sof;
+  logic              block_last;
+  logic [15:0]       block_tag;
+  logic [6:0]        block_width;
+  logic [6:0]        block_height;
+
+  logic              take;
+  logic              block_load;
+  logic              issue;
+  logic              issue_keep;
+  logic [3:0]        issue_push;
+  logic              field_cut;
+
+  // block_load equals res_ready and keeps the register loads off the port
+  assign take       = res_valid & res_ready;
+  assign block_load = ~block_valid | issue;
+
+  always_ff @(posedge clk) begin
+    if (block_load) begin
+      block_row    <= res_row;
+      block_col    <= res_col;
+      block_entry  <= res_entry;
+      block_keep   <= res_keep;
+      block_sof    <= res_sof;
+      block_last   <= res_last;
+      block_tag    <= res_tag;
+      block_width  <= res_width;
+      block_height <= res_height;
     end
   end
 
@@ -79,54 +122,93 @@ module bvt_project
   logic              field_start_ok;
   logic              short_start_ok;
 
-  logic              accept;
-  logic              field_cut;
   logic              row_end;
   logic [7:0]        reach_row;
   logic [6:0]        rows_reached;
 
-  logic [2:0]        block_base;
-  logic [6:0]        block_width;
+  logic [2:0]        target_base;
+  logic [6:0]        target_width;
 
-  assign block_base   = res_sof ? next_base    : field_base;
-  assign block_width  = res_sof ? res_width    : field_width;
-
-  // flow control, one block per even edge
-  always_comb begin
-    if (res_sof) begin
-      res_ready = ~slot_phase & ((res_height < 7'd3) ? short_start_ok : field_start_ok);
-    end else if (res_col == 7'd0) begin
-      res_ready = ~slot_phase & row_start_ok;
-    end else begin
-      res_ready = ~slot_phase;
-    end
-  end
-
-  assign accept    = res_valid & res_ready;
-  assign field_cut = ~slot_phase & res_valid & res_sof & field_open;
-  assign row_end   = res_col == block_width - 7'd1;
+  assign target_base  = block_sof ? next_base   : field_base;
+  assign target_width = block_sof ? block_width : field_width;
+  assign row_end      = block_col == target_width - 7'd1;
 
   // rows claimed so far, counting row s+2 of the last source row
   assign reach_row    = {1'b0, source_row} + 8'd3;
   assign rows_reached = (reach_row >= {1'b0, field_height}) ? field_height : reach_row[6:0];
 
-  // Start conditions for the next block, registered from the current flags.
-  // A claim or release shows one edge later, which is before the next even
-  // edge, and a release seen late only delays a start.
+  // Start conditions from the state after the last even edge. A release seen
+  // late only delays a start.
+  assign row_start_ok   = (reach_row >= {1'b0, field_height}) | ring_free[field_base + reach_row[2:0]];
+  assign short_start_ok = ~queue_count[2] & ring_free[next_base] & ring_free[next_base + 3'd1];
+  assign field_start_ok = short_start_ok & ring_free[next_base + 3'd2];
+
+  // start test of the offered result and of the held block, chosen last
+  logic              offer_ok;
+  logic              held_ok;
+  logic              held_valid;
+  logic              following_valid;
+  logic              following_sof;
+  logic              following_issue;
+
+  always_comb begin
+    if (res_sof) begin
+      offer_ok = (res_height < 7'd3) ? short_start_ok : field_start_ok;
+    end else if (res_col == 7'd0) begin
+      offer_ok = row_start_ok;
+    end else begin
+      offer_ok = 1'b1;
+    end
+  end
+
+  always_comb begin
+    if (block_sof) begin
+      held_ok = (block_height < 7'd3) ? short_start_ok : field_start_ok;
+    end else if (block_col == 7'd0) begin
+      held_ok = row_start_ok;
+    end else begin
+      held_ok = 1'b1;
+    end
+  end
+
+  assign held_valid      = block_valid & ~issue;
+  assign following_valid = take | held_valid;
+  assign following_sof   = take ? res_sof : block_sof;
+  assign following_issue = slot_phase & (take ? offer_ok : (held_valid & held_ok));
+
+  // decoded enables of the request and queue registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_start_ok   <= 1'b0;
-      field_start_ok <= 1'b0;
-      short_start_ok <= 1'b0;
+      issue_keep <= 1'b0;
+      issue_push <= 4'd0;
     end else if (flush) begin
-      row_start_ok   <= 1'b0;
-      field_start_ok <= 1'b0;
-      short_start_ok <= 1'b0;
+      issue_keep <= 1'b0;
+      issue_push <= 4'd0;
     end else begin
-      row_start_ok   <= (reach_row >= {1'b0, field_height}) | ring_free[field_base + reach_row[2:0]];
-      short_start_ok <= ~queue_count[2] & ring_free[next_base] & ring_free[next_base + 3'd1];
-      field_start_ok <= ~queue_count[2] & ring_free[next_base] & ring_free[next_base + 3'd1]
-                      & ring_free[next_base + 3'd2];
+      issue_keep <= following_issue & (take ? res_keep : block_keep);
+      for (int i = 0; i < 4; i++) begin
+        issue_push[i] <= following_issue & following_sof & (queue_write == i[1:0]);
+      end
+    end
+  end
+
+  // issue and cut decided at the odd edge before the even edge they act on
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      block_valid <= 1'b0;
+      res_ready   <= 1'b0;
+      issue       <= 1'b0;
+      field_cut   <= 1'b0;
+    end else if (flush) begin
+      block_valid <= 1'b0;
+      res_ready   <= 1'b0;
+      issue       <= 1'b0;
+      field_cut   <= 1'b0;
+    end else begin
+      block_valid <= following_valid;
+      res_ready   <= ~following_valid | following_issue;
+      issue       <= following_issue;
+      field_cut   <= slot_phase & field_open & (take ? res_sof : (held_valid & block_sof));
     end
   end
 
@@ -155,8 +237,8 @@ module bvt_project
   logic [2:0]         top_ring;
   logic [1:0]         bottom_slot;
 
-  assign vector_x = res_entry[31:21];
-  assign vector_y = res_entry[20:10];
+  assign vector_x = block_entry[31:21];
+  assign vector_y = block_entry[20:10];
 
   // vertical step clamped to two rows
   assign clamp_high   = ~vector_y[10] & (vector_y[9:7] != 3'b000);
@@ -166,10 +248,10 @@ module bvt_project
 
   // The step is at most two rows, so the field test of a target row is a
   // choice among four compares of the source row.
-  assign above_one = res_row != 7'd0;
-  assign above_two = res_row[6:1] != 6'd0;
-  assign below_one = res_sof | (res_row < field_height - 7'd1);
-  assign below_two = res_sof ? (res_height > 7'd2) : (res_row < field_height - 7'd2);
+  assign above_one = block_row != 7'd0;
+  assign above_two = block_row[6:1] != 6'd0;
+  assign below_one = block_sof | (block_row < field_height - 7'd1);
+  assign below_two = block_sof ? (block_height > 7'd2) : (block_row < field_height - 7'd2);
 
   always_comb begin
     case (row_step)
@@ -202,12 +284,12 @@ module bvt_project
 
   assign col_fraction = vector_x[5:0] != 6'd0;
   assign col_step     = {{4{vector_x[10]}}, vector_x[10:6]};
-  assign left_col     = $signed({2'b00, res_col}) + col_step;
-  assign right_col    = $signed({2'b00, res_col}) + col_step + 9'sd1;
-  assign left_inside  = ~left_col[8]  & (left_col[7:0]  < {1'b0, block_width});
-  assign right_inside = ~right_col[8] & (right_col[7:0] < {1'b0, block_width}) & col_fraction;
+  assign left_col     = $signed({2'b00, block_col}) + col_step;
+  assign right_col    = $signed({2'b00, block_col}) + col_step + 9'sd1;
+  assign left_inside  = ~left_col[8]  & (left_col[7:0]  < {1'b0, target_width});
+  assign right_inside = ~right_col[8] & (right_col[7:0] < {1'b0, target_width}) & col_fraction;
 
-  assign top_ring    = block_base + res_row[2:0] + row_step;
+  assign top_ring    = target_base + block_row[2:0] + row_step;
   assign bottom_slot = top_ring[2:1] + 2'(top_ring[0]);
 
   // bank b = {ring row parity, column parity}
@@ -218,7 +300,7 @@ module bvt_project
       req_valid <= 4'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        req_valid[b] <= accept & res_keep
+        req_valid[b] <= issue & block_keep
                       & ((top_ring[0] == b[1]) ? top_inside : (bottom_inside & row_fraction))
                       & ((left_col[0] == b[0]) ? left_inside : right_inside);
       end
@@ -226,11 +308,11 @@ module bvt_project
   end
 
   always_ff @(posedge clk) begin
-    if (accept && res_keep) begin
-      req_entry <= res_entry;
+    if (issue_keep) begin
+      req_entry <= block_entry;
       for (int b = 0; b < 4; b++) begin
-        req_addr[b][7:6] <= (top_ring[0] == b[1]) ? top_ring[2:1] : bottom_slot;
-        req_addr[b][5:0] <= (left_col[0] == b[0]) ? left_col[6:1] : right_col[6:1];
+        req_addr[b] <= {(top_ring[0] == b[1]) ? top_ring[2:1] : bottom_slot,
+                        (left_col[0] == b[0]) ? left_col[6:1] : right_col[6:1]};
       end
     end
   end
@@ -243,14 +325,14 @@ module bvt_project
 
   always_comb begin
     claim = 8'd0;
-    if (accept && res_sof) begin
+    if (issue && block_sof) begin
       claim[next_base]        = 1'b1;
       claim[next_base + 3'd1] = 1'b1;
-      if (res_height >= 7'd3) begin
+      if (block_height >= 7'd3) begin
         claim[next_base + 3'd2] = 1'b1;
       end
-    end else if (accept && res_col == 7'd0 && below_two) begin
-      claim[field_base + res_row[2:0] + 3'd2] = 1'b1;
+    end else if (issue && block_col == 7'd0 && below_two) begin
+      claim[field_base + block_row[2:0] + 3'd2] = 1'b1;
     end
   end
 
@@ -281,17 +363,17 @@ module bvt_project
       field_height <= 7'd0;
       source_row   <= 7'd0;
       next_base    <= 3'd0;
-    end else if (accept && res_sof) begin
+    end else if (issue && block_sof) begin
       field_open   <= 1'b1;
       field_index  <= queue_write;
       field_base   <= next_base;
-      field_width  <= res_width;
-      field_height <= res_height;
+      field_width  <= block_width;
+      field_height <= block_height;
       source_row   <= 7'd0;
-      next_base    <= next_base + res_height[2:0];
-    end else if (accept) begin
-      field_open   <= ~res_last;
-      source_row   <= res_row;
+      next_base    <= next_base + block_height[2:0];
+    end else if (issue) begin
+      field_open   <= ~block_last;
+      source_row   <= block_row;
     end else if (field_cut) begin
       field_open   <= 1'b0;
     end
@@ -303,29 +385,29 @@ module bvt_project
 
   // Row and close events travel two slots so that they take effect once the
   // insertion writes of the same block have landed.
-  logic        event_rows [2];
-  logic [6:0]  event_count [2];
-  logic        event_close [2];
-  logic [1:0]  event_index [2];
+  logic [1:0]       event_rows;
+  logic [1:0][6:0]  event_count;
+  logic [1:0]       event_close;
+  logic [1:0][1:0]  event_index;
   logic [6:0]  open_rows;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      event_rows  <= '{default: 1'b0};
-      event_close <= '{default: 1'b0};
-      event_count <= '{default: 7'd0};
-      event_index <= '{default: 2'd0};
+      event_rows <= '0;
+      event_close <= '0;
+      event_count <= '0;
+      event_index <= '0;
       open_rows   <= 7'd0;
     end else if (flush) begin
-      event_rows  <= '{default: 1'b0};
-      event_close <= '{default: 1'b0};
-      event_count <= '{default: 7'd0};
-      event_index <= '{default: 2'd0};
+      event_rows <= '0;
+      event_close <= '0;
+      event_count <= '0;
+      event_index <= '0;
       open_rows   <= 7'd0;
     end else if (!slot_phase) begin
-      event_rows[0]  <= accept & row_end;
-      event_count[0] <= (res_row == 7'd0) ? 7'd0 : res_row - 7'd1;
-      event_close[0] <= field_cut | (accept & res_last);
+      event_rows[0]  <= issue & row_end;
+      event_count[0] <= (block_row == 7'd0) ? 7'd0 : block_row - 7'd1;
+      event_close[0] <= field_cut | (issue & block_last);
       event_index[0] <= field_index;
       event_rows[1]  <= event_rows[0];
       event_count[1] <= event_count[0];
@@ -352,7 +434,7 @@ module bvt_project
   logic [3:0][6:0]  queue_rows;
   logic             queue_push;
 
-  assign queue_push = accept & res_sof;
+  assign queue_push = issue & block_sof;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -386,14 +468,16 @@ module bvt_project
   end
 
   always_ff @(posedge clk) begin
-    if (queue_push) begin
-      queue_tag[queue_write]      <= res_tag;
-      queue_width[queue_write]    <= res_width;
-      queue_height[queue_write]   <= res_height;
-      queue_base[queue_write]     <= next_base;
-      queue_complete[queue_write] <= 1'b0;
+    for (int i = 0; i < 4; i++) begin
+      if (issue_push[i]) begin
+        queue_tag[i]      <= block_tag;
+        queue_width[i]    <= block_width;
+        queue_height[i]   <= block_height;
+        queue_base[i]     <= next_base;
+        queue_complete[i] <= 1'b0;
+      end
     end
-    if (accept && res_last) begin
+    if (issue && block_last) begin
       queue_complete[field_index] <= 1'b1;
       queue_rows[field_index]     <= field_height;
     end else if (field_cut) begin
@@ -401,13 +485,33 @@ module bvt_project
     end
   end
 
-  assign desc_valid    = queue_count != 3'd0;
-  assign desc_tag      = queue_tag[queue_read];
-  assign desc_width    = queue_width[queue_read];
-  assign desc_height   = queue_height[queue_read];
-  assign desc_base     = queue_base[queue_read];
-  assign desc_closed   = queue_closed[queue_read];
-  assign desc_complete = queue_complete[queue_read];
-  assign desc_rows     = queue_closed[queue_read] ? queue_rows[queue_read] : open_rows;
+  // Descriptor registers at the head of the queue. They follow the queue one
+  // edge late, and the drain waits a slot after each pop before it looks
+  // at the next head.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_valid    <= 1'b0;
+      desc_closed   <= 1'b0;
+      desc_complete <= 1'b0;
+      desc_rows     <= 7'd0;
+    end else if (flush) begin
+      desc_valid    <= 1'b0;
+      desc_closed   <= 1'b0;
+      desc_complete <= 1'b0;
+      desc_rows     <= 7'd0;
+    end else begin
+      desc_valid    <= queue_count != 3'd0;
+      desc_closed   <= queue_closed[queue_read];
+      desc_complete <= queue_complete[queue_read];
+      desc_rows     <= queue_closed[queue_read] ? queue_rows[queue_read] : open_rows;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc_tag    <= queue_tag[queue_read];
+    desc_width  <= queue_width[queue_read];
+    desc_height <= queue_height[queue_read];
+    desc_base   <= queue_base[queue_read];
+  end
 
 endmodule

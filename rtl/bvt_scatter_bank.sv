@@ -11,7 +11,6 @@ module bvt_scatter_bank
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         flush,
-  input  logic                         slot_phase,
 
   // insertion request
   input  logic                         req_valid,
@@ -25,6 +24,33 @@ module bvt_scatter_bank
 );
 
   // --------------------------------------------------------------------------
+  // Slot phase
+  // --------------------------------------------------------------------------
+
+  // Local copies of the slot phase. They follow the same rule as the phase
+  // of the project unit, so all agree at every edge. Each copy drives one
+  // group of enables.
+  logic slot_phase;
+  logic read_phase;
+  logic merge_phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_phase  <= 1'b0;
+      read_phase  <= 1'b0;
+      merge_phase <= 1'b0;
+    end else if (flush) begin
+      slot_phase  <= 1'b0;
+      read_phase  <= 1'b0;
+      merge_phase <= 1'b0;
+    end else begin
+      slot_phase  <= ~slot_phase;
+      read_phase  <= ~read_phase;
+      merge_phase <= ~merge_phase;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Pipeline registers
   // --------------------------------------------------------------------------
 
@@ -36,13 +62,24 @@ module bvt_scatter_bank
   logic [7:0]                   write_addr;
   logic [CANDIDATES-1:0][31:0]  write_list;
 
-  logic                         forward;
+  logic                         forward_any;
+  logic                         forward_match;
+  logic                         forward_below_first;
+  logic                         forward_below_second;
   logic                         clear_valid;
   logic [7:0]                   clear_addr;
 
   logic [CANDIDATES-1:0][31:0]  stored_list;
-  logic [CANDIDATES-1:0][31:0]  current_list;
-  logic [CANDIDATES-1:0][31:0]  merged_list;
+  logic                         stored_match;
+  logic                         stored_below_first;
+  logic                         stored_below_second;
+
+  // The merged list is registered as its sources and the choice among them.
+  logic [CANDIDATES-1:0][31:0]  merge_list;
+  logic [31:0]                  merge_entry;
+  logic                         merge_entry_first;
+  logic                         merge_first_second;
+  logic                         merge_entry_second;
 
   // insertion read stage, loaded at odd edges
   always_ff @(posedge clk or negedge rst_n) begin
@@ -55,8 +92,9 @@ module bvt_scatter_bank
     end
   end
 
+  // taken at every odd edge, used only behind read_valid
   always_ff @(posedge clk) begin
-    if (slot_phase && req_valid) begin
+    if (read_phase) begin
       read_addr  <= req_addr;
       read_entry <= req_entry;
     end
@@ -75,22 +113,29 @@ module bvt_scatter_bank
   end
 
   always_ff @(posedge clk) begin
-    if (slot_phase && read_valid) begin
+    if (merge_phase) begin
       write_addr <= read_addr;
-      write_list <= merged_list;
     end
   end
 
-  // The next slot's request reads before the merged list lands, so the
-  // address match is registered at the even edge of that write and selects
-  // the merged register in place of the read data.
+  // The next slot's request reads before the merged list lands. Its compares
+  // against the merged list are taken at the even edge of that write, so
+  // the forward select comes last in the merge.
+  always_ff @(posedge clk) begin
+    if (!slot_phase) begin
+      forward_match        <= write_list[0][31:10] == read_entry[31:10];
+      forward_below_first  <= read_entry[9:3] < write_list[0][9:3];
+      forward_below_second <= read_entry[9:3] < write_list[CANDIDATES-1][9:3];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      forward <= 1'b0;
+      forward_any <= 1'b0;
     end else if (flush) begin
-      forward <= 1'b0;
+      forward_any <= 1'b0;
     end else if (!slot_phase) begin
-      forward <= write_valid & read_valid & (read_addr == write_addr);
+      forward_any <= write_valid & read_valid & (read_addr == write_addr);
     end
   end
 
@@ -115,35 +160,47 @@ module bvt_scatter_bank
   // Merge
   // --------------------------------------------------------------------------
 
-  assign current_list = forward ? write_list : stored_list;
+  assign stored_match        = stored_list[0][31:10] == read_entry[31:10];
+  assign stored_below_first  = read_entry[9:3] < stored_list[0][9:3];
+  assign stored_below_second = read_entry[9:3] < stored_list[CANDIDATES-1][9:3];
+
+  // A match in the second entry gives the same list as a plain insertion,
+  // so only a match in the first entry needs its own case. That match needs
+  // no empty check, because an empty first entry means an empty list, which
+  // takes the new entry first either way.
+  // Taken at every odd edge. Without a request the write and the forward
+  // select stay off, so the contents do not matter.
+  always_ff @(posedge clk) begin
+    if (merge_phase) begin
+      merge_entry <= read_entry;
+      if (forward_any) begin
+        merge_entry_first  <= forward_below_first;
+        merge_first_second <= ~forward_match & forward_below_first;
+        merge_entry_second <= ~forward_match & ~forward_below_first & forward_below_second;
+      end else begin
+        merge_entry_first  <= stored_below_first;
+        merge_first_second <= ~stored_match & stored_below_first;
+        merge_entry_second <= ~stored_match & ~stored_below_first & stored_below_second;
+      end
+    end
+  end
 
   if (CANDIDATES == 2) begin : gen_merge_pair
-    logic match_first;
-    logic below_first;
-    logic below_second;
-
-    assign match_first  = current_list[0][31:10] == read_entry[31:10];
-    assign below_first  = read_entry[9:3] < current_list[0][9:3];
-    assign below_second = read_entry[9:3] < current_list[1][9:3];
-
-    // A match in the second entry gives the same list as a plain insertion,
-    // so only a match in the first entry needs its own case. That match
-    // needs no empty check, because an empty first entry means an empty
-    // list, which takes the new entry first either way.
     always_comb begin
-      merged_list[0] = below_first ? read_entry : current_list[0];
-      if (match_first) begin
-        merged_list[1] = current_list[1];
-      end else if (below_first) begin
-        merged_list[1] = current_list[0];
-      end else if (below_second) begin
-        merged_list[1] = read_entry;
+      write_list[0] = merge_entry_first ? merge_entry : merge_list[0];
+      if (merge_first_second) begin
+        write_list[1] = merge_list[0];
+      end else if (merge_entry_second) begin
+        write_list[1] = merge_entry;
       end else begin
-        merged_list[1] = current_list[1];
+        write_list[1] = merge_list[1];
       end
     end
   end else begin : gen_merge_single
-    assign merged_list[0] = (read_entry[9:3] < current_list[0][9:3]) ? read_entry : current_list[0];
+    logic unused_choice;
+
+    assign unused_choice = merge_first_second | merge_entry_second;
+    assign write_list[0] = merge_entry_first ? merge_entry : merge_list[0];
   end
 
   // --------------------------------------------------------------------------
@@ -161,6 +218,8 @@ module bvt_scatter_bank
   assign port_b_addr  = slot_phase ? clear_addr  : write_addr;
 
   for (genvar k = 0; k < CANDIDATES; k++) begin : gen_candidate
+    logic        forward;
+    logic        phase_copy;
     logic [31:0] port_b_data;
 
     // port B only writes
@@ -168,7 +227,31 @@ module bvt_scatter_bank
     logic [31:0] port_b_rdata;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign port_b_data = slot_phase ? ENTRY_EMPTY : write_list[k];
+    // Forward select and phase are kept once per candidate to share out the
+    // 32 loads of each. The copies hold their own state, so synthesis keeps
+    // them apart.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        forward     <= 1'b0;
+        phase_copy <= 1'b0;
+      end else if (flush) begin
+        forward     <= 1'b0;
+        phase_copy <= 1'b0;
+      end else begin
+        if (!phase_copy) begin
+          forward <= write_valid & read_valid & (read_addr == write_addr);
+        end
+        phase_copy <= ~phase_copy;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (phase_copy) begin
+        merge_list[k] <= forward ? write_list[k] : stored_list[k];
+      end
+    end
+
+    assign port_b_data = phase_copy ? ENTRY_EMPTY : write_list[k];
 
     bvt_sram_2p u_sram (
       .clk_a   (clk),

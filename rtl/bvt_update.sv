@@ -93,65 +93,114 @@ module bvt_update
   endfunction
 
   // --------------------------------------------------------------------------
-  // Block register
+  // Pipeline control
   // --------------------------------------------------------------------------
 
-  logic        block_valid;
-  logic [6:0]  block_row;
-  logic [6:0]  block_col;
-  logic        block_sof;
-  logic        block_last;
-  logic        block_confirm;
-  logic [28:0] block_background;
-  logic [2:0]  block_age_limit;
-  logic [6:0]  block_age_step;
+  // The ageing and result stages are loaded only while empty. The block
+  // register also loads while its block leaves, and blk_ready is a
+  // register that announces that case one cycle ahead.
+  logic block_valid;
+  logic beat_valid;
+  logic aged_valid;
+  logic result_valid;
+  logic block_accept;
+  logic field_start;
+  logic beat_take;
+  logic block_move;
+  logic aged_move;
+  logic field_use_next;
+  logic block_valid_next;
+  logic beat_valid_next;
+  logic aged_valid_next;
 
-  logic        accept;
-  logic        confirm;
-  logic        advance;
-  logic        result_valid;
+  assign block_accept = blk_valid & blk_ready;
+  assign field_start  = block_accept & blk_sof;
+  assign beat_take    = pf_valid & pf_ready;
+  assign block_move   = block_valid & ~aged_valid & (beat_valid | ~pf_field_use);
+  assign aged_move    = aged_valid & ~result_valid;
 
-  assign blk_ready = ~block_valid;
-  assign accept    = blk_valid & ~block_valid;
-
-  assign confirm = (blk_fg_error >= blk_fg_high) &
-                   (blk_bg_entry[9:3] <= blk_bg_low) &
-                   (blk_bg_entry[9:3] != ERROR_EMPTY);
-
-  // The beat of the block is taken in the same cycle that its result is
-  // registered, because the prefetch learns of a field only from its SOF.
-  assign pf_ready = block_valid & ~result_valid & pf_field_use;
-  assign advance  = block_valid & ~result_valid & (~pf_field_use | pf_valid);
+  assign field_use_next   = field_start ? blk_prev_present : pf_field_use;
+  assign block_valid_next = block_accept | (block_valid & ~block_move);
+  assign beat_valid_next  = beat_take | (beat_valid & ~block_move);
+  assign aged_valid_next  = block_move | (aged_valid & ~aged_move);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_valid <= 1'b0;
+      block_valid  <= 1'b0;
+      beat_valid   <= 1'b0;
+      aged_valid   <= 1'b0;
+      result_valid <= 1'b0;
+      blk_ready    <= 1'b1;
+      pf_ready     <= 1'b0;
     end else if (flush) begin
-      block_valid <= 1'b0;
-    end else if (accept) begin
-      block_valid <= 1'b1;
-    end else if (advance) begin
-      block_valid <= 1'b0;
+      block_valid  <= 1'b0;
+      beat_valid   <= 1'b0;
+      aged_valid   <= 1'b0;
+      result_valid <= 1'b0;
+      blk_ready    <= 1'b1;
+      pf_ready     <= 1'b0;
+    end else begin
+      block_valid  <= block_valid_next;
+      beat_valid   <= beat_valid_next;
+      aged_valid   <= aged_valid_next;
+      result_valid <= aged_move | (result_valid & ~res_ready);
+      blk_ready    <= ~block_valid_next | (~aged_valid_next & (beat_valid_next | ~field_use_next));
+      pf_ready     <= field_use_next & block_valid_next & ~beat_valid_next;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Prefetch beat register
+  // --------------------------------------------------------------------------
+
+  // The beat is asked for only while its block is held, because the
+  // prefetch offers the beats of a field from the cycle of pf_field_open.
+  logic [63:0] beat;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      block_row        <= '0;
-      block_col        <= '0;
+      beat <= '0;
+    end else if (pf_ready) begin
+      beat <= pf_beat;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Block register
+  // --------------------------------------------------------------------------
+
+  logic        block_sof;
+  logic        block_last;
+  logic [6:0]  block_row;
+  logic [6:0]  block_col;
+  logic [6:0]  block_fg_error;
+  logic [28:0] block_background;
+  logic [6:0]  block_fg_high;
+  logic [6:0]  block_bg_low;
+  logic [2:0]  block_age_limit;
+  logic [6:0]  block_age_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       block_sof        <= 1'b0;
       block_last       <= 1'b0;
-      block_confirm    <= 1'b0;
+      block_row        <= '0;
+      block_col        <= '0;
+      block_fg_error   <= '0;
       block_background <= '0;
+      block_fg_high    <= '0;
+      block_bg_low     <= '0;
       block_age_limit  <= '0;
       block_age_step   <= '0;
-    end else if (accept) begin
-      block_row        <= blk_row;
-      block_col        <= blk_col;
+    end else if (blk_ready) begin
       block_sof        <= blk_sof;
       block_last       <= blk_last;
-      block_confirm    <= confirm;
+      block_row        <= blk_row;
+      block_col        <= blk_col;
+      block_fg_error   <= blk_fg_error;
       block_background <= blk_bg_entry[31:3];
+      block_fg_high    <= blk_fg_high;
+      block_bg_low     <= blk_bg_low;
       block_age_limit  <= blk_age_limit;
       block_age_step   <= blk_age_step;
     end
@@ -167,7 +216,7 @@ module bvt_update
       field_width  <= '0;
       field_height <= '0;
       pf_field_use <= 1'b0;
-    end else if (accept && blk_sof) begin
+    end else if (field_start) begin
       pf_field_tag <= blk_tag;
       field_width  <= blk_width;
       field_height <= blk_height;
@@ -175,6 +224,8 @@ module bvt_update
     end
   end
 
+  // The field is reported done once the beat of its last block has been
+  // taken, so the prefetch never ends a field ahead of that beat.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pf_field_open <= 1'b0;
@@ -183,8 +234,8 @@ module bvt_update
       pf_field_open <= 1'b0;
       pf_field_done <= 1'b0;
     end else begin
-      pf_field_open <= accept & blk_sof;
-      pf_field_done <= accept & blk_last;
+      pf_field_open <= field_start;
+      pf_field_done <= block_move & block_last;
     end
   end
 
@@ -192,88 +243,116 @@ module bvt_update
   assign pf_field_height = field_height;
 
   // --------------------------------------------------------------------------
-  // Ageing and confirmation
+  // Ageing stage
   // --------------------------------------------------------------------------
 
   logic [31:0] candidate_0;
   logic [31:0] candidate_1;
+  logic        confirm;
+
+  assign candidate_0 = pf_field_use ? beat[31:0] : ENTRY_EMPTY;
+  assign candidate_1 = (pf_field_use && CANDIDATES > 1) ? beat[63:32] : ENTRY_EMPTY;
+
+  assign confirm = (block_fg_error >= block_fg_high) &
+                   (block_background[6:0] <= block_bg_low) &
+                   (block_background[6:0] != ERROR_EMPTY);
+
   logic [31:0] aged_0;
   logic [31:0] aged_1;
+  logic        aged_confirm;
+  logic [28:0] aged_background;
+  logic        aged_sof;
+  logic        aged_last;
+  logic [6:0]  aged_row;
+  logic [6:0]  aged_col;
+  logic [15:0] aged_tag;
+  logic [6:0]  aged_width;
+  logic [6:0]  aged_height;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aged_0          <= ENTRY_EMPTY;
+      aged_1          <= ENTRY_EMPTY;
+      aged_confirm    <= 1'b0;
+      aged_background <= '0;
+      aged_sof        <= 1'b0;
+      aged_last       <= 1'b0;
+      aged_row        <= '0;
+      aged_col        <= '0;
+      aged_tag        <= '0;
+      aged_width      <= '0;
+      aged_height     <= '0;
+    end else if (!aged_valid) begin
+      aged_0          <= age_candidate(candidate_0, block_age_limit, block_age_step);
+      aged_1          <= age_candidate(candidate_1, block_age_limit, block_age_step);
+      aged_confirm    <= confirm;
+      aged_background <= block_background;
+      aged_sof        <= block_sof;
+      aged_last       <= block_last;
+      aged_row        <= block_row;
+      aged_col        <= block_col;
+      aged_tag        <= pf_field_tag;
+      aged_width      <= field_width;
+      aged_height     <= field_height;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Selection and confirmation stage
+  // --------------------------------------------------------------------------
+
   logic [31:0] kept;
   logic [31:0] result;
+  logic        result_keep;
 
-  assign candidate_0 = pf_beat[31:0];
-  assign candidate_1 = (CANDIDATES > 1) ? pf_beat[63:32] : ENTRY_EMPTY;
+  assign kept = (aged_0[9:3] <= aged_1[9:3]) ? aged_0 : aged_1;
 
-  assign aged_0 = age_candidate(candidate_0, block_age_limit, block_age_step);
-  assign aged_1 = age_candidate(candidate_1, block_age_limit, block_age_step);
-
-  always_comb begin
-    if (!pf_field_use) begin
-      kept = ENTRY_EMPTY;
-    end else if (aged_0[9:3] <= aged_1[9:3]) begin
-      kept = aged_0;
-    end else begin
-      kept = aged_1;
-    end
-
-    if (block_confirm) begin
-      result = {block_background, 3'd0};
-    end else begin
-      result = kept;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Result register
-  // --------------------------------------------------------------------------
-
-  logic        result_fresh;
+  // An empty kept candidate means both aged candidates are empty.
+  assign result      = aged_confirm ? {aged_background, 3'd0} : kept;
+  assign result_keep = aged_confirm | (aged_0[9:3] != ERROR_EMPTY) | (aged_1[9:3] != ERROR_EMPTY);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
-      result_fresh <= 1'b0;
-      bg_wr_valid  <= 1'b0;
+      res_row    <= '0;
+      res_col    <= '0;
+      res_sof    <= 1'b0;
+      res_last   <= 1'b0;
+      res_entry  <= '0;
+      res_keep   <= 1'b0;
+      res_tag    <= '0;
+      res_width  <= '0;
+      res_height <= '0;
+    end else if (!result_valid) begin
+      res_row    <= aged_row;
+      res_col    <= aged_col;
+      res_sof    <= aged_sof;
+      res_last   <= aged_last;
+      res_entry  <= result;
+      res_keep   <= result_keep;
+      res_tag    <= aged_tag;
+      res_width  <= aged_width;
+      res_height <= aged_height;
+    end
+  end
+
+  assign res_valid = result_valid;
+
+  // --------------------------------------------------------------------------
+  // Background write
+  // --------------------------------------------------------------------------
+
+  // The result register holds for at least the edge after its load, which
+  // is the edge where the write lands.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bg_wr_valid <= 1'b0;
     end else if (flush) begin
-      result_valid <= 1'b0;
-      result_fresh <= 1'b0;
-      bg_wr_valid  <= 1'b0;
+      bg_wr_valid <= 1'b0;
     end else begin
-      result_fresh <= advance;
-      bg_wr_valid  <= result_fresh;
-      if (advance) begin
-        result_valid <= 1'b1;
-      end else if (res_ready) begin
-        result_valid <= 1'b0;
-      end
+      bg_wr_valid <= aged_move;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      res_row   <= '0;
-      res_col   <= '0;
-      res_sof   <= 1'b0;
-      res_last  <= 1'b0;
-      res_entry <= '0;
-    end else if (advance) begin
-      res_row   <= block_row;
-      res_col   <= block_col;
-      res_sof   <= block_sof;
-      res_last  <= block_last;
-      res_entry <= result;
-    end
-  end
-
-  assign res_valid  = result_valid;
-  assign res_keep   = (res_entry[9:3] != ERROR_EMPTY);
-  assign res_tag    = pf_field_tag;
-  assign res_width  = field_width;
-  assign res_height = field_height;
-
-  // The result register is loaded only when empty, so it holds for the
-  // two edges after its load and also serves as the write data.
   assign bg_wr_row   = res_row;
   assign bg_wr_col   = res_col;
   assign bg_wr_entry = res_entry;
@@ -297,9 +376,9 @@ module bvt_update
       window_hold <= 1'b0;
     end else if (flush) begin
       window_hold <= 1'b0;
-    end else if (accept && blk_sof) begin
+    end else if (field_start) begin
       window_hold <= 1'b1;
-    end else if (advance && block_sof) begin
+    end else if (aged_move && aged_sof) begin
       window_hold <= 1'b0;
     end
   end
@@ -311,7 +390,7 @@ module bvt_update
       win_last  <= '0;
     end else if (flush) begin
       win_valid <= 1'b0;
-    end else if (accept && blk_sof) begin
+    end else if (field_start) begin
       win_valid <= 1'b0;
     end else if (bg_wr_valid && !window_hold) begin
       if (res_last) begin
