@@ -106,8 +106,10 @@ Address Name       Bits   Reset   Range           Function
 2.3 Acceptance and rate
 -----------------------
 
-me_ready is a register. The block accepts a configuration packet in any
-cycle in which me_ready is high. It takes one block every two cycles, so an
+me_ready is a register. It falls at the edge after the update unit starts
+to wait, for a prefetched beat or for the project unit (for example while a
+source row waits for its ring rows), and stays low until the wait ends. The
+block accepts a configuration packet in any cycle in which me_ready is high. It takes one block every two cycles, so an
 estimator that offers a block every two cycles is never held back within a
 field or across a field boundary, provided the fabric keeps up. me_ready is
 low while a source row waits for its ring rows, while null blocks are

@@ -604,10 +604,13 @@ south edge under the middle region. Signals route on Metal1 to Metal5.
 10.2 Power grid
 ---------------
 
-VDD and VSS use Metal1 followpins, horizontal Metal5 stripes and vertical
-TopMetal1 stripes, which are the block's supply pins. Every macro gets Metal5
-stripes across its Metal4 VDD!, VDDARRAY! and VSS! pins, and VDDARRAY! joins
-VDD. TopMetal2 is left to the chip. The static drop limit is 3% of the supply
+VDD and VSS use Metal1 followpins and vertical TopMetal1 stripes, 5 um wide
+at a 75.6 um pitch, which are the block's supply pins. The rails join the
+TopMetal1 stripes through via stacks. Horizontal Metal5 stripes would run
+parallel to the rails and block those stacks, so in the core Metal5 is left
+to signals. Every macro gets horizontal Metal5 stripes, 2 um wide at a 20 um
+pitch, across its Metal4 VDD!, VDDARRAY! and VSS! pins, joined to TopMetal1
+above, and VDDARRAY! joins VDD. TopMetal2 is left to the chip. The static drop limit is 3% of the supply
 on each rail, 36 mV at the typical 1.2 V corner.
 
 10.3 Timing budget

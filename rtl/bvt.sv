@@ -42,6 +42,7 @@ module bvt #(
   logic prefetch_hold;
   logic flush;
   logic init_done;
+  logic update_wait;
   logic ready_enable;
 
   // ingress to update
@@ -155,7 +156,11 @@ module bvt #(
   );
 
   assign flush        = egress_hold | prefetch_hold;
-  assign ready_enable = ~flush & init_done;
+
+  // me_ready falls at the edge after the update starts to wait for a beat
+  // or for the project unit, so no block waits behind a stall unannounced.
+  assign update_wait  = (pf_ready & ~pf_valid) | (res_valid & ~res_ready);
+  assign ready_enable = ~flush & init_done & ~update_wait;
 
   // ---------------------------------------------------------------------------
   // Estimator side

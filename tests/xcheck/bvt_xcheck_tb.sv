@@ -81,7 +81,7 @@ module bvt_xcheck_tb;
   always @(posedge clk_core) begin
     if (checking) begin
       core_checks++;
-      if ($isunknown({me_ready, ip_rsp_valid})) begin
+      if ($isunknown(me_ready) || $isunknown(ip_rsp_valid)) begin
         unknowns++;
         $display("XCHECK unknown core control output at %0t: me_ready=%b ip_rsp_valid=%b", $time, me_ready, ip_rsp_valid);
       end
@@ -91,7 +91,7 @@ module bvt_xcheck_tb;
   always @(posedge clk_fab) begin
     if (checking) begin
       fab_checks++;
-      if ($isunknown({fab_rd_ready, fab_wr_valid, fab_wr_valid & fab_wr_last})) begin
+      if ($isunknown(fab_rd_ready) || $isunknown(fab_wr_valid) || (fab_wr_valid === 1'b1 && $isunknown(fab_wr_last))) begin
         unknowns++;
         $display("XCHECK unknown fabric control output at %0t: fab_rd_ready=%b fab_wr_valid=%b fab_wr_last=%b", $time, fab_rd_ready, fab_wr_valid, fab_wr_last);
       end
