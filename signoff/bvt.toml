@@ -49,3 +49,13 @@ reason = "frames on the fabric read stream are found by their header beats"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ============================================================================
+# Own checks, seen to fail on a planted fault
+# ============================================================================
+
+[[fault]]
+name    = "phase_without_reset"
+patch   = "tests/faults/xcheck_phase_without_reset.patch"
+command = "scripts/run_xcheck.sh"
+says    = "XCHECK unknown core control output"

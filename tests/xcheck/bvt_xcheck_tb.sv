@@ -126,6 +126,12 @@ module bvt_xcheck_tb;
     @(posedge clk_core);
     while (me_ready !== 1'b1) @(posedge clk_core);
 
+    // no fabric model here, so no field waits for a previous frame
+    @(negedge clk_core);
+    me_data  = {1'b1, 3'd0, 4'd6, 48'd0, 16'd0};
+    @(posedge clk_core);
+    while (me_ready !== 1'b1) @(posedge clk_core);
+
     for (int step = 0; step < 24; step++) begin
       @(negedge clk_core);
       me_valid     = 1'b1;
