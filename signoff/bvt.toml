@@ -25,6 +25,56 @@ name = "shift"
 sdc  = ["constraints/bvt_shift.sdc"]
 
 # ============================================================================
+# Ports outside the locked functional budgets
+# ============================================================================
+
+# Scan ports shift at 25 MHz and get 40% of the period on each side.
+[[timing.port]]
+name       = "scan_*"
+input_pct  = [0, 40]
+output_pct = [0, 40]
+driver     = "sg13g2_buf_2"
+load_ff    = 20
+
+# Functional ports keep their budgets while the chains shift.
+[[timing.port]]
+name      = "me_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "ip_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.7]
+output_ns = [0.0, 3.7]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+[[timing.port]]
+name      = "fab_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# Clock, reset and test inputs carry no budget, only the driver.
+[[timing.port]]
+name   = "clk_*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "rst_*"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name   = "test_mode"
+driver = "sg13g2_buf_2"
+
+# ============================================================================
 # Scan
 # ============================================================================
 

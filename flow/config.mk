@@ -1,0 +1,104 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# OpenROAD flow settings of the bvt block
+# ----------------------------------------------------------------------------
+
+BVT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export BVT_ROOT
+export FLOW_DIR = $(BVT_ROOT)/flow
+
+export DESIGN_NAME     = bvt
+export DESIGN_NICKNAME = bvt
+export PLATFORM        = ihp-sg13g2
+
+export NUM_CORES       = 8
+
+# ----------------------------------------------------------------------------
+# Design files
+# ----------------------------------------------------------------------------
+
+RTL_PACKAGE = $(BVT_ROOT)/rtl/bvt_pkg.sv
+export VERILOG_FILES ?= $(RTL_PACKAGE) \
+                        $(filter-out $(RTL_PACKAGE),$(sort $(wildcard $(BVT_ROOT)/rtl/*.sv)))
+
+export SDC_FILE      = $(BVT_ROOT)/constraints/bvt_func.sdc
+# SDC_FILE is cleared after synthesis, and the clock tree hook reads it again
+export BVT_SDC_FILE  = $(SDC_FILE)
+# scan_en and test_mode stay free in the flow (see the constraints)
+export FLOW_SCAN_FREE = 1
+
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+
+# pad views stay out of a block
+export LOAD_ADDITIONAL_FILES = 0
+
+export CORNERS         = slow fast
+export LIB_FILES       = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND     = slang
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+export REMOVE_ABC_BUFFERS     = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# the core stands 20 um inside the die, on the site and row grid
+export DIE_AREA  = 0 0 2340 1560
+export CORE_AREA = 20.16 22.68 2319.84 1538.46
+
+export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl
+# macros, keep-outs and pins; as a footprint it also keeps the stock pin placer out
+export FOOTPRINT_TCL      = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export TAPCELL_TCL        = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL       = $(FLOW_DIR)/pdn_check.tcl
+
+# the macro placer only sees fixed macros; its halo is kept at the back-edge value
+export MACRO_PLACE_HALO = 1 1
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/place_report.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.03
+export SETUP_SLACK_MARGIN     = 0.0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

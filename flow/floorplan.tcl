@@ -1,0 +1,177 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl
+# Macro pairs, keep-outs and pin sides of bvt
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Macro pairs
+# ----------------------------------------------------------------------------
+
+# Each pair faces its pins across the channel: the lower macro is mirrored
+# (MX, pins up) and the upper one stays upright (R0, pins down).
+set macro_width    702.83
+set macro_height   136.97
+set channel_height 80.0
+set pair_gap       20.0
+set pair_height    [expr {2 * $macro_height + $channel_height}]
+
+set column_p_x 330.0
+set column_q_x 1310.0
+
+# keep-out in um: pin edge and the other three edges
+set pin_edge_halo  6.0
+set back_edge_halo 1.0
+
+# The netlist keeps the escaped brackets of generate blocks in instance
+# names, so macros are looked up by their plain hierarchical name.
+proc find_macro {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string map {\\ {}} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  utl::error FLW 901 "macro $name not found"
+}
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# lower macro, upper macro, x and y of the pair in um
+set pairs {}
+for {set bank 0} {$bank < 4} {incr bank} {
+  lappend pairs "u_scatter_bank_${bank}.gen_candidate\[0\].u_sram.u_macro" \
+                "u_scatter_bank_${bank}.gen_candidate\[1\].u_sram.u_macro" \
+                $column_p_x [expr {42.0 + $bank * ($pair_height + $pair_gap)}]
+}
+
+# Column Q holds the prefetch pair under the fabric pins, and the background
+# banks by row parity, so that each pair serves one row of a lookup
+# neighbourhood.
+lappend pairs "u_prefetch.gen_candidate\[0\].u_sram.u_macro" \
+              "u_prefetch.gen_candidate\[1\].u_sram.u_macro" \
+              $column_q_x 42.0
+lappend pairs "u_background.gen_bank\[0\].u_sram.u_macro" \
+              "u_background.gen_bank\[1\].u_sram.u_macro" \
+              $column_q_x 790.0
+lappend pairs "u_background.gen_bank\[2\].u_sram.u_macro" \
+              "u_background.gen_bank\[3\].u_sram.u_macro" \
+              $column_q_x [expr {790.0 + $pair_height + $pair_gap}]
+
+# The database keeps a halo as a normalized box, which cannot hold a deeper
+# keep-out at the bottom than at the top. Every macro therefore gets the
+# back-edge halo on all sides, and a hard placement blockage covers the
+# deeper keep-out along its pin edge. FIRM is the database name of a DEF
+# FIXED placement.
+foreach {lower_name upper_name x y} $pairs {
+  set lower [find_macro $lower_name]
+  $lower setOrient MX
+  $lower setLocation [um $x] [um $y]
+
+  set upper [find_macro $upper_name]
+  $upper setOrient R0
+  $upper setLocation [um $x] [um [expr {$y + $macro_height + $channel_height}]]
+
+  set lower_pin_edge [expr {$y + $macro_height}]
+  set upper_pin_edge [expr {$y + $macro_height + $channel_height}]
+  set x_low  [um [expr {$x - $back_edge_halo}]]
+  set x_high [um [expr {$x + $macro_width + $back_edge_halo}]]
+  odb::dbBlockage_create $block $x_low [um $lower_pin_edge] $x_high [um [expr {$lower_pin_edge + $pin_edge_halo}]]
+  odb::dbBlockage_create $block $x_low [um [expr {$upper_pin_edge - $pin_edge_halo}]] $x_high [um $upper_pin_edge]
+
+  foreach inst [list $lower $upper] {
+    $inst setPlacementStatus FIRM
+    odb::dbBox_create $inst [um $back_edge_halo] [um $back_edge_halo] [um $back_edge_halo] [um $back_edge_halo]
+  }
+}
+
+# every macro placed, on the manufacturing grid, inside the core and apart
+set grid  [[[ord::get_db] getTech] getManufacturingGrid]
+set core  [$block getCoreArea]
+set boxes {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {[$inst getPlacementStatus] ne "FIRM"} {
+    utl::error FLW 903 "macro $name has no place in the floorplan"
+  }
+  if {[$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+    utl::error FLW 906 "macro $name is off the manufacturing grid"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    utl::error FLW 907 "macro $name reaches outside the core"
+  }
+  foreach other $boxes {
+    if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax] && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+      utl::error FLW 908 "macro $name overlaps another macro"
+    }
+  }
+  lappend boxes $box
+}
+utl::info FLW 904 "placed [llength $boxes] macros in pairs"
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc bus_bits {name width} {
+  set bits {}
+  for {set bit 0} {$bit < $width} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+set west_pins [concat me_valid me_ready [bus_bits me_data 72]]
+
+set east_pins [concat ip_req_valid [bus_bits ip_req_x 9] [bus_bits ip_req_y 9] \
+                      ip_rsp_valid [bus_bits ip_rsp_vector 22] [bus_bits ip_rsp_error 7] \
+                      [bus_bits ip_rsp_confidence 4]]
+
+# the clocks sit in the middle of the south group, between the two fabric streams
+set south_pins [concat fab_rd_valid fab_rd_ready fab_rd_last [bus_bits fab_rd_data 64] \
+                       rst_fab_n clk_fab clk_core rst_core_n test_mode scan_en \
+                       [bus_bits scan_in 9] [bus_bits scan_out 9] \
+                       fab_wr_valid fab_wr_ready fab_wr_last [bus_bits fab_wr_data 64]]
+
+set all_pins [concat $west_pins $east_pins $south_pins]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[lsearch -exact $all_pins [$bterm getName]] < 0} {
+    utl::error FLW 905 "port [$bterm getName] has no side in the floorplan"
+  }
+}
+
+# Pins are spread evenly over their span, each centred on a routing track:
+# Metal2 at a 0.48 um pitch on the south edge, Metal3 at 0.42 um on the
+# west and east edges. The estimator and interpolator pins take the middle
+# 600 um of their edges, level with the middle of the macro columns.
+proc spread_pins {names edge low high} {
+  set die  [[ord::get_db_block] getDieArea]
+  set die_width  [expr {[$die xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set pitch [expr {($high - $low) / [llength $names]}]
+  set index 0
+  foreach name $names {
+    set along [expr {$low + ($index + 0.5) * $pitch}]
+    if {$edge eq "south"} {
+      set x [expr {round($along / 0.48) * 0.48}]
+      place_pin -pin_name $name -layer Metal2 -location [list $x 0.36] -pin_size {0.2 0.72}
+    } else {
+      set y [expr {round($along / 0.42) * 0.42}]
+      set x [expr {$edge eq "west" ? 0.36 : $die_width - 0.36}]
+      place_pin -pin_name $name -layer Metal3 -location [list $x $y] -pin_size {0.72 0.2}
+    }
+    incr index
+  }
+}
+
+spread_pins $west_pins  west  480.0  1080.0
+spread_pins $east_pins  east  480.0  1080.0
+spread_pins $south_pins south 1036.0 1307.0
