@@ -16,7 +16,7 @@ CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_flo
 
 .PHONY: synth synth-cells floorplan place cts route final \
         check-floorplan check-floorplan-bad ci-flow ci clean-flow \
-        bench mutants xcheck early signoff
+        bench mutants xcheck early signoff scan-sim scan-sim-bad
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -84,8 +84,25 @@ xcheck:
 early: ci-flow
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff_early
 
+scan-sim:
+	scripts/run_scan_sim.sh
+
+# one scan link opened halfway along chain 3 must fail the shift check
+scan-sim-bad:
+	mkdir -p build/scan/fault
+	SCAN_FAULT_INPUT=$(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb)) \
+	  SCAN_FAULT_OUTPUT=build/scan/fault/broken_chain.odb \
+	  openroad -no_init -no_splash -exit tests/faults/scan_broken_chain.tcl
+	! SCAN_BUILD=build/scan/fault/sim scripts/run_scan_sim.sh build/scan/fault/broken_chain.odb
+
+# the whole sign-off run, then the project's own checks on the final database
 signoff: final
 	$(SIGNOFF) -j 8
+	scripts/run_xcheck.sh
+	scripts/run_scan_sim.sh $(RESULTS)/6_final.odb
+	$(MAKE) check-floorplan
+	CHECK_DATABASE=$(RESULTS)/6_final.odb $(MAKE) check-utilization
+	CHECK_DATABASE=$(RESULTS)/6_final.odb $(MAKE) check-clocks
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -100,3 +117,102 @@ ci:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# ----------------------------------------------------------------------------
+# Physical checks
+# ----------------------------------------------------------------------------
+
+CHECKS         := $(CURDIR)/build/checks
+OPENROAD_CHECK  = openroad -no_init -no_splash -threads 4 -exit
+FAULT_BASE      = $(RESULTS)/4_cts.odb
+
+.PHONY: check-utilization check-utilization-bad check-clocks check-clocks-bad
+
+# both run on CHECK_DATABASE, or else on the newest built database
+check-utilization:
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD_CHECK) scripts/check_utilization.tcl
+
+check-clocks:
+	FLOW_HOME=$(FLOW_HOME) $(OPENROAD_CHECK) scripts/check_clocks.tcl
+
+# a core cut to 85% of its height, and 4000 more hold cells
+check-utilization-bad:
+	mkdir -p $(CHECKS)
+	FAULT_INPUT=$(FAULT_BASE) FAULT_OUTPUT=$(CHECKS)/shrink_core.odb \
+	  $(OPENROAD_CHECK) tests/faults/shrink_core.tcl
+	! CHECK_DATABASE=$(CHECKS)/shrink_core.odb $(OPENROAD_CHECK) scripts/check_utilization.tcl \
+	  > $(CHECKS)/shrink_core.log
+	grep -v '^\[INFO' $(CHECKS)/shrink_core.log
+	grep -q '^FAIL  utilization' $(CHECKS)/shrink_core.log
+	FAULT_INPUT=$(FAULT_BASE) FAULT_OUTPUT=$(CHECKS)/extra_hold_cells.odb \
+	  $(OPENROAD_CHECK) tests/faults/extra_hold_cells.tcl
+	! CHECK_DATABASE=$(CHECKS)/extra_hold_cells.odb $(OPENROAD_CHECK) scripts/check_utilization.tcl \
+	  > $(CHECKS)/extra_hold_cells.log
+	grep -v '^\[INFO' $(CHECKS)/extra_hold_cells.log
+	grep -q '^FAIL  hold buffer share' $(CHECKS)/extra_hold_cells.log
+
+# The macro read clocks already miss, so the fault must turn the fabric
+# interface, which passes, into a miss.
+check-clocks-bad:
+	mkdir -p $(CHECKS)
+	FAULT_INPUT=$(FAULT_BASE) FAULT_OUTPUT=$(CHECKS)/delay_fabric_register_clock.odb \
+	  $(OPENROAD_CHECK) tests/faults/delay_fabric_register_clock.tcl
+	! CHECK_DATABASE=$(CHECKS)/delay_fabric_register_clock.odb FLOW_HOME=$(FLOW_HOME) \
+	  $(OPENROAD_CHECK) scripts/check_clocks.tcl > $(CHECKS)/delay_fabric_register_clock.log
+	grep -v '^\[INFO' $(CHECKS)/delay_fabric_register_clock.log
+	grep -q '^FAIL  fabric' $(CHECKS)/delay_fabric_register_clock.log
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+VIEWS          := $(CURDIR)/build/views
+VIEWS_SCRIPTS  := $(CURDIR)/flow/views
+VIEWS_DATABASE := $(firstword $(shell ls -t $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb) 2>/dev/null))
+
+# one thread a session, so that make -j4 stays within four
+OPENROAD_VIEWS = BVT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) VIEWS_DATABASE=$(VIEWS_DATABASE) \
+                 openroad -no_init -no_splash -threads 1 -exit
+
+VIEW_FILES = $(addprefix $(VIEWS)/,bvt.lef bvt.v bvt.spef bvt_slow.lib bvt_typ.lib bvt_fast.lib \
+                                    bvt_func.sdc bvt_shift.sdc bvt_pins.csv bvt.gds)
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+
+$(VIEWS):
+	test -n "$(VIEWS_DATABASE)"
+	mkdir -p $@
+
+$(VIEWS)/bvt.gds: $(wildcard $(RESULTS)/6_final.gds) | $(VIEWS)
+	test -f $(RESULTS)/6_final.gds
+	cp $(RESULTS)/6_final.gds $@
+
+$(VIEWS)/bvt.lef: $(VIEWS_DATABASE) $(VIEWS_SCRIPTS)/write_abstract.tcl | $(VIEWS)
+	VIEWS_OUTPUT=$@ $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_abstract.tcl
+
+$(VIEWS)/bvt.v: $(VIEWS_DATABASE) $(VIEWS_SCRIPTS)/write_netlist.tcl | $(VIEWS)
+	VIEWS_OUTPUT=$@ $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_netlist.tcl
+
+$(VIEWS)/bvt_pins.csv: $(VIEWS_DATABASE) $(VIEWS_SCRIPTS)/write_pins.tcl | $(VIEWS)
+	VIEWS_OUTPUT=$@ $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_pins.tcl
+
+# the flow's extraction where the block is finished
+$(VIEWS)/bvt.spef: $(VIEWS_DATABASE) $(VIEWS_SCRIPTS)/write_parasitics.tcl | $(VIEWS)
+	if [ "$(notdir $(VIEWS_DATABASE))" = 6_final.odb ] && [ -f $(RESULTS)/6_final.spef ]; then \
+	  cp $(RESULTS)/6_final.spef $@; \
+	else \
+	  VIEWS_OUTPUT=$@ $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_parasitics.tcl; \
+	fi
+
+# each corner in a session of its own, or the fast view gets slow arcs
+$(VIEWS)/bvt_%.lib: $(VIEWS)/bvt.spef $(VIEWS_SCRIPTS)/write_timing.tcl $(VIEWS_SCRIPTS)/load_design.tcl \
+                    constraints/bvt_func.sdc constraints/bvt_common.tcl
+	VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SPEF=$< VIEWS_OUTPUT=$@ \
+	  $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_timing.tcl
+
+$(VIEWS)/bvt_%.sdc: $(VIEWS)/bvt.spef $(VIEWS_SCRIPTS)/write_constraints.tcl $(VIEWS_SCRIPTS)/load_design.tcl \
+                    constraints/bvt_%.sdc constraints/bvt_common.tcl
+	VIEWS_CORNER=slow VIEWS_MODE=$* VIEWS_SPEF=$< VIEWS_OUTPUT=$@ \
+	  $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_constraints.tcl

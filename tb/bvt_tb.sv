@@ -22,6 +22,8 @@ module bvt_tb;
   localparam int  SCRUB_CYCLES       = 480;
   localparam int  FABRIC_RESET_REACH = 6;
   localparam int  CORE_RESET_REACH   = 5;
+  localparam int  SYNC_STAGES        = 2;
+  localparam real EDGE_MARGIN        = 0.05;
   localparam int  RESET_CYCLES       = 40;
   localparam real FABRIC_PERIOD      = 7.5;
   localparam real FABRIC_PHASE       = 2.9;
@@ -118,6 +120,7 @@ module bvt_tb;
   longint            answer_from_edge;
   longint            core_release_edge;
   longint            core_fall_fabric_edge;
+  longint            core_seen_fabric_edge;
   longint            fabric_fall_core_edge;
 
   // estimator stream
@@ -218,6 +221,11 @@ module bvt_tb;
     bit             block_taken;
 
     at_edge = core_edge;
+
+    // With blocks offered every two cycles and the fabric keeping up, no
+    // block of the burst waits, within a field or across a field boundary.
+    if (measuring && burst_blocks > 0 && offering && !offered[71] && !me_ready_seen)
+      fail($sformatf("block %0d of the full-rate burst held back by me_ready", burst_blocks));
 
     block_taken = 1'b0;
     if (offering && me_ready_seen) begin
@@ -374,6 +382,16 @@ module bvt_tb;
         {fab_wr_valid, fab_wr_data, fab_wr_last} !== {1'b1, write_data_seen, write_last_seen})
       fail("fab_wr beat changed or withdrawn before fab_wr_ready");
 
+    // Once the fabric side sees the core flag it loads no word from the FIFO.
+    // Until rst_core_n rises the only beat it may still start is a close beat.
+    if (checks_armed && rst_core_n !== 1'b1 && rst_fab_n === 1'b1 &&
+        at_edge > core_seen_fabric_edge && fab_wr_valid === 1'b1 &&
+        (!write_valid_seen || write_ready_driven) &&
+        {fab_wr_data, fab_wr_last} !== {CLOSE_BEAT, 1'b1})
+      fail($sformatf("fab_wr beat %s started %0d clk_fab edges after rst_core_n fell",
+                     frame_check.beat_text(fab_wr_data, fab_wr_last),
+                     at_edge - core_fall_fabric_edge));
+
     // fabric ports under reset
     if (checks_armed && rst_fab_n !== 1'b1) begin
       if (fab_wr_valid !== 1'b0)
@@ -423,6 +441,10 @@ module bvt_tb;
     answer_from_edge      = 64'h7FFF_FFFF_FFFF_FFFF;
     me_ready_seen         = 1'b0;
     core_fall_fabric_edge = fabric_edge;
+    core_seen_fabric_edge = fabric_edge + SYNC_STAGES;
+    if ($realtime - fabric_edge_time < EDGE_MARGIN ||
+        $realtime - fabric_edge_time > FABRIC_PERIOD - EDGE_MARGIN)
+      core_seen_fabric_edge++;
   end
 
   always @(posedge rst_core_n) begin
@@ -640,23 +662,24 @@ module bvt_tb;
     wait_idle();
   endtask
 
-  // One domain's reset in mid-traffic, four times: both release phases, at a
-  // field boundary and with the fabric streams stalled, each followed by two
-  // complete fields
+  // One domain's reset in mid-traffic, five times: both release phases, at a
+  // field boundary, with the fabric streams stalled and with fab_wr taking a
+  // beat every cycle from a full egress FIFO, each followed by two complete
+  // fields
   task automatic test_reset(bit core_domain);
-    int offsets [4] = '{230, 270, 160, 300};
+    int offsets [5] = '{230, 270, 160, 300, 200};
     lookup_percent    = 60;
     stimulus.gap_max  = 2;
     stimulus.scene_vx = 24;
     stimulus.scene_vy = 20;
     power_up();
 
-    for (int episode = 0; episode < 4; episode++) begin
+    for (int episode = 0; episode < 5; episode++) begin
       int     phase;
       longint start;
       phase               = episode % 2;
-      write_ready_percent = episode >= 2 ? 70 : 100;
-      read_valid_percent  = episode >= 2 ? 60 : 100;
+      write_ready_percent = episode == 2 || episode == 3 ? 70 : 100;
+      read_valid_percent  = episode == 2 || episode == 3 ? 60 : 100;
       stall_burst_percent = episode == 3 ? 1 : 0;
       stimulus.configure_field(16, 10, 1'b1);
       stimulus.push_field(16, 10, STYLE_SCENE);
@@ -669,7 +692,18 @@ module bvt_tb;
       write_hold = 1'b1;
       read_hold  = core_domain;
       repeat (3) @(posedge clk_fab);
-      if (core_domain) begin
+
+      // fill the egress FIFO, then take a fab_wr beat every cycle into the reset
+      if (episode == 4) begin
+        repeat (60) @(posedge clk_fab);
+        write_hold = 1'b0;
+        @(posedge clk_fab);
+        if (core_domain)
+          assert_core_reset();
+        else
+          assert_fabric_reset();
+        flush_packets();
+      end else if (core_domain) begin
         fork
           begin
             repeat (4) @(posedge clk_fab);
@@ -894,6 +928,7 @@ module bvt_tb;
   // Value limits, ageing to the limit, insertion ties, register limits
   task automatic test_limits();
     int vectors [12] = '{1023, -1024, 129, -129, 128, -128, 127, -127, 64, -65, 63, 500};
+    int odd_vy  [6]  = '{1, 3, 33, 63, 65, 127};
     lookup_percent   = 60;
     stimulus.gap_max = 2;
     power_up();
@@ -915,6 +950,31 @@ module bvt_tb;
     for (int field = 0; field < 2; field++)
       for (int block = 0; block < 4; block++)
         stimulus.push_block(block == 0, block % 2 == 1, field == 0 ? 127 : 0, 3 * block, -5, 2, 1);
+    wait_idle();
+
+    // Second candidate kept once the first ages out. Row 1 of the first
+    // field gives every block of row 1 an entry of age 1 in the second field,
+    // whose row 0 adds a younger entry with a higher error and an odd vy.
+    // In the third field only that younger entry survives AGE_LIMIT 1.
+    stimulus.configure_field(6, 4, 1'b1);
+    stimulus.push_config(REGISTER_FG_HIGH, 64);
+    stimulus.push_config(REGISTER_BG_LOW, 40);
+    stimulus.push_config(REGISTER_AGE_LIMIT, 1);
+    stimulus.push_config(REGISTER_AGE_STEP, 3);
+    for (int field = 0; field < 3; field++) begin
+      for (int row = 0; row < 4; row++) begin
+        for (int column = 0; column < 6; column++) begin
+          bit start;
+          start = row == 0 && column == 0;
+          if (field == 0 && row == 1)
+            stimulus.push_block(start, column == 5, 127, 0, 0, 5 + column, 1);
+          else if (field == 1 && row == 0)
+            stimulus.push_block(start, column == 5, 127, 0, odd_vy[column], 20 + column, 1);
+          else
+            stimulus.push_block(start, column == 5, 0, 0, 0, 127, 1);
+        end
+      end
+    end
     wait_idle();
 
     // extreme vectors and errors, everything but error 127 confirmed
@@ -1014,6 +1074,7 @@ module bvt_tb;
     answer_from_edge      = 64'h7FFF_FFFF_FFFF_FFFF;
     core_release_edge     = 0;
     core_fall_fabric_edge = 0;
+    core_seen_fabric_edge = 0;
     fabric_fall_core_edge = 0;
     have_next             = 1'b0;
     gap_left              = 0;
