@@ -253,12 +253,14 @@ Edge      Step
 t         request registered (target, entry, address)
 t+1       port A reads the address (insertion read)
 t+2       read data registered at the macro outputs
-t+3       merged list registered
+t+3       merge sources and choices registered
 t+4       port B writes the merged list (insertion write)
 ========= =========================================================
 
-The request of the next slot to the same address reads at t+3, before the
-write at t+4 lands. The bank therefore forwards its merged-list register into
+At t+3 the bank registers the list, the entry and three choice bits, so the
+merged words that port B writes at t+4 are one select level after those
+registers. The request of the next slot to the same address reads at t+3,
+before the write at t+4 lands. The bank therefore forwards its merged-list register into
 the merge in place of the read data when the two requests have the same
 address. Forwarding is qualified by a valid bit of the previous slot's
 request, which is cleared when its write lands, so a stale register never
@@ -652,5 +654,9 @@ at RTL freeze from the measured cell area.
 11 Sizing record
 ================
 
-The cell count at first synthesis and the choice of CANDIDATES are recorded
-in the run records. CANDIDATES is 2, which gives the 14 macros of the plan.
+The first synthesis of the full design gave 24,027 cells with the 14 macros,
+or 22,284 without the buffers that ABC inserts (run 01). CANDIDATES = 1 would
+remove four scatter macros and the second list position, moving the design
+further from the planned 30,000 instances and 14 macros, so CANDIDATES is 2.
+After the timing fixes of run 02 synthesis gives 23,653 cells and 4,398
+flip-flops.

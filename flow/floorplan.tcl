@@ -87,6 +87,37 @@ foreach {lower_name upper_name x y} $pairs {
   }
 }
 
+# ----------------------------------------------------------------------------
+# Gaps between back-to-back macros
+# ----------------------------------------------------------------------------
+
+# Macro columns block Metal1 to Metal4, so a cell standing in the 20 um gap
+# between two pairs, or between a pair and the core edge, can reach its
+# fanout only across a macro. These strips are closed to placement.
+set narrow_gap [um 40.0]
+set core_box   [$block getCoreArea]
+foreach column_x [list $column_p_x $column_q_x] {
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == [um $column_x]} {
+      lappend spans [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+    }
+  }
+  set spans [lsort -integer -index 0 $spans]
+  set edges [list [$core_box yMin]]
+  foreach span $spans {
+    lappend edges [lindex $span 0] [lindex $span 1]
+  }
+  lappend edges [$core_box yMax]
+  set x_low  [um [expr {$column_x - $back_edge_halo}]]
+  set x_high [um [expr {$column_x + $macro_width + $back_edge_halo}]]
+  foreach {gap_low gap_high} $edges {
+    if {$gap_high > $gap_low && $gap_high - $gap_low < $narrow_gap} {
+      odb::dbBlockage_create $block $x_low $gap_low $x_high $gap_high
+    }
+  }
+}
+
 # every macro placed, on the manufacturing grid, inside the core and apart
 set grid  [[[ord::get_db] getTech] getManufacturingGrid]
 set core  [$block getCoreArea]
