@@ -7,9 +7,13 @@ include = "signoff/bvt.limits.toml"
 design  = "design.json"
 patience = 4
 
+# the final database by default; an earlier stage with -D stage=4_cts
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/bvt/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/bvt/base/6_final.odb"
+odb   = "build/flow/results/ihp-sg13g2/bvt/base/$stage.odb"
 gds   = "build/flow/results/ihp-sg13g2/bvt/base/6_final.gds"
 
 # ============================================================================
@@ -92,6 +96,45 @@ reason = "scan chains are stitched by the flow after global placement"
 what   = "unread_input"
 names  = ["fab_rd_last"]
 reason = "frames on the fabric read stream are found by their header beats"
+
+[[allow]]
+what   = "unread_input"
+names  = ["me_data[36]", "me_data[37]", "me_data[38]", "me_data[39]", "me_data[40]", "me_data[41]", "me_data[42]", "me_data[43]", "me_data[44]", "me_data[45]", "me_data[46]", "me_data[47]", "me_data[48]", "me_data[49]", "me_data[50]", "me_data[51]", "me_data[52]", "me_data[53]", "me_data[54]", "me_data[55]", "me_data[56]", "me_data[57]"]
+reason = "the foreground vector travels in the block packet, but only the foreground error enters the update rule"
+
+[[allow]]
+what   = "unread_input"
+names  = ["me_data[58]", "me_data[59]", "me_data[60]", "me_data[61]", "me_data[62]", "me_data[63]", "me_data[68]"]
+reason = "bits that both packet types leave unused"
+
+# ============================================================================
+# Clock domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_fab_n"]
+to     = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2", "u_fab_reset_sync.stage1", "u_fab_reset_sync.stage2"]
+reason = "each reset pin is asserted asynchronously and released through the two-flop reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress.write_pointer_gray", "u_egress.write_pointer[3]", "u_egress.read_pointer_gray", "u_egress.read_pointer[3]",
+          "u_prefetch.write_pointer_gray", "u_prefetch.read_pointer_gray"]
+reason = "Gray-coded FIFO pointers, each bit into a two-flop synchronizer; the top bit of the egress pointers is shared by the binary and Gray registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_egress.u_core_reset.flag", "u_egress.u_fab_reset.flag", "u_prefetch.u_core_reset.flag", "u_prefetch.u_fab_reset.flag",
+          "u_fab_reset_sync.stage2"]
+reason = "crossing reset flags of the handshake, and the fabric reset state that clears the field tag counter, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_egress.gen_word[*].stored_beat", "u_egress.gen_word[*].stored_last", "u_egress.gen_word[*].stored_header"]
+to     = ["u_egress.fab_wr_data", "u_egress.fab_wr_last", "u_egress.beat_header"]
+reason = "egress FIFO words, read only after the synchronized write pointer shows them written"
 
 # ============================================================================
 # Macros
