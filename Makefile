@@ -16,7 +16,7 @@ CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_flo
 
 .PHONY: synth synth-cells floorplan place cts route final \
         check-floorplan check-floorplan-bad ci-flow ci clean-flow \
-        bench mutants xcheck early signoff scan-sim scan-sim-bad
+        bench mutants xcheck early signoff scan-sim scan-sim-bad picture
 
 # ----------------------------------------------------------------------------
 # Flow stages
@@ -86,6 +86,12 @@ early: ci-flow
 
 scan-sim:
 	scripts/run_scan_sim.sh
+
+# the floorplan picture of the README, from the final database
+picture:
+	PICTURE_DATABASE=$(RESULTS)/6_final.odb PICTURE_BOXES=build/picture_boxes.txt \
+	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture_boxes.txt runs/layout.png
 
 # one scan link opened halfway along chain 3 must fail the shift check
 scan-sim-bad:
