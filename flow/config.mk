@@ -80,6 +80,11 @@ export MAX_ROUTING_LAYER = Metal5
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY          = 0.60
+
+# Repair aims 30% under the 1.2 ns transition limit and 20% under the
+# capacitance limits, because routed nets come out longer than estimated.
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/post_global_place.tcl
@@ -94,7 +99,10 @@ export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.03
+
+# Extracted parasitics at sign-off moved SRAM input hold by up to 0.26 ns
+# against the placement estimate, so hold is repaired with 0.08 ns in hand.
+export HOLD_SLACK_MARGIN      = 0.08
 export SETUP_SLACK_MARGIN     = 0.0
 
 # ----------------------------------------------------------------------------
@@ -102,3 +110,4 @@ export SETUP_SLACK_MARGIN     = 0.0
 # ----------------------------------------------------------------------------
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl

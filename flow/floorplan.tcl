@@ -20,9 +20,12 @@ set pair_height    [expr {2 * $macro_height + $channel_height}]
 set column_p_x 330.0
 set column_q_x 1310.0
 
-# keep-out in um: pin edge and the other three edges
+# keep-out in um: pin edge, back edge and the two side edges. The sides
+# keep the cells' n-wells 5 um from the macro's, over the kit's 1.8 um
+# p-well and 3.2 um buried-layer spacings.
 set pin_edge_halo  6.0
 set back_edge_halo 1.0
+set side_halo      5.0
 
 # The netlist keeps the escaped brackets of generate blocks in instance
 # names, so macros are looked up by their plain hierarchical name.
@@ -62,8 +65,9 @@ lappend pairs "u_background.gen_bank\[2\].u_sram.u_macro" \
 
 # The database keeps a halo as a normalized box, which cannot hold a deeper
 # keep-out at the bottom than at the top. Every macro therefore gets the
-# back-edge halo on all sides, and a hard placement blockage covers the
-# deeper keep-out along its pin edge. FIRM is the database name of a DEF
+# back-edge halo on its top and bottom and the side halo left and right,
+# and a hard placement blockage covers the deeper keep-out along its pin
+# edge. FIRM is the database name of a DEF
 # FIXED placement.
 foreach {lower_name upper_name x y} $pairs {
   set lower [find_macro $lower_name]
@@ -83,7 +87,7 @@ foreach {lower_name upper_name x y} $pairs {
 
   foreach inst [list $lower $upper] {
     $inst setPlacementStatus FIRM
-    odb::dbBox_create $inst [um $back_edge_halo] [um $back_edge_halo] [um $back_edge_halo] [um $back_edge_halo]
+    odb::dbBox_create $inst [um $side_halo] [um $back_edge_halo] [um $side_halo] [um $back_edge_halo]
   }
 }
 

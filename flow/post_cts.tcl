@@ -9,9 +9,43 @@ set block [ord::get_db_block]
 # SRAM read clocks
 # ----------------------------------------------------------------------------
 
-# Each read port's clock pin gets a buffer of its own on the net that feeds
-# the leaf buffer of its capture flip-flops, so macro and captures sit one
-# buffer below the same tree node.
+# The clock net of a register in the fan-in of a pin, searched breadth
+# first through at most eight levels of gates.
+proc launching_clock {iterm} {
+  set frontier [list [$iterm getNet]]
+  set seen {}
+  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach candidate [$net getITerms] {
+        if {![$candidate isOutputSignal]} {
+          continue
+        }
+        set inst [$candidate getInst]
+        set clock [$inst findITerm CLK]
+        if {$clock ne "NULL" && [$inst findITerm GATE] eq "NULL"} {
+          return [$clock getNet]
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return ""
+}
+
+# Each macro clock pin gets a buffer of its own on the net that feeds the
+# leaf buffer of the registers it talks to: the capture flip-flops of a read
+# port, the register behind DIN[0] of a write port. Macro and registers then
+# sit one buffer below the same tree node, and each pin sees a sharp edge.
 foreach entry $::read_clock_pins {
   lassign $entry macro port
   set clock_pin [$macro findITerm ${port}_CLK]
@@ -33,7 +67,10 @@ foreach entry $::read_clock_pins {
     }
   }
   if {$leaf eq ""} {
-    utl::error FLW 951 "no capture flip-flop found for [$macro getName] port $port"
+    set leaf [launching_clock [$macro findITerm ${port}_DIN\[0\]]]
+  }
+  if {$leaf eq ""} {
+    utl::error FLW 951 "no register found for the clock of [$macro getName] port $port"
   }
 
   set leaf_driver ""
@@ -66,6 +103,122 @@ foreach entry $::read_clock_pins {
   }
   $buffer setLocation [$pin_box xMin] $y
   $buffer setPlacementStatus PLACED
+
+  # The capture flip-flops of a read port span 665 um and fell on leaves
+  # of different latency. They move, eight at a time in order along the
+  # port, onto new leaf buffers on the same parent net as the pin's buffer,
+  # which keeps pin and captures within the 100 ps of the specification.
+  set captures {}
+  foreach iterm [$macro getITerms] {
+    set dout_net [$iterm getNet]
+    if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || $dout_net eq "NULL"} {
+      continue
+    }
+    foreach load [$dout_net getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        set flop [$load getInst]
+        lappend captures [list [[$flop getBBox] xMin] [[$flop getBBox] yMin] [$flop findITerm CLK]]
+      }
+    }
+  }
+  set captures [lsort -integer -index 0 $captures]
+  set old_leaves {}
+  for {set first 0} {$first < [llength $captures]} {incr first 8} {
+    set group [lrange $captures $first [expr {$first + 7}]]
+    set group_name "${name}_leaf_[expr {$first / 8}]"
+    set leaf_buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${group_name}_buffer]
+    set leaf_net    [odb::dbNet_create $block $group_name]
+    $leaf_net setSigType CLOCK
+    [$leaf_buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+    [$leaf_buffer findITerm X] connect $leaf_net
+    set x 0
+    set y 0
+    foreach member $group {
+      lassign $member member_x member_y clock_iterm
+      lappend old_leaves [$clock_iterm getNet]
+      $clock_iterm disconnect
+      $clock_iterm connect $leaf_net
+      incr x $member_x
+      incr y $member_y
+    }
+    $leaf_buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $leaf_buffer setPlacementStatus PLACED
+  }
+
+  # a leaf left without loads goes
+  foreach old_leaf [lsort -unique $old_leaves] {
+    set remaining 0
+    set old_driver ""
+    foreach iterm [$old_leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set old_driver [$iterm getInst]
+      } else {
+        incr remaining
+      }
+    }
+    if {$remaining == 0 && $old_driver ne "" && [$old_driver findITerm A] ne "NULL"} {
+      odb::dbInst_destroy $old_driver
+      odb::dbNet_destroy $old_leaf
+    }
+  }
+}
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+
+# The tree of a small gated clock can end on one buffer with sixteen
+# leaves, over the kit's fanout limit of 8. Its loads are split by position
+# into groups of eight, each behind a copy of the buffer.
+set fanout_limit 8
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $fanout_limit || [[$driver getInst] findITerm A] eq "NULL"} {
+    continue
+  }
+  set source [$driver getInst]
+  set sorted {}
+  foreach load $loads {
+    set box [[$load getInst] getBBox]
+    lappend sorted [list [$box xMin] [$box yMin] $load]
+  }
+  set sorted [lsort -integer -index 0 [lsort -integer -index 1 $sorted]]
+  set group_count [expr {([llength $sorted] + $fanout_limit - 1) / $fanout_limit}]
+  set group_size [expr {([llength $sorted] + $group_count - 1) / $group_count}]
+  for {set group 0} {$group < $group_count} {incr group} {
+    set members [lrange $sorted [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]]
+    set name [string map {\\ {} [ _ ] _ . _} "[$net getName]_split_$group"]
+    set buffer [odb::dbInst_create $block [$source getMaster] ${name}_buffer]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set x 0
+    set y 0
+    foreach member $members {
+      lassign $member member_x member_y load
+      $load disconnect
+      $load connect $branch
+      incr x $member_x
+      incr y $member_y
+    }
+    $buffer setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 953 "split [$net getName] into $group_count branches of at most $fanout_limit loads"
 }
 global_connect
 detailed_placement

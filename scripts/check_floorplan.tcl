@@ -9,6 +9,7 @@
 set utilization_limit 70.0
 set pin_edge_halo     6.0
 set back_edge_halo    1.0
+set side_halo         5.0
 set south_region      {1033.0 1310.0}
 set routing_layer     Metal5
 set chain_clocks      {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_fab}
@@ -141,8 +142,9 @@ foreach inst $macros {
 
   set halo [$inst getHalo]
   set back [expr {round($back_edge_halo * $dbu)}]
-  if {$halo eq "NULL" || [$halo xMin] != $back || [$halo yMin] != $back || [$halo xMax] != $back || [$halo yMax] != $back} {
-    fail "$name has no $back_edge_halo um halo on every edge"
+  set side [expr {round($side_halo * $dbu)}]
+  if {$halo eq "NULL" || [$halo xMin] != $side || [$halo yMin] != $back || [$halo xMax] != $side || [$halo yMax] != $back} {
+    fail "$name has no $side_halo um side and $back_edge_halo um back halo"
     incr keepout_faults
   }
 
@@ -180,7 +182,7 @@ foreach inst $macros {
   }
 }
 if {$keepout_faults == 0} {
-  pass "[llength $macros] macros in R0 or MX, $back_edge_halo um halos, $pin_edge_halo um pin-edge keep-outs clear"
+  pass "[llength $macros] macros in R0 or MX, $side_halo um side and $back_edge_halo um back halos, $pin_edge_halo um pin-edge keep-outs clear"
 }
 
 # ----------------------------------------------------------------------------

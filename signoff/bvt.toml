@@ -7,14 +7,16 @@ include = "signoff/bvt.limits.toml"
 design  = "design.json"
 patience = 4
 
-# the final database by default; an earlier stage with -D stage=4_cts
+# the final database of build/flow by default; another stage or build
+# folder with -D stage=4_cts or -D flow=build/other
 [vars]
+flow  = "build/flow"
 stage = "6_final"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/bvt/base/1_2_yosys.v"
-odb   = "build/flow/results/ihp-sg13g2/bvt/base/$stage.odb"
-gds   = "build/flow/results/ihp-sg13g2/bvt/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/bvt/base/1_2_yosys.v"
+odb   = "$flow/results/ihp-sg13g2/bvt/base/$stage.odb"
+gds   = "$flow/results/ihp-sg13g2/bvt/base/6_final.gds"
 
 # ============================================================================
 # Modes
