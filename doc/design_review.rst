@@ -71,7 +71,7 @@ Bench runs are named by their plusargs.
      - medium
      - Forwarding only from the previous slot, qualified by a valid bit
        (spec 5.3).
-     - test=edges
+     - test=slots
    * - DR-8
      - A lookup at x = 0 clamps both columns into one bank.
      - medium
@@ -84,18 +84,21 @@ Bench runs are named by their plusargs.
      - medium
      - Read data registered beside DOUT with no logic, skew under 100 ps
        (spec 5.3, 10.4).
-     - placed slow-corner timing of the SRAM read paths (runs/)
+     - SRAM read capture slack 0.97 ns at placement (run 02); routed
+       slow-corner setup met (runs 04 to 07)
    * - DR-10
      - About 756 SRAM input hold endpoints would use the ECO's 3% allowance.
      - medium
      - Base hold repair with a 20 to 30 ps margin (spec 10.3).
-     - counts at placement (runs/)
+     - 336 hold endpoints within 20 ps and 44 nets over 0.8 ns at
+       placement, none within 20 ps after the clock tree (run 02)
    * - DR-11
      - The platform's 40 um macro halo leaves no rows in an 80 um channel.
      - medium
      - Halo 6 um on the pin edge and 1 um on the back edge, set by the
        floorplan script (spec 10.1).
-     - CI floorplan check, global-route congestion
+     - CI floorplan check; global route without overflow once the gaps
+       between macros were closed (runs 03 and 04)
    * - DR-12
      - At an 81:80 ratio crossing paths are timed 0.093 ns apart.
      - medium
@@ -139,9 +142,44 @@ Bench runs are named by their plusargs.
      - high
      - Window closed when the SOF block is registered, first write at least
        three edges later (spec 8.3).
-     - test=sizes
+     - test=sizes, and the window check of every run
 
-2 Points settled in the specification
+2 Findings during implementation
+================================
+
+The layout runs changed three parts of the plan. They are listed below in
+the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I-1
+     - Core Metal5 stripes run parallel to the Metal1 rails and block their
+       via stacks to TopMetal1.
+     - medium
+     - Metal5 stripes over the macros only, rails joined straight to
+       TopMetal1 (spec 10.2).
+     - sign-off grid and ir checks (run 04)
+   * - I-2
+     - Cells in the 20 um gaps between back-to-back macros reach their
+       fanout only across a macro, and global route overflows.
+     - high
+     - Gaps and column ends closed to placement (spec 10.1).
+     - runs 03 and 04
+   * - I-3
+     - A 1 um side halo puts standard-cell n-wells within 1.8 um of the
+       macros' wells and buried layer.
+     - high
+     - Side halo of 5 um (spec 10.1).
+     - sign-off drc (runs 04 and 07)
+
+3 Points settled in the specification
 =====================================
 
 The age saturates at the limit and an entry past it is empty, and the error

@@ -587,7 +587,10 @@ The floorplan follows the data flow from west to east. The die is 2340 x
 MX (pins up), because their supply pins run vertically on Metal4 and are
 crossed only by horizontal Metal5. Every macro pair faces its pins across an
 80 um channel, and back-to-back macros are 20 um apart. The halo is 6 um on
-the pin edge and 1 um on the back edge.
+the pin edge, 1 um on the back edge and 5 um on the two side edges, which
+keeps the cells' n-wells clear of the macros' wells. The gaps between
+back-to-back macros, and between a column and the core edge, are closed to
+placement, because a cell there can reach its fanout only across a macro.
 
 =========== ============= ===========================================================
 Region      x (um)        Contents
@@ -643,6 +646,16 @@ flip-flop within about 100 um of its DOUT pin, and the skew between a macro's
 clock pin and its capture flip-flops is held under 100 ps. clk_fab reaches the
 prefetch write port in the prefetch pair's channel and the fabric registers
 under the middle region. Clock gates sit at unit level.
+
+The tree builder is kept off the macro clock pins. After the register tree is
+built, each macro clock pin is driven by a buffer of its own beside the pin,
+hung on the parent net of the leaf that clocks the registers it talks to: the
+capture flip-flops of a read port, the register behind the write data of a
+write port. The 32 capture flip-flops of a read port move onto four leaf
+buffers of their own on that same parent net, eight each in order along the
+port, so that pin and captures sit one buffer below one tree node. A clock net
+with more than eight loads is split, because the kit's fanout limit of 8
+holds on clocks too.
 
 10.5 Area and utilization
 -------------------------

@@ -154,3 +154,12 @@ name    = "phase_without_reset"
 patch   = "tests/faults/xcheck_phase_without_reset.patch"
 command = "scripts/run_xcheck.sh"
 says    = "XCHECK unknown core control output"
+
+# ============================================================================
+# Decks
+# ============================================================================
+
+# The kit's extra rules took an hour on this die and found nothing in run 04,
+# so they are left out as at a release of over 10,000 cells.
+[decks]
+extra_rules = false
