@@ -22,7 +22,7 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 05   9eeaac3  final            +0.039              0             -0.007   0        none  not measured
 06   9eeaac3  final            +0.017              0             +0.041   0        none  0.593 mm2
 07   9eeaac3  final            -0.763              -1.60         +0.040   0        none  not measured
-08   see r08  final, sign-off  -0.817              -1.69         +0.039   0        10    0.590 mm2, 55.6%
+08   24a21e7  final, sign-off  -0.817              -1.69         +0.039   0        10    0.590 mm2, 55.6%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with

@@ -8,8 +8,8 @@ Run 08: the handed-over base layout
 =====================================
 
 Run 08 took the global route of run 07 (5 um side halos) and the repair
-after detailed routing in a single round with 30% transition margin (flow
-of commit 9eeaac3 with flow/post_route.tcl of the next commit). Detailed
+after detailed routing in a single round with 30% transition margin. Its
+flow files are those of commit 24a21e7. Detailed
 routing ended with no violation and no antenna fault. It is the layout of
 the README, and its whole sign-off run is recorded in runs/signoff.csv.
 
