@@ -29,7 +29,7 @@ package bvt_model_pkg;
   localparam int REGISTER_PREVIOUS  = 6;
 
   // --------------------------------------------------------------------------
-  // Entry helpers
+  // Entry functions
   // --------------------------------------------------------------------------
 
   function automatic int entry_error(bit [31:0] entry);
