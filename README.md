@@ -36,15 +36,15 @@ off**: the run ended in SIGNOFF FAIL on the items listed under Status.
 | Lookup latency | 6 cycles, fixed | 6 |
 | Utilization, cells and macros over the core | 56% at freeze | 55.6% |
 | Hold buffers | under 10% of cell area | 3.47% (1,258 cells) |
-| Static IR drop, each rail | 3% | passed (sign-off ir) |
-| Power, workload run | not a limit | 91.8 mW |
+| Static IR drop, each rail | 3% (36 mV) | 0.157% (1.89 mV), fed from the TopMetal1 pins |
+| Power, workload run at the typical corner | not a limit | 91.8 mW, of which clock 35.7 mW and macros 22.4 mW |
 | Instances at synthesis | about 30,000 | 23,639 cells, 14 macros |
-| SRAM read capture to DOUT | within about 100 um | farthest 25 um |
+| SRAM read capture to DOUT | within about 100 um | farthest 29.6 um (placement) |
 | Macro clock pin to its capture flip-flops | under 100 ps | 13 to 95 ps |
 | Port-register skew | 2% of the period | estimator 30 ps, fabric 89 ps, interpolator 423 ps |
 | DRC (kit deck, main rules) | no marker | 10 markers, NW.b1 |
 | LVS, antennas, routing, grid, placement | clean | clean |
-| Bench (10 runs), coverage, mutants | pass, 90%, 26 of 30 and 14 of 20 | pass, pass, pass |
+| Bench (10 runs), coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 caught | pass on each |
 | Equivalence, RTL match, crossings, gate-level runs | pass | pass |
 
 
