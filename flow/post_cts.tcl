@@ -233,7 +233,14 @@ set ::clock_tree_built 1
 read_sdc $::env(BVT_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Setup first. Hold repair then follows a transition repair and is followed
+# by another, because in run 08 hold repair answered a slow edge at the
+# macro address pins with five delay cells, whose own weak output slowed the
+# edge further.
+repair_timing_helper -setup
+repair_design_helper
+repair_timing_helper -hold
+repair_design_helper
 
 # repair_timing can string long chains of rebuffer cells along one side
 # path and still fail on it. Chains of four or more come out, and a second

@@ -23,14 +23,16 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 06   9eeaac3  final            +0.017              0             +0.041   0        none  0.593 mm2
 07   9eeaac3  final            -0.763              -1.60         +0.040   0        none  not measured
 08   24a21e7  final, sign-off  -0.817              -1.69         +0.039   0        10    0.590 mm2, 55.6%
+09   FLOWCOMM final, sign-off  -0.525              -0.90         +0.039   0        10    0.591 mm2, 55.6%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
 placement parasitics. From run 04 on, the figures come from sign-off's
 timing on extracted parasitics, worst over both modes and the slow, typical
 and fast corners; TNS is the sum over the missing endpoints. DRC is the
-kit's deck in a whole sign-off run. Run 08 is the handed-over base.
+kit's deck in a whole sign-off run. Run 09 is the handed-over base.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,
 r03_global_route.rst, r04_first_signoff.rst, r05_macro_clocks.rst,
-r06_post_route_repair.rst, r07_side_halo.rst, r08_final.rst.
+r06_post_route_repair.rst, r07_side_halo.rst, r08_final.rst,
+r09_hold_after_slew.rst.

@@ -1,17 +1,17 @@
 .. ----------------------------------------------------------------------------
 .. r08_final.rst
-.. One repair round on the run 07 global route, the handed-over base
+.. One repair round on the run 07 global route
 .. ----------------------------------------------------------------------------
 
 =====================================
-Run 08: the handed-over base layout
+Run 08: one repair round after routing
 =====================================
 
 Run 08 took the global route of run 07 (5 um side halos) and the repair
 after detailed routing in a single round with 30% transition margin. Its
 flow files are those of commit 24a21e7. Detailed
-routing ended with no violation and no antenna fault. It is the layout of
-the README, and its whole sign-off run is recorded in runs/signoff.csv.
+routing ended with no violation and no antenna fault. Its whole sign-off
+run is summarized here; run 09 replaced it as the handed-over base.
 
 ::
 
@@ -40,8 +40,8 @@ hand) put five delay cells, 3.3 ns, on the lookup's address path. They were
 in the database already after the clock tree, so neither the global-route
 repair nor the repair after routing removed them. The fix is to run
 repair_design on the macro input pins before hold repair in the clock tree
-hook, or to give each bank its own address register; it was not run in this
-session.
+hook, or to give each bank its own address register. Run 09 tried the
+first.
 
 The own checks on this database:
 

@@ -20,28 +20,28 @@ with the test or run that covers each in
 
 ## Targets and results
 
-The figures below come from run 08, the handed-over base layout, and its
+The figures below come from run 09, the handed-over base layout, and its
 whole sign-off run (`signoff run signoff/bvt.toml`, recorded in
-runs/signoff.csv), built with the flow files of commit 24a21e7 (RTL frozen at b0cc882). The design is **not signed
+runs/signoff.csv), built with the flow files of commit FLOWCOMMIT (RTL frozen at b0cc882). The design is **not signed
 off**: the run ended in SIGNOFF FAIL on the items listed under Status.
 
-| Target | Limit | Measured (run 08) |
+| Target | Limit | Measured (run 09) |
 |---|---|---|
-| Setup, clk_core 135 MHz and clk_fab 133.3 MHz, slow corner, 5% OCV | WNS >= 0 | -0.817 ns on 3 endpoints, all else met |
+| Setup, clk_core 135 MHz and clk_fab 133.3 MHz, slow corner, 5% OCV | WNS >= 0 | -0.525 ns on 2 endpoints, all else met |
 | Hold, 40 ps uncertainty, slow, typical and fast corners | WNS >= 0 | +0.039 ns |
-| Max transition | 1.2 ns (0.595 ns at SRAM inputs) | 30 pins over, one net |
-| Clock pin slew at the typical corner | 150 ps | 189 ps on 2 pins |
+| Max transition | 1.2 ns (0.595 ns at SRAM inputs) | 12 pins over, one net |
+| Clock pin slew at the typical corner | 150 ps | 185 ps on 2 pins |
 | Throughput, estimator burst | 2 cycles per block | 2.000 |
 | Lookups | 1 per cycle | 1.000 |
 | Lookup latency | 6 cycles, fixed | 6 |
 | Utilization, cells and macros over the core | 56% at freeze | 55.6% |
-| Hold buffers | under 10% of cell area | 3.47% (1,258 cells) |
-| Static IR drop, each rail | 3% (36 mV) | 0.157% (1.89 mV), fed from the TopMetal1 pins |
+| Hold buffers | under 10% of cell area | 3.50% (1,271 cells) |
+| Static IR drop, each rail | 3% (36 mV) | 0.161% (1.93 mV), fed from the TopMetal1 pins |
 | Power, workload run at the typical corner | not a limit | 91.8 mW, of which clock 35.7 mW and macros 22.4 mW |
 | Instances at synthesis | about 30,000 | 23,639 cells, 14 macros |
 | SRAM read capture to DOUT | within about 100 um | farthest 29.6 um (placement) |
-| Macro clock pin to its capture flip-flops | under 100 ps | 13 to 95 ps |
-| Port-register skew | 2% of the period | estimator 30 ps, fabric 89 ps, interpolator 423 ps |
+| Macro clock pin to its capture flip-flops | under 100 ps | 10 to 59 ps on 13 macros, 105 ps on one |
+| Port-register skew | 2% of the period | estimator 16 ps, fabric 85 ps, interpolator 408 ps |
 | DRC (kit deck, main rules) | no marker | 10 markers, NW.b1 |
 | LVS, antennas, routing, grid, placement | clean | clean |
 | Bench (10 runs), coverage, mutants | pass, 90% lines and branches, 26 of 30 and 14 of 20 caught | pass on each |
@@ -58,16 +58,19 @@ power grid, scan chains and clock structure; the four-state reset check, the
 scan shift simulation and the physical checks, each shown failing on a
 planted fault; the hand-off views (`make views`).
 
-Open, each listed in signoff/pending with its figure:
+Open, each listed in signoff/pending with its figure. The whole sign-off run
+of run 09 ended in SIGNOFF OPEN: every failing item is on that list.
 
-- Setup misses by 0.817 ns on three endpoints and 30 pins pass the
-  transition limit, all on the lookup's column address net to background
-  banks 0 and 2. Hold repair at the clock tree put five delay cells on it
-  (run 08 record).
-- Two clock pins have a 189 ps edge at the typical corner against 150 ps.
+- Setup misses by 0.525 ns on two endpoints and 12 pins pass the transition
+  limit, all on the lookup's column address net to background banks 0 and
+  2, which one stage drives to two macros 370 um apart. Hold repair at the
+  clock tree put delay cells on it (run 08 and 09 records).
+- One repair buffer drives 311 fF against 300 fF.
+- Two clock pins have a 185 ps edge at the typical corner against 150 ps.
 - Ten NW.b1 markers at the corners of the pair channels.
-- The interpolator's port registers spread over 423 ps against the 2% of the
-  period that the project's own clock check asks.
+- The interpolator's port registers spread over 408 ps against the 2% of the
+  period that the project's own clock check asks, and one macro read clock
+  is 105 ps from its capture flip-flops against 100 ps.
 - The locked planned size of 60,000 cells is twice the specification's
   30,000 instances.
 
@@ -77,7 +80,7 @@ run 04 with no marker and are left out of later runs, as at a release.
 
 For RTL freeze the outline is proposed at 2330 x 1552 um (core 2290 x 1512
 um, ratio 1.51), die area 3,616,160 um2, which puts the cell and macro area
-of run 08 at 56.0% of the core with the pair channels kept at 80 um. The
+of run 09 at 56.0% of the core with the pair channels kept at 80 um. The
 current floorplan is 2340 x 1560 um (55.6%).
 
 
