@@ -23,7 +23,7 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 06   9eeaac3  final            +0.017              0             +0.041   0        none  0.593 mm2
 07   9eeaac3  final            -0.763              -1.60         +0.040   0        none  not measured
 08   24a21e7  final, sign-off  -0.817              -1.69         +0.039   0        10    0.590 mm2, 55.6%
-09   71c7a1d final, sign-off  -0.525              -0.90         +0.039   0        10    0.591 mm2, 55.6%
+09   71c7a1d  final, sign-off  -0.525              -0.90         +0.039   0        10    0.591 mm2, 55.6%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
