@@ -25,7 +25,7 @@ results and the limits of the project's own checks are in
 The figures below come from run 09, the handed-over base layout, and its
 whole sign-off run (`signoff run signoff/bvt.toml`, recorded in
 runs/signoff.csv), built with the flow files of commit 71c7a1d (RTL frozen at b0cc882). The design is **not signed
-off**: the run ended in SIGNOFF FAIL on the items listed under Status.
+off**: the run ended in SIGNOFF OPEN, with the items listed under Status.
 
 | Target | Limit | Measured (run 09) |
 |---|---|---|
