@@ -76,3 +76,8 @@ min    = 1.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max    = 6
+
+# Outline fixed at RTL freeze: 2330 x 1552 um, about 3:2, 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 3616160
