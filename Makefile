@@ -98,7 +98,7 @@ scan-sim-bad:
 	mkdir -p build/scan/fault
 	SCAN_FAULT_INPUT=$(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb)) \
 	  SCAN_FAULT_OUTPUT=build/scan/fault/broken_chain.odb \
-	  openroad -no_init -no_splash -exit tests/faults/scan_broken_chain.tcl
+	  openroad -no_init -no_splash -exit tests/cases/scan_broken_chain.tcl
 	! SCAN_BUILD=build/scan/fault/sim scripts/run_scan_sim.sh build/scan/fault/broken_chain.odb
 
 # the whole sign-off run, then the project's own checks on the final database
@@ -145,13 +145,13 @@ check-clocks:
 check-utilization-bad:
 	mkdir -p $(CHECKS)
 	FAULT_INPUT=$(FAULT_BASE) FAULT_OUTPUT=$(CHECKS)/shrink_core.odb \
-	  $(OPENROAD_CHECK) tests/faults/shrink_core.tcl
+	  $(OPENROAD_CHECK) tests/cases/shrink_core.tcl
 	! CHECK_DATABASE=$(CHECKS)/shrink_core.odb $(OPENROAD_CHECK) scripts/check_utilization.tcl \
 	  > $(CHECKS)/shrink_core.log
 	grep -v '^\[INFO' $(CHECKS)/shrink_core.log
 	grep -q '^FAIL  utilization' $(CHECKS)/shrink_core.log
 	FAULT_INPUT=$(FAULT_BASE) FAULT_OUTPUT=$(CHECKS)/extra_hold_cells.odb \
-	  $(OPENROAD_CHECK) tests/faults/extra_hold_cells.tcl
+	  $(OPENROAD_CHECK) tests/cases/extra_hold_cells.tcl
 	! CHECK_DATABASE=$(CHECKS)/extra_hold_cells.odb $(OPENROAD_CHECK) scripts/check_utilization.tcl \
 	  > $(CHECKS)/extra_hold_cells.log
 	grep -v '^\[INFO' $(CHECKS)/extra_hold_cells.log
@@ -162,7 +162,7 @@ check-utilization-bad:
 check-clocks-bad:
 	mkdir -p $(CHECKS)
 	FAULT_INPUT=$(FAULT_BASE) FAULT_OUTPUT=$(CHECKS)/delay_fabric_register_clock.odb \
-	  $(OPENROAD_CHECK) tests/faults/delay_fabric_register_clock.tcl
+	  $(OPENROAD_CHECK) tests/cases/delay_fabric_register_clock.tcl
 	! CHECK_DATABASE=$(CHECKS)/delay_fabric_register_clock.odb FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD_CHECK) scripts/check_clocks.tcl > $(CHECKS)/delay_fabric_register_clock.log
 	grep -v '^\[INFO' $(CHECKS)/delay_fabric_register_clock.log

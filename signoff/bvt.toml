@@ -151,7 +151,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[fault]]
 name    = "phase_without_reset"
-patch   = "tests/faults/xcheck_phase_without_reset.patch"
+patch   = "tests/cases/xcheck_phase_without_reset.patch"
 command = "scripts/run_xcheck.sh"
 says    = "XCHECK unknown core control output"
 

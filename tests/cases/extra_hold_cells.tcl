@@ -3,7 +3,7 @@
 # Four thousand more hold delay cells
 # ----------------------------------------------------------------------------
 
-# usage: FAULT_INPUT=in.odb FAULT_OUTPUT=out.odb openroad -no_init -exit tests/faults/extra_hold_cells.tcl
+# usage: FAULT_INPUT=in.odb FAULT_OUTPUT=out.odb openroad -no_init -exit tests/cases/extra_hold_cells.tcl
 
 read_db $::env(FAULT_INPUT)
 set block  [ord::get_db_block]

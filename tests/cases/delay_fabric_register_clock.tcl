@@ -3,7 +3,7 @@
 # Delay cell ahead of one fabric port register's clock
 # ----------------------------------------------------------------------------
 
-# usage: FAULT_INPUT=in.odb FAULT_OUTPUT=out.odb openroad -no_init -exit tests/faults/delay_fabric_register_clock.tcl
+# usage: FAULT_INPUT=in.odb FAULT_OUTPUT=out.odb openroad -no_init -exit tests/cases/delay_fabric_register_clock.tcl
 
 read_db $::env(FAULT_INPUT)
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@
 # Core cut to 85% of its height
 # ----------------------------------------------------------------------------
 
-# usage: FAULT_INPUT=in.odb FAULT_OUTPUT=out.odb openroad -no_init -exit tests/faults/shrink_core.tcl
+# usage: FAULT_INPUT=in.odb FAULT_OUTPUT=out.odb openroad -no_init -exit tests/cases/shrink_core.tcl
 
 read_db $::env(FAULT_INPUT)
 set block [ord::get_db_block]
