@@ -52,6 +52,14 @@ block. It may be 1 or 2 and is 2 in the delivered design. The design holds
 ``6 + 4 x CANDIDATES`` macros, 14 at the delivered value. The choice is
 recorded in section 11.
 
+The planned size of the block is about 24,000 cells and 14 macros at
+synthesis, the measured count at CANDIDATES = 2 (section 11). The earlier
+estimate of 30,000 instances lay above the top of the parameter's range. The
+clock tree, hold repair and fill add to the count, so the placed instance
+count of the final layout is given with each run. The sign-off ceiling of
+60,000 cells is twice the plan, because synthesis settings alone move the
+count by about half.
+
 2 Block operation
 =================
 
@@ -660,9 +668,10 @@ holds on clocks too.
 10.5 Area and utilization
 -------------------------
 
-The macros take 14 x 96,267 um2 = 1.348 mm2. The core is 2300 x 1520 um =
-3.496 mm2, so 56% utilization leaves 0.61 mm2 for cells. The outline is fixed
-at RTL freeze from the measured cell area.
+The macros take 14 x 96,267 um2 = 1.348 mm2. The outline was fixed at RTL
+freeze from the measured cell area. The die is 2330 x 1552 um
+(3.616 mm2) and the core 2290 x 1512 um (3.462 mm2), so 56% utilization
+leaves 0.59 mm2 for cells.
 
 11 Sizing record
 ================
@@ -670,6 +679,7 @@ at RTL freeze from the measured cell area.
 The first synthesis of the full design gave 24,027 cells with the 14 macros,
 or 22,284 without the buffers that ABC inserts (run 01). CANDIDATES = 1 would
 remove four scatter macros and the second list position, moving the design
-further from the planned 30,000 instances and 14 macros, so CANDIDATES is 2.
+further from the 30,000 instances and 14 macros then estimated, so
+CANDIDATES is 2, the top of its range.
 After the timing fixes of run 02 synthesis gives 23,653 cells and 4,398
 flip-flops.
