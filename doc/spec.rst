@@ -303,7 +303,8 @@ at a time from both banks of the row's parity on an even edge, clears the
 same words on the next odd edge, and writes one beat per block to the egress
 FIFO. A beat is ``{candidate 1, candidate 0}`` (candidate 1 is the empty word
 when CANDIDATES is 1). The drain reads only when the egress FIFO has room for
-two beats.
+two beats. Each bank has read request and address registers of its own in
+the drain, because the four banks span the height of the scatter column.
 
 6.2 Frames
 ----------
@@ -392,6 +393,11 @@ macros, banked like the scatter memory but with ring row ``R mod 8``. Block
 (R, C) lies in bank ``{R[0], C[0]}`` at address ``{R[2:1], C[6:1]}``. Port A
 is the lookup read, port B the update write.
 
+The update unit holds a write enable, address and entry register for each
+bank. They are loaded together with its result register, and only the
+bank that the result belongs to is loaded, so every input of a background
+macro is driven from registers of that bank alone.
+
 8.2 Lookup pipeline
 -------------------
 
@@ -401,7 +407,7 @@ k+6. The steps are listed below.
 ======= =================================================================
 Edge    Step
 ======= =================================================================
-k       request registered (L0)
+k       request registered (L0), once for the blend and once for each bank
 k+1     bank addresses latched by the four macros, window decision
 k+2     read data registered in the background pair channels
 k+3     read data registered at the blend unit
@@ -409,6 +415,12 @@ k+4     empty neighbours replaced, weighted products registered
 k+5     sums, error and confidence registered
 k+6     output registers change
 ======= =================================================================
+
+Each bank forms its read address and read enable at k+1 from its own copy
+of the request and of the window and field size registers, and places them
+beside its macro. A register that drives two banks a pair apart cannot
+meet the macros' hold and transition limits on both branches, so the copies
+are never shared. Every copy takes the same value at the same edge.
 
 ip_rsp_valid is high for the one cycle after edge k+6 exactly when a
 request was sampled at k while the core was out of reset. The data outputs
@@ -647,17 +659,19 @@ clock pin and its capture flip-flops is held under 100 ps. clk_fab reaches the
 prefetch write port in the prefetch pair's channel and the fabric registers
 under the middle region. Clock gates sit at unit level.
 
-The tree builder is kept off the macro clock pins. After the register tree is
-built, each macro clock pin is driven by a buffer of its own beside the pin,
-hung on the parent net of the leaf that clocks the registers it talks to: the
-capture flip-flops of a read port, the register behind the write data of a
-write port. The 32 capture flip-flops of a read port move onto four leaf
-buffers of their own on that same parent net, eight each in order along the
-port, so that pin and captures sit one buffer below one tree node. A clock net
-with more than eight loads is split, because the kit's fanout limit of 8
-holds on clocks too.
+10.5 Macro input drivers
+------------------------
 
-10.5 Area and utilization
+Every register that reaches an input of a macro, through buffers and
+combinational logic, reaches the inputs of one macro group only: one
+background bank, one scatter bank pair or the prefetch pair. Registers that
+must hold equal values for several banks are copies with the keep
+attribute, so synthesis does not merge them again. The script
+scripts/check_macro_drivers.tcl reads a placed database and lists every
+register whose driven macro pins lie more than 150 um apart. It fails on
+the database of run 09.
+
+10.6 Area and utilization
 -------------------------
 
 The macros take 14 x 96,267 um2 = 1.348 mm2. The core is 2300 x 1520 um =
@@ -673,3 +687,29 @@ remove four scatter macros and the second list position, moving the design
 further from the planned 30,000 instances and 14 macros, so CANDIDATES is 2.
 After the timing fixes of run 02 synthesis gives 23,653 cells and 4,398
 flip-flops.
+
+12 Change notes
+===============
+
+The RTL was frozen before the first layout. It has since changed only for
+the reasons listed below, each taken from a run's reports.
+
+=== ============================================================ ==================== ===============================================
+No  Change                                                       Units                Reason
+=== ============================================================ ==================== ===============================================
+1   Each background bank registers the lookup request, the       lookup, update,      run 09 setup and transition reports
+    window and the field size in copies of its own, and is       background
+    written from write registers of its own.
+2   Each scatter bank gets drain read request and address        drain, project       run 09 database, macro driver check
+    registers of its own, and the per-bank insertion addresses
+    are kept apart in synthesis.
+=== ============================================================ ==================== ===============================================
+
+In run 09 one register stage drove column address bit 0 to background
+banks 0 and 2, which are 374 um apart. Hold repair at the clock tree put
+delay cells on the shared net, and the path missed setup by 0.525 ns with
+1.855 ns transition at 12 macro pins against the macro's 0.595 ns. The macro
+driver check then listed 115 registers of the lookup, update, drain and
+project units that drive macros 454 to 1,202 um apart. After change 1 and 2
+every such register drives one bank, so hold repair lands on each branch
+alone.

@@ -75,15 +75,19 @@ module bvt #(
   logic        pf_field_done;
 
   // update to background and lookup
-  logic        bg_wr_valid;
-  logic [6:0]  bg_wr_row;
-  logic [6:0]  bg_wr_col;
-  logic [31:0] bg_wr_entry;
-  logic        win_valid;
-  logic [6:0]  win_first;
-  logic [6:0]  win_last;
-  logic [6:0]  field_width;
-  logic [6:0]  field_height;
+  logic [3:0]       bg_wr_valid;
+  logic [3:0][7:0]  bg_wr_addr;
+  logic [3:0][31:0] bg_wr_entry;
+  logic             win_valid;
+  logic [6:0]       win_first;
+  logic [6:0]       win_last;
+  logic [6:0]       field_width;
+  logic [6:0]       field_height;
+  logic [3:0]       bank_win_valid;
+  logic [3:0][6:0]  bank_win_first;
+  logic [3:0][6:0]  bank_win_last;
+  logic [3:0][6:0]  bank_field_width;
+  logic [3:0][6:0]  bank_field_height;
 
   // lookup reads
   logic [3:0]       rd_enable;
@@ -120,7 +124,7 @@ module bvt #(
 
   // drain reads and egress writes
   logic [3:0]                       drain_req;
-  logic [7:0]                       drain_addr;
+  logic [3:0][7:0]                  drain_addr;
   logic [3:0][CANDIDATES-1:0][31:0] drain_rdata;
   logic                             eg_wr_valid;
   logic [63:0]                      eg_wr_beat;
@@ -196,54 +200,58 @@ module bvt #(
   bvt_update #(
     .CANDIDATES (CANDIDATES)
   ) u_update (
-    .clk              (clk_core),
-    .rst_n            (core_rst_n),
-    .flush            (flush),
-    .blk_valid        (blk_valid),
-    .blk_ready        (blk_ready),
-    .blk_row          (blk_row),
-    .blk_col          (blk_col),
-    .blk_sof          (blk_sof),
-    .blk_last         (blk_last),
-    .blk_fg_error     (blk_fg_error),
-    .blk_bg_entry     (blk_bg_entry),
-    .blk_tag          (blk_tag),
-    .blk_width        (blk_width),
-    .blk_height       (blk_height),
-    .blk_prev_present (blk_prev_present),
-    .blk_fg_high      (blk_fg_high),
-    .blk_bg_low       (blk_bg_low),
-    .blk_age_limit    (blk_age_limit),
-    .blk_age_step     (blk_age_step),
-    .pf_valid         (pf_valid),
-    .pf_ready         (pf_ready),
-    .pf_beat          (pf_beat),
-    .pf_field_open    (pf_field_open),
-    .pf_field_tag     (pf_field_tag),
-    .pf_field_width   (pf_field_width),
-    .pf_field_height  (pf_field_height),
-    .pf_field_use     (pf_field_use),
-    .pf_field_done    (pf_field_done),
-    .bg_wr_valid      (bg_wr_valid),
-    .bg_wr_row        (bg_wr_row),
-    .bg_wr_col        (bg_wr_col),
-    .bg_wr_entry      (bg_wr_entry),
-    .win_valid        (win_valid),
-    .win_first        (win_first),
-    .win_last         (win_last),
-    .field_width      (field_width),
-    .field_height     (field_height),
-    .res_valid        (res_valid),
-    .res_ready        (res_ready),
-    .res_row          (res_row),
-    .res_col          (res_col),
-    .res_entry        (res_entry),
-    .res_keep         (res_keep),
-    .res_sof          (res_sof),
-    .res_last         (res_last),
-    .res_tag          (res_tag),
-    .res_width        (res_width),
-    .res_height       (res_height)
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .flush             (flush),
+    .blk_valid         (blk_valid),
+    .blk_ready         (blk_ready),
+    .blk_row           (blk_row),
+    .blk_col           (blk_col),
+    .blk_sof           (blk_sof),
+    .blk_last          (blk_last),
+    .blk_fg_error      (blk_fg_error),
+    .blk_bg_entry      (blk_bg_entry),
+    .blk_tag           (blk_tag),
+    .blk_width         (blk_width),
+    .blk_height        (blk_height),
+    .blk_prev_present  (blk_prev_present),
+    .blk_fg_high       (blk_fg_high),
+    .blk_bg_low        (blk_bg_low),
+    .blk_age_limit     (blk_age_limit),
+    .blk_age_step      (blk_age_step),
+    .pf_valid          (pf_valid),
+    .pf_ready          (pf_ready),
+    .pf_beat           (pf_beat),
+    .pf_field_open     (pf_field_open),
+    .pf_field_tag      (pf_field_tag),
+    .pf_field_width    (pf_field_width),
+    .pf_field_height   (pf_field_height),
+    .pf_field_use      (pf_field_use),
+    .pf_field_done     (pf_field_done),
+    .bg_wr_valid       (bg_wr_valid),
+    .bg_wr_addr        (bg_wr_addr),
+    .bg_wr_entry       (bg_wr_entry),
+    .win_valid         (win_valid),
+    .win_first         (win_first),
+    .win_last          (win_last),
+    .field_width       (field_width),
+    .field_height      (field_height),
+    .bank_win_valid    (bank_win_valid),
+    .bank_win_first    (bank_win_first),
+    .bank_win_last     (bank_win_last),
+    .bank_field_width  (bank_field_width),
+    .bank_field_height (bank_field_height),
+    .res_valid         (res_valid),
+    .res_ready         (res_ready),
+    .res_row           (res_row),
+    .res_col           (res_col),
+    .res_entry         (res_entry),
+    .res_keep          (res_keep),
+    .res_sof           (res_sof),
+    .res_last          (res_last),
+    .res_tag           (res_tag),
+    .res_width         (res_width),
+    .res_height        (res_height)
   );
 
   // ---------------------------------------------------------------------------
@@ -290,7 +298,7 @@ module bvt #(
     .req_addr    (req_addr[0]),
     .req_entry   (req_entry),
     .drain_req   (drain_req[0]),
-    .drain_addr  (drain_addr),
+    .drain_addr  (drain_addr[0]),
     .drain_rdata (drain_rdata[0])
   );
 
@@ -304,7 +312,7 @@ module bvt #(
     .req_addr    (req_addr[1]),
     .req_entry   (req_entry),
     .drain_req   (drain_req[1]),
-    .drain_addr  (drain_addr),
+    .drain_addr  (drain_addr[1]),
     .drain_rdata (drain_rdata[1])
   );
 
@@ -318,7 +326,7 @@ module bvt #(
     .req_addr    (req_addr[2]),
     .req_entry   (req_entry),
     .drain_req   (drain_req[2]),
-    .drain_addr  (drain_addr),
+    .drain_addr  (drain_addr[2]),
     .drain_rdata (drain_rdata[2])
   );
 
@@ -332,7 +340,7 @@ module bvt #(
     .req_addr    (req_addr[3]),
     .req_entry   (req_entry),
     .drain_req   (drain_req[3]),
-    .drain_addr  (drain_addr),
+    .drain_addr  (drain_addr[3]),
     .drain_rdata (drain_rdata[3])
   );
 
@@ -411,8 +419,7 @@ module bvt #(
   bvt_background u_background (
     .clk         (clk_core),
     .bg_wr_valid (bg_wr_valid),
-    .bg_wr_row   (bg_wr_row),
-    .bg_wr_col   (bg_wr_col),
+    .bg_wr_addr  (bg_wr_addr),
     .bg_wr_entry (bg_wr_entry),
     .rd_enable   (rd_enable),
     .rd_addr     (rd_addr),
@@ -435,6 +442,11 @@ module bvt #(
     .win_last          (win_last),
     .field_width       (field_width),
     .field_height      (field_height),
+    .bank_win_valid    (bank_win_valid),
+    .bank_win_first    (bank_win_first),
+    .bank_win_last     (bank_win_last),
+    .bank_field_width  (bank_field_width),
+    .bank_field_height (bank_field_height),
     .rd_enable         (rd_enable),
     .rd_addr           (rd_addr),
     .rd_data           (rd_data)

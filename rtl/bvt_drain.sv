@@ -26,7 +26,7 @@ module bvt_drain
 
   // scatter bank read and clear
   output logic [3:0]                        drain_req,
-  output logic [7:0]                        drain_addr,
+  output logic [3:0][7:0]                   drain_addr,
   input  logic [3:0][CANDIDATES-1:0][31:0]  drain_rdata,
 
   // egress write side
@@ -236,28 +236,43 @@ module bvt_drain
       row_index  <= 7'd0;
       pair_index <= 6'd0;
       desc_pop   <= 1'b0;
-      drain_req  <= 4'd0;
     end else if (flush) begin
       state      <= DRAIN_INIT;
       row_index  <= 7'd0;
       pair_index <= 6'd0;
       desc_pop   <= 1'b0;
-      drain_req  <= 4'd0;
     end else if (slot_phase) begin
       state      <= state_next;
       row_index  <= row_next;
       pair_index <= pair_next;
       desc_pop   <= pop_next;
-      drain_req  <= issue_banks;
     end else begin
       desc_pop   <= 1'b0;
-      drain_req  <= 4'd0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (slot_phase) begin
-      drain_addr <= issue_addr;
+  // The banks span the height of the scatter column, so each gets read
+  // request and address registers of its own. The keep attribute stops
+  // synthesis from merging the equal copies again.
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_request
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drain_req[bank] <= 1'b0;
+      end else if (flush) begin
+        drain_req[bank] <= 1'b0;
+      end else if (slot_phase) begin
+        drain_req[bank] <= issue_banks[bank];
+      end else begin
+        drain_req[bank] <= 1'b0;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (slot_phase) begin
+        drain_addr[bank] <= issue_addr;
+      end
     end
   end
 

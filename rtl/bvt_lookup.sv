@@ -23,6 +23,11 @@ module bvt_lookup
   input  logic [6:0]       win_last,
   input  logic [6:0]       field_width,
   input  logic [6:0]       field_height,
+  input  logic [3:0]       bank_win_valid,
+  input  logic [3:0][6:0]  bank_win_first,
+  input  logic [3:0][6:0]  bank_win_last,
+  input  logic [3:0][6:0]  bank_field_width,
+  input  logic [3:0][6:0]  bank_field_height,
 
   output logic [3:0]       rd_enable,
   output logic [3:0][7:0]  rd_addr,
@@ -122,6 +127,7 @@ module bvt_lookup
     );
   end
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
@@ -141,6 +147,8 @@ module bvt_lookup
   logic [8:0] request_x;
   logic [8:0] request_y;
 
+  // kept apart from the bank copies below
+  (* keep *)
   always_ff @(posedge stage_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       request_x <= '0;
@@ -152,7 +160,7 @@ module bvt_lookup
   end
 
   // --------------------------------------------------------------------------
-  // Window decision and bank addresses
+  // Window decision for the blend
   // --------------------------------------------------------------------------
 
   logic [3:0] weight_x;
@@ -162,10 +170,6 @@ module bvt_lookup
   logic       outside;
   logic       in_window;
   logic       answer;
-  logic [5:0] column_address_even;
-  logic [5:0] column_address_odd;
-  logic [1:0] row_slot_even;
-  logic [1:0] row_slot_odd;
 
   assign {weight_x, corner_column} = corner(request_x, field_width);
   assign {weight_y, corner_row}    = corner(request_y, field_height);
@@ -174,17 +178,74 @@ module bvt_lookup
   assign in_window = win_valid & (corner_row >= win_first) & (corner_row < win_last);
   assign answer    = request_valid & ~outside & in_window;
 
-  // Each bank holds the neighbour of its own row and column parity.
-  assign column_address_even = corner_column[6:1] + {5'd0, corner_column[0]};
-  assign column_address_odd  = corner_column[6:1];
-  assign row_slot_even       = corner_row[2:1] + {1'b0, corner_row[0]};
-  assign row_slot_odd        = corner_row[2:1];
+  // --------------------------------------------------------------------------
+  // Bank requests
+  // --------------------------------------------------------------------------
 
-  assign rd_enable  = {4{answer}};
-  assign rd_addr[0] = {row_slot_even, column_address_even};
-  assign rd_addr[1] = {row_slot_even, column_address_odd};
-  assign rd_addr[2] = {row_slot_odd,  column_address_even};
-  assign rd_addr[3] = {row_slot_odd,  column_address_odd};
+  // Every background bank takes the request into registers of its own and
+  // forms its own address and read enable from them. One register driving
+  // banks a pair apart cannot be repaired for both hold and transition. The
+  // keep attribute stops synthesis from merging the copies again.
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_bank
+    logic        bank_request_valid;
+    logic [8:0]  bank_request_x;
+    logic [8:0]  bank_request_y;
+    logic [10:0] bank_corner_x;
+    logic [10:0] bank_corner_y;
+    logic [6:0]  bank_column;
+    logic [6:0]  bank_row;
+    logic        bank_outside;
+    logic        bank_in_window;
+    logic [5:0]  bank_column_address;
+    logic [1:0]  bank_row_slot;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_request_valid <= 1'b0;
+      end else begin
+        bank_request_valid <= ip_req_valid;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_request_x <= '0;
+        bank_request_y <= '0;
+      end else if (ip_req_valid) begin
+        bank_request_x <= ip_req_x;
+        bank_request_y <= ip_req_y;
+      end
+    end
+
+    assign bank_corner_x = corner(bank_request_x, bank_field_width[bank]);
+    assign bank_corner_y = corner(bank_request_y, bank_field_height[bank]);
+    assign bank_column   = bank_corner_x[6:0];
+    assign bank_row      = bank_corner_y[6:0];
+
+    assign bank_outside   = (bank_request_x[8:2] >= bank_field_width[bank])
+                          | (bank_request_y[8:2] >= bank_field_height[bank]);
+    assign bank_in_window = bank_win_valid[bank]
+                          & (bank_row >= bank_win_first[bank])
+                          & (bank_row < bank_win_last[bank]);
+
+    // Each bank holds the neighbour of its own row and column parity.
+    if (bank % 2 == 0) begin : gen_column_even
+      assign bank_column_address = bank_column[6:1] + {5'd0, bank_column[0]};
+    end else begin : gen_column_odd
+      assign bank_column_address = bank_column[6:1];
+    end
+
+    if (bank / 2 == 0) begin : gen_row_even
+      assign bank_row_slot = bank_row[2:1] + {1'b0, bank_row[0]};
+    end else begin : gen_row_odd
+      assign bank_row_slot = bank_row[2:1];
+    end
+
+    assign rd_enable[bank] = bank_request_valid & ~bank_outside & bank_in_window;
+    assign rd_addr[bank]   = {bank_row_slot, bank_column_address};
+  end
 
   // --------------------------------------------------------------------------
   // L1 weights

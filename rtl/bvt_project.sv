@@ -307,6 +307,9 @@ module bvt_project
     end
   end
 
+  // Banks that share a row or column parity get equal address bits, and
+  // the keep attribute stops synthesis from merging them across banks.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (issue_keep) begin
       req_entry <= block_entry;

@@ -8,59 +8,63 @@ module bvt_update
 #(
   parameter int CANDIDATES = 2
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        flush,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              flush,
 
-  input  logic        blk_valid,
-  output logic        blk_ready,
-  input  logic [6:0]  blk_row,
-  input  logic [6:0]  blk_col,
-  input  logic        blk_sof,
-  input  logic        blk_last,
-  input  logic [6:0]  blk_fg_error,
-  input  logic [31:0] blk_bg_entry,
-  input  logic [15:0] blk_tag,
-  input  logic [6:0]  blk_width,
-  input  logic [6:0]  blk_height,
-  input  logic        blk_prev_present,
-  input  logic [6:0]  blk_fg_high,
-  input  logic [6:0]  blk_bg_low,
-  input  logic [2:0]  blk_age_limit,
-  input  logic [6:0]  blk_age_step,
+  input  logic              blk_valid,
+  output logic              blk_ready,
+  input  logic [6:0]        blk_row,
+  input  logic [6:0]        blk_col,
+  input  logic              blk_sof,
+  input  logic              blk_last,
+  input  logic [6:0]        blk_fg_error,
+  input  logic [31:0]       blk_bg_entry,
+  input  logic [15:0]       blk_tag,
+  input  logic [6:0]        blk_width,
+  input  logic [6:0]        blk_height,
+  input  logic              blk_prev_present,
+  input  logic [6:0]        blk_fg_high,
+  input  logic [6:0]        blk_bg_low,
+  input  logic [2:0]        blk_age_limit,
+  input  logic [6:0]        blk_age_step,
 
-  input  logic        pf_valid,
-  output logic        pf_ready,
-  input  logic [63:0] pf_beat,
-  output logic        pf_field_open,
-  output logic [15:0] pf_field_tag,
-  output logic [6:0]  pf_field_width,
-  output logic [6:0]  pf_field_height,
-  output logic        pf_field_use,
-  output logic        pf_field_done,
+  input  logic              pf_valid,
+  output logic              pf_ready,
+  input  logic [63:0]       pf_beat,
+  output logic              pf_field_open,
+  output logic [15:0]       pf_field_tag,
+  output logic [6:0]        pf_field_width,
+  output logic [6:0]        pf_field_height,
+  output logic              pf_field_use,
+  output logic              pf_field_done,
 
-  output logic        bg_wr_valid,
-  output logic [6:0]  bg_wr_row,
-  output logic [6:0]  bg_wr_col,
-  output logic [31:0] bg_wr_entry,
+  output logic [3:0]        bg_wr_valid,
+  output logic [3:0][7:0]   bg_wr_addr,
+  output logic [3:0][31:0]  bg_wr_entry,
 
-  output logic        win_valid,
-  output logic [6:0]  win_first,
-  output logic [6:0]  win_last,
-  output logic [6:0]  field_width,
-  output logic [6:0]  field_height,
+  output logic              win_valid,
+  output logic [6:0]        win_first,
+  output logic [6:0]        win_last,
+  output logic [6:0]        field_width,
+  output logic [6:0]        field_height,
+  output logic [3:0]        bank_win_valid,
+  output logic [3:0][6:0]   bank_win_first,
+  output logic [3:0][6:0]   bank_win_last,
+  output logic [3:0][6:0]   bank_field_width,
+  output logic [3:0][6:0]   bank_field_height,
 
-  output logic        res_valid,
-  input  logic        res_ready,
-  output logic [6:0]  res_row,
-  output logic [6:0]  res_col,
-  output logic [31:0] res_entry,
-  output logic        res_keep,
-  output logic        res_sof,
-  output logic        res_last,
-  output logic [15:0] res_tag,
-  output logic [6:0]  res_width,
-  output logic [6:0]  res_height
+  output logic              res_valid,
+  input  logic              res_ready,
+  output logic [6:0]        res_row,
+  output logic [6:0]        res_col,
+  output logic [31:0]       res_entry,
+  output logic              res_keep,
+  output logic              res_sof,
+  output logic              res_last,
+  output logic [15:0]       res_tag,
+  output logic [6:0]        res_width,
+  output logic [6:0]        res_height
 );
 
   // --------------------------------------------------------------------------
@@ -210,6 +214,7 @@ module bvt_update
   // Field descriptor
   // --------------------------------------------------------------------------
 
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pf_field_tag <= '0;
@@ -343,19 +348,46 @@ module bvt_update
 
   // The result register holds for at least the edge after its load, which
   // is the edge where the write lands.
+  logic background_write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bg_wr_valid <= 1'b0;
+      background_write <= 1'b0;
     end else if (flush) begin
-      bg_wr_valid <= 1'b0;
+      background_write <= 1'b0;
     end else begin
-      bg_wr_valid <= aged_move;
+      background_write <= aged_move;
     end
   end
 
-  assign bg_wr_row   = res_row;
-  assign bg_wr_col   = res_col;
-  assign bg_wr_entry = res_entry;
+  // Each bank gets write registers of its own, loaded with the result
+  // register, so that no register drives two macros a pair apart.
+  logic [1:0] aged_bank;
+
+  assign aged_bank = {aged_row[0], aged_col[0]};
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_write
+    logic bank_load;
+
+    assign bank_load = aged_move & (aged_bank == bank[1:0]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bg_wr_valid[bank] <= 1'b0;
+      end else if (flush) begin
+        bg_wr_valid[bank] <= 1'b0;
+      end else begin
+        bg_wr_valid[bank] <= bank_load;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (bank_load) begin
+        bg_wr_addr[bank]  <= {aged_row[2:1], aged_col[6:1]};
+        bg_wr_entry[bank] <= result;
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Lookup window
@@ -364,6 +396,9 @@ module bvt_update
   logic       window_hold;
   logic [6:0] row_first;
   logic [6:0] field_first;
+  logic       window_valid_next;
+  logic [6:0] window_first_next;
+  logic [6:0] window_last_next;
 
   assign row_first   = (res_row > 7'd6) ? res_row - 7'd6 : 7'd0;
   assign field_first = (field_height > 7'd6) ? field_height - 7'd6 : 7'd0;
@@ -383,24 +418,63 @@ module bvt_update
     end
   end
 
+  always_comb begin
+    window_valid_next = win_valid;
+    window_first_next = win_first;
+    window_last_next  = win_last;
+    if (flush || field_start) begin
+      window_valid_next = 1'b0;
+    end else if (background_write && !window_hold) begin
+      if (res_last) begin
+        window_valid_next = 1'b1;
+        window_first_next = field_first;
+        window_last_next  = field_height - 7'd1;
+      end else if (res_col == 7'd0) begin
+        window_valid_next = (res_row != 7'd0);
+        window_first_next = row_first;
+        window_last_next  = res_row - 7'd1;
+      end
+    end
+  end
+
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
       win_first <= '0;
       win_last  <= '0;
-    end else if (flush) begin
-      win_valid <= 1'b0;
-    end else if (field_start) begin
-      win_valid <= 1'b0;
-    end else if (bg_wr_valid && !window_hold) begin
-      if (res_last) begin
-        win_valid <= 1'b1;
-        win_first <= field_first;
-        win_last  <= field_height - 7'd1;
-      end else if (res_col == 7'd0) begin
-        win_valid <= (res_row != 7'd0);
-        win_first <= row_first;
-        win_last  <= res_row - 7'd1;
+    end else begin
+      win_valid <= window_valid_next;
+      win_first <= window_first_next;
+      win_last  <= window_last_next;
+    end
+  end
+
+  // Every background bank reads the window and the field size from copies
+  // of its own, placed beside the macro. The keep attribute stops
+  // synthesis from merging the copies again.
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_window
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_field_width[bank]  <= '0;
+        bank_field_height[bank] <= '0;
+      end else if (field_start) begin
+        bank_field_width[bank]  <= blk_width;
+        bank_field_height[bank] <= blk_height;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_win_valid[bank] <= 1'b0;
+        bank_win_first[bank] <= '0;
+        bank_win_last[bank]  <= '0;
+      end else begin
+        bank_win_valid[bank] <= window_valid_next;
+        bank_win_first[bank] <= window_first_next;
+        bank_win_last[bank]  <= window_last_next;
       end
     end
   end
