@@ -659,6 +659,24 @@ clock pin and its capture flip-flops is held under 100 ps. clk_fab reaches the
 prefetch write port in the prefetch pair's channel and the fabric registers
 under the middle region. Clock gates sit at unit level.
 
+The port registers of one interface must lie within 2% of the period of
+each other in clock arrival. The interpolator's request and response
+registers are therefore clocked from the ungated branch and load through an
+enable, and only the internal lookup stages L1 to L5 are gated. The
+estimator and fabric read ports have no gated register. The fabric write
+data and last registers sit behind the egress port gate, which met the
+limit with 85 ps in run 09.
+
+The tree builder is kept off the macro clock pins. After the register tree is
+built, each macro clock pin is driven by a buffer of its own beside the pin,
+hung on the parent net of the leaf that clocks the registers it talks to: the
+capture flip-flops of a read port, the register behind the write data of a
+write port. The 32 capture flip-flops of a read port move onto four leaf
+buffers of their own on that same parent net, eight each in order along the
+port, so that pin and captures sit one buffer below one tree node. A clock net
+with more than eight loads is split, because the kit's fanout limit of 8
+holds on clocks too.
+
 10.5 Macro input drivers
 ------------------------
 
@@ -703,6 +721,8 @@ No  Change                                                       Units          
 2   Each scatter bank gets drain read request and address        drain, project       run 09 database, macro driver check
     registers of its own, and the per-bank insertion addresses
     are kept apart in synthesis.
+3   The interpolator's request and response registers move to    lookup               run 09 port-register skew
+    the ungated clock.
 === ============================================================ ==================== ===============================================
 
 In run 09 one register stage drove column address bit 0 to background
@@ -713,3 +733,7 @@ driver check then listed 115 registers of the lookup, update, drain and
 project units that drive macros 454 to 1,202 um apart. After change 1 and 2
 every such register drives one bank, so hold repair lands on each branch
 alone.
+
+The interpolator's request registers sat behind the lookup's clock gate and
+spread over 408 ps against 148 ps at the port registers in run 09. After
+change 3 they are on the ungated branch with the other port registers.

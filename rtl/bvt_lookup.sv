@@ -100,16 +100,11 @@ module bvt_lookup
   // Stage clocks
   // --------------------------------------------------------------------------
 
+  // The request and response registers are port registers. They stay on
+  // the ungated clock to keep their skew to the other port registers low.
   logic       request_valid;
   logic [5:1] stage_valid;
-  logic [6:0] stage_clk;
-
-  bvt_clock_gate u_gate_request (
-    .clk       (clk),
-    .enable    (ip_req_valid),
-    .scan_en   (scan_en),
-    .gated_clk (stage_clk[0])
-  );
+  logic [5:1] stage_clk;
 
   bvt_clock_gate u_gate_stage_1 (
     .clk       (clk),
@@ -118,7 +113,7 @@ module bvt_lookup
     .gated_clk (stage_clk[1])
   );
 
-  for (genvar stage = 2; stage <= 6; stage++) begin : gen_gate
+  for (genvar stage = 2; stage <= 5; stage++) begin : gen_gate
     bvt_clock_gate u_gate (
       .clk       (clk),
       .enable    (stage_valid[stage-1]),
@@ -149,11 +144,11 @@ module bvt_lookup
 
   // kept apart from the bank copies below
   (* keep *)
-  always_ff @(posedge stage_clk[0] or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_x <= '0;
       request_y <= '0;
-    end else begin
+    end else if (ip_req_valid) begin
       request_x <= ip_req_x;
       request_y <= ip_req_y;
     end
@@ -551,19 +546,21 @@ module bvt_lookup
   assign confidence_raw = {1'b0, ~sum_error[12:9]} - {2'b00, empty_count_5, 1'b0};
   assign confidence     = (confidence_raw[4] || confidence_raw == 5'd0) ? 4'd1 : confidence_raw[3:0];
 
-  always_ff @(posedge stage_clk[6] or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ip_rsp_vector     <= '0;
       ip_rsp_error      <= ERROR_EMPTY;
       ip_rsp_confidence <= '0;
-    end else if (answer_5) begin
-      ip_rsp_vector     <= {sum_x[16:6], sum_y[16:6]};
-      ip_rsp_error      <= sum_error[12:6];
-      ip_rsp_confidence <= confidence;
-    end else begin
-      ip_rsp_vector     <= '0;
-      ip_rsp_error      <= ERROR_EMPTY;
-      ip_rsp_confidence <= '0;
+    end else if (stage_valid[5]) begin
+      if (answer_5) begin
+        ip_rsp_vector     <= {sum_x[16:6], sum_y[16:6]};
+        ip_rsp_error      <= sum_error[12:6];
+        ip_rsp_confidence <= confidence;
+      end else begin
+        ip_rsp_vector     <= '0;
+        ip_rsp_error      <= ERROR_EMPTY;
+        ip_rsp_confidence <= '0;
+      end
     end
   end
 
