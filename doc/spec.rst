@@ -677,7 +677,45 @@ port, so that pin and captures sit one buffer below one tree node. A clock net
 with more than eight loads is split, because the kit's fanout limit of 8
 holds on clocks too.
 
-10.5 Macro input drivers
+10.5 Clock gating
+-----------------
+
+A register group that loads on one enable and is idle in much of the
+workload is clocked through a clock gate of its own (``bvt_clock_gate``,
+sg13g2_slgcp_1 with its scan enable on scan_en). The gate's enable is the
+group's load condition, so the registers load at every edge that passes the
+gate. Port registers and synchronizers are never gated, and groups of fewer
+than about 8 flip-flops are not gated, because the gate and its tree would
+cost about as much as they save. In shift mode scan_en opens every gate, so
+every gated register shifts.
+
+The gated groups are listed below. The load share is the share of cycles in
+which the enable was high on the workload run of run 09.
+
+============ ================================ ===== ========== ======================== ============
+Unit         Group                            Gates Flip-flops Enable                   Load share
+============ ================================ ===== ========== ======================== ============
+egress       FIFO words                       8     8 x 65     word write               6%
+egress       read pointers, fabric port data  2     89         read step, port load     50%
+lookup       stages L1 to L5                  5     417        stage valid              100%
+prefetch     output buffer entries            4     4 x 65     entry write enable       8%
+drain        beat buffer halves               4     260        hold select low          12%
+scatter bank insertion read stage             4     4 x 40     request at an odd edge   29%
+scatter bank merge stage                      4     4 x 107    read valid at odd edge   29%
+project      descriptor queue entries         4     4 x 33     descriptor push          once a field
+update       block register                   1     76         blk_ready                67%
+update       beat register                    1     64         pf_ready                 33%
+update       ageing stage                     1     140        ageing stage empty       51%
+update       result stage                     1     79         result stage empty       51%
+update       field registers and bank copies  1     87         field start              once a field
+update       bank write registers             4     4 x 40     write to the bank        12%
+============ ================================ ===== ========== ======================== ============
+
+The script scripts/report_clock_gating.tcl gives the share of flip-flops
+behind a gate for each unit from a netlist or database, and with a power
+report also the flip-flop and clock tree power of each unit.
+
+10.6 Macro input drivers
 ------------------------
 
 Every register that reaches an input of a macro, through buffers and
@@ -689,7 +727,7 @@ scripts/check_macro_drivers.tcl reads a placed database and lists every
 register whose driven macro pins lie more than 150 um apart. It fails on
 the database of run 09.
 
-10.6 Area and utilization
+10.7 Area and utilization
 -------------------------
 
 The macros take 14 x 96,267 um2 = 1.348 mm2. The core is 2300 x 1520 um =
@@ -723,6 +761,9 @@ No  Change                                                       Units          
     are kept apart in synthesis.
 3   The interpolator's request and response registers move to    lookup               run 09 port-register skew
     the ungated clock.
+4   Clock gates on the idle register groups of section 10.5.     prefetch, drain,     run 09 power report (clock 35.7 of 91.8 mW)
+                                                                 scatter bank,
+                                                                 project, update
 === ============================================================ ==================== ===============================================
 
 In run 09 one register stage drove column address bit 0 to background
@@ -737,3 +778,31 @@ alone.
 The interpolator's request registers sat behind the lookup's clock gate and
 spread over 408 ps against 148 ps at the port registers in run 09. After
 change 3 they are on the ungated branch with the other port registers.
+
+In run 09 the clock took 35.7 mW of the 91.8 mW of the workload, and only
+the egress and lookup registers were behind clock gates. The share of
+flip-flops behind a gate is given below for each unit, for run 09's final
+netlist and for the synthesized netlist after change 4. Units without a
+gate in either are left out.
+
+============== ========== =============== ========== ===============
+Unit           Run 09     Run 09 share    After      After share
+============== ========== =============== ========== ===============
+drain          0 of 450   0.0%            260 of 476 54.6%
+egress         609 of 662 92.0%           609 of 662 92.0%
+lookup         468 of 475 98.5%           417 of 551 75.7%
+prefetch       0 of 660   0.0%            260 of 660 39.4%
+project        0 of 426   0.0%            132 of 442 29.9%
+scatter bank   0 of 932   0.0%            588 of 932 63.1%
+update         0 of 415   0.0%            606 of 695 87.2%
+all units      1077/4398  24.5%           2872/4796 59.9%
+============== ========== =============== ========== ===============
+
+The saving is an estimate from the power report of run 09 (typical corner)
+and the load shares of section 10.5. The newly gated flip-flops drew
+7.5 mW of internal power there, almost all of it at the clock pin, and
+their share of the clock buffers drew 11.2 mW. Their idle cycles give a
+saving of about 7.5 mW at the flip-flops and up to 11.2 mW in the clock
+buffers, which is an upper bound, because the buffers above each gate keep
+running. The 29 new gates draw about 0.2 mW. The measured power comes from
+the next full run.

@@ -11,6 +11,7 @@ module bvt_drain
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              flush,
+  input  logic                              scan_en,
 
   // field descriptor at the queue head
   input  logic                              desc_valid,
@@ -375,23 +376,38 @@ module bvt_drain
 
   // The selects are one-hot registers, so each entry bit is a plain
   // and-or of four sources.
+  // An entry loads only when its hold select is low, so the hold selects
+  // gate the clocks of its two halves. A header or close beat loads the
+  // even half alone.
   for (genvar i = 0; i < 2; i++) begin : gen_entry
-    logic take_none;
+    logic even_clk;
+    logic odd_clk;
 
-    assign take_none = ~(take_low[i] | take_high[i] | take_fixed[i]);
+    bvt_clock_gate u_gate_even (
+      .clk       (clk),
+      .enable    (~take_hold[i]),
+      .scan_en   (scan_en),
+      .gated_clk (even_clk)
+    );
 
-    always_ff @(posedge clk) begin
-      entry_even[i] <= ({64{take_low[i]}}      & bank_beat[0])
-                     | ({64{take_high[i]}}     & bank_beat[2])
-                     | ({64{take_fixed[i]}}    & fixed_beat)
-                     | ({64{take_hold[i]}}     & entry_even[i]);
-      entry_odd[i]  <= ({64{take_low[i]}}      & bank_beat[1])
-                     | ({64{take_high[i]}}     & bank_beat[3])
-                     | ({64{take_odd_hold[i]}} & entry_odd[i]);
-      if (!take_none) begin
-        entry_single[i] <= item_stage[2].single;
-        entry_last[i]   <= item_stage[2].last;
-      end
+    bvt_clock_gate u_gate_odd (
+      .clk       (clk),
+      .enable    (~take_odd_hold[i]),
+      .scan_en   (scan_en),
+      .gated_clk (odd_clk)
+    );
+
+    always_ff @(posedge even_clk) begin
+      entry_even[i]   <= ({64{take_low[i]}}   & bank_beat[0])
+                       | ({64{take_high[i]}}  & bank_beat[2])
+                       | ({64{take_fixed[i]}} & fixed_beat);
+      entry_single[i] <= item_stage[2].single;
+      entry_last[i]   <= item_stage[2].last;
+    end
+
+    always_ff @(posedge odd_clk) begin
+      entry_odd[i] <= ({64{take_low[i]}}  & bank_beat[1])
+                    | ({64{take_high[i]}} & bank_beat[3]);
     end
   end
 

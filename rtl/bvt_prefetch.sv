@@ -8,6 +8,7 @@ module bvt_prefetch
 (
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
   input  logic        pf_field_open,
   input  logic [15:0] pf_field_tag,
   input  logic [6:0]  pf_field_width,
@@ -320,14 +321,24 @@ module bvt_prefetch
     end
   end
 
+  // Each entry is written about one cycle in eight, so it has a clock
+  // gate of its own on its registered write enable.
   for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : gen_entry
+    logic entry_clk;
     logic size_match;
 
-    always_ff @(posedge clk_core or negedge rst_core_n) begin
+    bvt_clock_gate u_gate (
+      .clk       (clk_core),
+      .enable    (buffer_write_enable[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_core_n) begin
       if (!rst_core_n) begin
         buffer_beat[i]   <= '0;
         buffer_header[i] <= 1'b0;
-      end else if (buffer_write_enable[i]) begin
+      end else begin
         buffer_beat[i]   <= {read_data[1], read_data[0]};
         buffer_header[i] <= read_header;
       end

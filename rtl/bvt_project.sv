@@ -9,6 +9,7 @@ module bvt_project
   input  logic              clk,
   input  logic              rst_n,
   input  logic              flush,
+  input  logic              scan_en,
 
   // result stream
   input  logic              res_valid,
@@ -470,13 +471,29 @@ module bvt_project
     end
   end
 
+  // A descriptor is written once per field, so each queue entry has a
+  // clock gate on its push.
+  for (genvar i = 0; i < 4; i++) begin : gen_queue_entry
+    logic entry_clk;
+
+    bvt_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (issue_push[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_tag[i]    <= block_tag;
+      queue_width[i]  <= block_width;
+      queue_height[i] <= block_height;
+      queue_base[i]   <= next_base;
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) begin
       if (issue_push[i]) begin
-        queue_tag[i]      <= block_tag;
-        queue_width[i]    <= block_width;
-        queue_height[i]   <= block_height;
-        queue_base[i]     <= next_base;
         queue_complete[i] <= 1'b0;
       end
     end

@@ -11,6 +11,7 @@ module bvt_scatter_bank
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         flush,
+  input  logic                         scan_en,
 
   // insertion request
   input  logic                         req_valid,
@@ -92,12 +93,29 @@ module bvt_scatter_bank
     end
   end
 
-  // taken at every odd edge, used only behind read_valid
-  always_ff @(posedge clk) begin
-    if (read_phase) begin
-      read_addr  <= req_addr;
-      read_entry <= req_entry;
-    end
+  // The insertion stages are clocked only at the odd edges of slots with a
+  // request for this bank, which most slots lack. Their contents are used
+  // only behind read_valid and write_valid.
+  logic read_clk;
+  logic merge_clk;
+
+  bvt_clock_gate u_gate_read (
+    .clk       (clk),
+    .enable    (read_phase & req_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  bvt_clock_gate u_gate_merge (
+    .clk       (clk),
+    .enable    (merge_phase & read_valid),
+    .scan_en   (scan_en),
+    .gated_clk (merge_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_addr  <= req_addr;
+    read_entry <= req_entry;
   end
 
   // Merged list, valid from the odd edge that registers it until its write
@@ -112,10 +130,8 @@ module bvt_scatter_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (merge_phase) begin
-      write_addr <= read_addr;
-    end
+  always_ff @(posedge merge_clk) begin
+    write_addr <= read_addr;
   end
 
   // The next slot's request reads before the merged list lands. Its compares
@@ -168,20 +184,16 @@ module bvt_scatter_bank
   // so only a match in the first entry needs its own case. That match needs
   // no empty check, because an empty first entry means an empty list, which
   // takes the new entry first either way.
-  // Taken at every odd edge. Without a request the write and the forward
-  // select stay off, so the contents do not matter.
-  always_ff @(posedge clk) begin
-    if (merge_phase) begin
-      merge_entry <= read_entry;
-      if (forward_any) begin
-        merge_entry_first  <= forward_below_first;
-        merge_first_second <= ~forward_match & forward_below_first;
-        merge_entry_second <= ~forward_match & ~forward_below_first & forward_below_second;
-      end else begin
-        merge_entry_first  <= stored_below_first;
-        merge_first_second <= ~stored_match & stored_below_first;
-        merge_entry_second <= ~stored_match & ~stored_below_first & stored_below_second;
-      end
+  always_ff @(posedge merge_clk) begin
+    merge_entry <= read_entry;
+    if (forward_any) begin
+      merge_entry_first  <= forward_below_first;
+      merge_first_second <= ~forward_match & forward_below_first;
+      merge_entry_second <= ~forward_match & ~forward_below_first & forward_below_second;
+    end else begin
+      merge_entry_first  <= stored_below_first;
+      merge_first_second <= ~stored_match & stored_below_first;
+      merge_entry_second <= ~stored_match & ~stored_below_first & stored_below_second;
     end
   end
 
@@ -245,10 +257,8 @@ module bvt_scatter_bank
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (phase_copy) begin
-        merge_list[k] <= forward ? write_list[k] : stored_list[k];
-      end
+    always_ff @(posedge merge_clk) begin
+      merge_list[k] <= forward ? write_list[k] : stored_list[k];
     end
 
     assign port_b_data = phase_copy ? ENTRY_EMPTY : write_list[k];

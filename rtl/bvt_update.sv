@@ -11,6 +11,7 @@ module bvt_update
   input  logic              clk,
   input  logic              rst_n,
   input  logic              flush,
+  input  logic              scan_en,
 
   input  logic              blk_valid,
   output logic              blk_ready,
@@ -154,6 +155,53 @@ module bvt_update
   end
 
   // --------------------------------------------------------------------------
+  // Stage clocks
+  // --------------------------------------------------------------------------
+
+  // Each register group below loads on one enable and is idle in half or
+  // more of the cycles at full rate, so each has a clock gate of its own.
+  logic block_clk;
+  logic beat_clk;
+  logic aged_clk;
+  logic result_clk;
+  logic field_clk;
+
+  bvt_clock_gate u_gate_block (
+    .clk       (clk),
+    .enable    (blk_ready),
+    .scan_en   (scan_en),
+    .gated_clk (block_clk)
+  );
+
+  bvt_clock_gate u_gate_beat (
+    .clk       (clk),
+    .enable    (pf_ready),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  bvt_clock_gate u_gate_aged (
+    .clk       (clk),
+    .enable    (~aged_valid),
+    .scan_en   (scan_en),
+    .gated_clk (aged_clk)
+  );
+
+  bvt_clock_gate u_gate_result (
+    .clk       (clk),
+    .enable    (~result_valid),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  bvt_clock_gate u_gate_field (
+    .clk       (clk),
+    .enable    (field_start),
+    .scan_en   (scan_en),
+    .gated_clk (field_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Prefetch beat register
   // --------------------------------------------------------------------------
 
@@ -161,10 +209,10 @@ module bvt_update
   // prefetch offers the beats of a field from the cycle of pf_field_open.
   logic [63:0] beat;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
-    end else if (pf_ready) begin
+    end else begin
       beat <= pf_beat;
     end
   end
@@ -184,7 +232,7 @@ module bvt_update
   logic [2:0]  block_age_limit;
   logic [6:0]  block_age_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_sof        <= 1'b0;
       block_last       <= 1'b0;
@@ -196,7 +244,7 @@ module bvt_update
       block_bg_low     <= '0;
       block_age_limit  <= '0;
       block_age_step   <= '0;
-    end else if (blk_ready) begin
+    end else begin
       block_sof        <= blk_sof;
       block_last       <= blk_last;
       block_row        <= blk_row;
@@ -215,13 +263,13 @@ module bvt_update
   // --------------------------------------------------------------------------
 
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge field_clk or negedge rst_n) begin
     if (!rst_n) begin
       pf_field_tag <= '0;
       field_width  <= '0;
       field_height <= '0;
       pf_field_use <= 1'b0;
-    end else if (field_start) begin
+    end else begin
       pf_field_tag <= blk_tag;
       field_width  <= blk_width;
       field_height <= blk_height;
@@ -274,7 +322,7 @@ module bvt_update
   logic [6:0]  aged_width;
   logic [6:0]  aged_height;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge aged_clk or negedge rst_n) begin
     if (!rst_n) begin
       aged_0          <= ENTRY_EMPTY;
       aged_1          <= ENTRY_EMPTY;
@@ -287,7 +335,7 @@ module bvt_update
       aged_tag        <= '0;
       aged_width      <= '0;
       aged_height     <= '0;
-    end else if (!aged_valid) begin
+    end else begin
       aged_0          <= age_candidate(candidate_0, block_age_limit, block_age_step);
       aged_1          <= age_candidate(candidate_1, block_age_limit, block_age_step);
       aged_confirm    <= confirm;
@@ -316,7 +364,7 @@ module bvt_update
   assign result      = aged_confirm ? {aged_background, 3'd0} : kept;
   assign result_keep = aged_confirm | (aged_0[9:3] != ERROR_EMPTY) | (aged_1[9:3] != ERROR_EMPTY);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_row    <= '0;
       res_col    <= '0;
@@ -327,7 +375,7 @@ module bvt_update
       res_tag    <= '0;
       res_width  <= '0;
       res_height <= '0;
-    end else if (!result_valid) begin
+    end else begin
       res_row    <= aged_row;
       res_col    <= aged_col;
       res_sof    <= aged_sof;
@@ -368,8 +416,16 @@ module bvt_update
 
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_write
     logic bank_load;
+    logic write_clk;
 
     assign bank_load = aged_move & (aged_bank == bank[1:0]);
+
+    bvt_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_load),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -381,11 +437,9 @@ module bvt_update
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (bank_load) begin
-        bg_wr_addr[bank]  <= {aged_row[2:1], aged_col[6:1]};
-        bg_wr_entry[bank] <= result;
-      end
+    always_ff @(posedge write_clk) begin
+      bg_wr_addr[bank]  <= {aged_row[2:1], aged_col[6:1]};
+      bg_wr_entry[bank] <= result;
     end
   end
 
@@ -455,11 +509,11 @@ module bvt_update
   // synthesis from merging the copies again.
   for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_window
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge field_clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_field_width[bank]  <= '0;
         bank_field_height[bank] <= '0;
-      end else if (field_start) begin
+      end else begin
         bank_field_width[bank]  <= blk_width;
         bank_field_height[bank] <= blk_height;
       end
