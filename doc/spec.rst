@@ -709,6 +709,7 @@ update       ageing stage                     1     140        ageing stage empt
 update       result stage                     1     79         result stage empty       51%
 update       field registers and bank copies  1     87         field start              once a field
 update       bank write registers             4     4 x 40     write to the bank        12%
+update       window and bank copies           1     75         window move              once a row
 ============ ================================ ===== ========== ======================== ============
 
 The script scripts/report_clock_gating.tcl gives the share of flip-flops
@@ -773,7 +774,8 @@ delay cells on the shared net, and the path missed setup by 0.525 ns with
 driver check then listed 115 registers of the lookup, update, drain and
 project units that drive macros 454 to 1,202 um apart. After change 1 and 2
 every such register drives one bank, so hold repair lands on each branch
-alone.
+alone. The check passed on a trial placement of the changed RTL, which is
+not a numbered run, and is to be repeated on the next full run.
 
 The interpolator's request registers sat behind the lookup's clock gate and
 spread over 408 ps against 148 ps at the port registers in run 09. After
@@ -785,24 +787,29 @@ flip-flops behind a gate is given below for each unit, for run 09's final
 netlist and for the synthesized netlist after change 4. Units without a
 gate in either are left out.
 
-============== ========== =============== ========== ===============
-Unit           Run 09     Run 09 share    After      After share
-============== ========== =============== ========== ===============
-drain          0 of 450   0.0%            260 of 476 54.6%
-egress         609 of 662 92.0%           609 of 662 92.0%
-lookup         468 of 475 98.5%           417 of 551 75.7%
-prefetch       0 of 660   0.0%            260 of 660 39.4%
-project        0 of 426   0.0%            132 of 442 29.9%
-scatter bank   0 of 932   0.0%            588 of 932 63.1%
-update         0 of 415   0.0%            606 of 695 87.2%
-all units      1077/4398  24.5%           2872/4796 59.9%
-============== ========== =============== ========== ===============
+============== ============ ============ ============ ===========
+Unit           Run 09       Run 09 share After        After share
+============== ============ ============ ============ ===========
+drain          0 of 450     0.0%         260 of 476   54.6%
+egress         609 of 662   92.0%        609 of 662   92.0%
+lookup         468 of 475   98.5%        417 of 551   75.7%
+prefetch       0 of 660     0.0%         260 of 660   39.4%
+project        0 of 426     0.0%         132 of 442   29.9%
+scatter bank   0 of 932     0.0%         588 of 932   63.1%
+update         0 of 415     0.0%         681 of 695   98.0%
+all units      1077 of 4398 24.5%        2947 of 4796 61.4%
+============== ============ ============ ============ ===========
+
+The lookup's share falls because its request and response registers
+(change 3) and the bank copies of change 1 are on the ungated clock.
 
 The saving is an estimate from the power report of run 09 (typical corner)
-and the load shares of section 10.5. The newly gated flip-flops drew
-7.5 mW of internal power there, almost all of it at the clock pin, and
-their share of the clock buffers drew 11.2 mW. Their idle cycles give a
-saving of about 7.5 mW at the flip-flops and up to 11.2 mW in the clock
-buffers, which is an upper bound, because the buffers above each gate keep
-running. The 29 new gates draw about 0.2 mW. The measured power comes from
-the next full run.
+and the load shares of section 10.5. A flip-flop drew about 5.5 uW of
+internal power there, almost all of it at the clock pin, and about 7 to 10
+uW more in its share of the clock buffers. Over their idle cycles the newly
+gated groups save about 8.0 mW at the flip-flops and up to 11.7 mW in the
+clock buffers. The second figure is an upper bound, because the buffers
+above each gate keep running. The 30 new gates draw about 0.2 mW. The bank
+copies added by changes 1 and 2, which run 09 did not have, are counted at
+the update unit's mean figures. The measured power comes from the next full
+run.

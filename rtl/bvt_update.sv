@@ -158,8 +158,8 @@ module bvt_update
   // Stage clocks
   // --------------------------------------------------------------------------
 
-  // Each register group below loads on one enable and is idle in half or
-  // more of the cycles at full rate, so each has a clock gate of its own.
+  // Each register group below loads on one enable and is idle in a third
+  // or more of the cycles at full rate, so each has a clock gate of its own.
   logic block_clk;
   logic beat_clk;
   logic aged_clk;
@@ -453,6 +453,8 @@ module bvt_update
   logic       window_valid_next;
   logic [6:0] window_first_next;
   logic [6:0] window_last_next;
+  logic       window_load;
+  logic       window_clk;
 
   assign row_first   = (res_row > 7'd6) ? res_row - 7'd6 : 7'd0;
   assign field_first = (field_height > 7'd6) ? field_height - 7'd6 : 7'd0;
@@ -491,8 +493,20 @@ module bvt_update
     end
   end
 
+  // The window moves about once a row, so its register and the bank
+  // copies are clocked only when it moves.
+  assign window_load = flush | field_start
+                     | (background_write & ~window_hold & (res_last | (res_col == 7'd0)));
+
+  bvt_clock_gate u_gate_window (
+    .clk       (clk),
+    .enable    (window_load),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
   (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
       win_first <= '0;
@@ -520,7 +534,7 @@ module bvt_update
     end
 
     (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge window_clk or negedge rst_n) begin
       if (!rst_n) begin
         bank_win_valid[bank] <= 1'b0;
         bank_win_first[bank] <= '0;
