@@ -321,7 +321,7 @@ module bvt_prefetch
     end
   end
 
-  // Each entry is written about one cycle in eight, so it has a clock
+  // Each entry is written in about one cycle of twelve, so it has a clock
   // gate of its own on its registered write enable.
   for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : gen_entry
     logic entry_clk;
