@@ -8,59 +8,64 @@ module bvt_update
 #(
   parameter int CANDIDATES = 2
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        flush,
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              flush,
+  input  logic              scan_en,
 
-  input  logic        blk_valid,
-  output logic        blk_ready,
-  input  logic [6:0]  blk_row,
-  input  logic [6:0]  blk_col,
-  input  logic        blk_sof,
-  input  logic        blk_last,
-  input  logic [6:0]  blk_fg_error,
-  input  logic [31:0] blk_bg_entry,
-  input  logic [15:0] blk_tag,
-  input  logic [6:0]  blk_width,
-  input  logic [6:0]  blk_height,
-  input  logic        blk_prev_present,
-  input  logic [6:0]  blk_fg_high,
-  input  logic [6:0]  blk_bg_low,
-  input  logic [2:0]  blk_age_limit,
-  input  logic [6:0]  blk_age_step,
+  input  logic              blk_valid,
+  output logic              blk_ready,
+  input  logic [6:0]        blk_row,
+  input  logic [6:0]        blk_col,
+  input  logic              blk_sof,
+  input  logic              blk_last,
+  input  logic [6:0]        blk_fg_error,
+  input  logic [31:0]       blk_bg_entry,
+  input  logic [15:0]       blk_tag,
+  input  logic [6:0]        blk_width,
+  input  logic [6:0]        blk_height,
+  input  logic              blk_prev_present,
+  input  logic [6:0]        blk_fg_high,
+  input  logic [6:0]        blk_bg_low,
+  input  logic [2:0]        blk_age_limit,
+  input  logic [6:0]        blk_age_step,
 
-  input  logic        pf_valid,
-  output logic        pf_ready,
-  input  logic [63:0] pf_beat,
-  output logic        pf_field_open,
-  output logic [15:0] pf_field_tag,
-  output logic [6:0]  pf_field_width,
-  output logic [6:0]  pf_field_height,
-  output logic        pf_field_use,
-  output logic        pf_field_done,
+  input  logic              pf_valid,
+  output logic              pf_ready,
+  input  logic [63:0]       pf_beat,
+  output logic              pf_field_open,
+  output logic [15:0]       pf_field_tag,
+  output logic [6:0]        pf_field_width,
+  output logic [6:0]        pf_field_height,
+  output logic              pf_field_use,
+  output logic              pf_field_done,
 
-  output logic        bg_wr_valid,
-  output logic [6:0]  bg_wr_row,
-  output logic [6:0]  bg_wr_col,
-  output logic [31:0] bg_wr_entry,
+  output logic [3:0]        bg_wr_valid,
+  output logic [3:0][7:0]   bg_wr_addr,
+  output logic [3:0][31:0]  bg_wr_entry,
 
-  output logic        win_valid,
-  output logic [6:0]  win_first,
-  output logic [6:0]  win_last,
-  output logic [6:0]  field_width,
-  output logic [6:0]  field_height,
+  output logic              win_valid,
+  output logic [6:0]        win_first,
+  output logic [6:0]        win_last,
+  output logic [6:0]        field_width,
+  output logic [6:0]        field_height,
+  output logic [3:0]        bank_win_valid,
+  output logic [3:0][6:0]   bank_win_first,
+  output logic [3:0][6:0]   bank_win_last,
+  output logic [3:0][6:0]   bank_field_width,
+  output logic [3:0][6:0]   bank_field_height,
 
-  output logic        res_valid,
-  input  logic        res_ready,
-  output logic [6:0]  res_row,
-  output logic [6:0]  res_col,
-  output logic [31:0] res_entry,
-  output logic        res_keep,
-  output logic        res_sof,
-  output logic        res_last,
-  output logic [15:0] res_tag,
-  output logic [6:0]  res_width,
-  output logic [6:0]  res_height
+  output logic              res_valid,
+  input  logic              res_ready,
+  output logic [6:0]        res_row,
+  output logic [6:0]        res_col,
+  output logic [31:0]       res_entry,
+  output logic              res_keep,
+  output logic              res_sof,
+  output logic              res_last,
+  output logic [15:0]       res_tag,
+  output logic [6:0]        res_width,
+  output logic [6:0]        res_height
 );
 
   // --------------------------------------------------------------------------
@@ -150,6 +155,53 @@ module bvt_update
   end
 
   // --------------------------------------------------------------------------
+  // Stage clocks
+  // --------------------------------------------------------------------------
+
+  // Each register group below loads on one enable and is idle in a third
+  // or more of the cycles at full rate, so each has a clock gate of its own.
+  logic block_clk;
+  logic beat_clk;
+  logic aged_clk;
+  logic result_clk;
+  logic field_clk;
+
+  bvt_clock_gate u_gate_block (
+    .clk       (clk),
+    .enable    (blk_ready),
+    .scan_en   (scan_en),
+    .gated_clk (block_clk)
+  );
+
+  bvt_clock_gate u_gate_beat (
+    .clk       (clk),
+    .enable    (pf_ready),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  bvt_clock_gate u_gate_aged (
+    .clk       (clk),
+    .enable    (~aged_valid),
+    .scan_en   (scan_en),
+    .gated_clk (aged_clk)
+  );
+
+  bvt_clock_gate u_gate_result (
+    .clk       (clk),
+    .enable    (~result_valid),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  bvt_clock_gate u_gate_field (
+    .clk       (clk),
+    .enable    (field_start),
+    .scan_en   (scan_en),
+    .gated_clk (field_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Prefetch beat register
   // --------------------------------------------------------------------------
 
@@ -157,10 +209,10 @@ module bvt_update
   // prefetch offers the beats of a field from the cycle of pf_field_open.
   logic [63:0] beat;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat <= '0;
-    end else if (pf_ready) begin
+    end else begin
       beat <= pf_beat;
     end
   end
@@ -180,7 +232,7 @@ module bvt_update
   logic [2:0]  block_age_limit;
   logic [6:0]  block_age_step;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge block_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_sof        <= 1'b0;
       block_last       <= 1'b0;
@@ -192,7 +244,7 @@ module bvt_update
       block_bg_low     <= '0;
       block_age_limit  <= '0;
       block_age_step   <= '0;
-    end else if (blk_ready) begin
+    end else begin
       block_sof        <= blk_sof;
       block_last       <= blk_last;
       block_row        <= blk_row;
@@ -210,13 +262,14 @@ module bvt_update
   // Field descriptor
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  (* keep *)
+  always_ff @(posedge field_clk or negedge rst_n) begin
     if (!rst_n) begin
       pf_field_tag <= '0;
       field_width  <= '0;
       field_height <= '0;
       pf_field_use <= 1'b0;
-    end else if (field_start) begin
+    end else begin
       pf_field_tag <= blk_tag;
       field_width  <= blk_width;
       field_height <= blk_height;
@@ -269,7 +322,7 @@ module bvt_update
   logic [6:0]  aged_width;
   logic [6:0]  aged_height;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge aged_clk or negedge rst_n) begin
     if (!rst_n) begin
       aged_0          <= ENTRY_EMPTY;
       aged_1          <= ENTRY_EMPTY;
@@ -282,7 +335,7 @@ module bvt_update
       aged_tag        <= '0;
       aged_width      <= '0;
       aged_height     <= '0;
-    end else if (!aged_valid) begin
+    end else begin
       aged_0          <= age_candidate(candidate_0, block_age_limit, block_age_step);
       aged_1          <= age_candidate(candidate_1, block_age_limit, block_age_step);
       aged_confirm    <= confirm;
@@ -311,7 +364,7 @@ module bvt_update
   assign result      = aged_confirm ? {aged_background, 3'd0} : kept;
   assign result_keep = aged_confirm | (aged_0[9:3] != ERROR_EMPTY) | (aged_1[9:3] != ERROR_EMPTY);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge result_clk or negedge rst_n) begin
     if (!rst_n) begin
       res_row    <= '0;
       res_col    <= '0;
@@ -322,7 +375,7 @@ module bvt_update
       res_tag    <= '0;
       res_width  <= '0;
       res_height <= '0;
-    end else if (!result_valid) begin
+    end else begin
       res_row    <= aged_row;
       res_col    <= aged_col;
       res_sof    <= aged_sof;
@@ -343,19 +396,52 @@ module bvt_update
 
   // The result register holds for at least the edge after its load, which
   // is the edge where the write lands.
+  logic background_write;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bg_wr_valid <= 1'b0;
+      background_write <= 1'b0;
     end else if (flush) begin
-      bg_wr_valid <= 1'b0;
+      background_write <= 1'b0;
     end else begin
-      bg_wr_valid <= aged_move;
+      background_write <= aged_move;
     end
   end
 
-  assign bg_wr_row   = res_row;
-  assign bg_wr_col   = res_col;
-  assign bg_wr_entry = res_entry;
+  // Each bank gets write registers of its own, loaded with the result
+  // register, so that no register drives two macros a pair apart.
+  logic [1:0] aged_bank;
+
+  assign aged_bank = {aged_row[0], aged_col[0]};
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_write
+    logic bank_load;
+    logic write_clk;
+
+    assign bank_load = aged_move & (aged_bank == bank[1:0]);
+
+    bvt_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (bank_load),
+      .scan_en   (scan_en),
+      .gated_clk (write_clk)
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bg_wr_valid[bank] <= 1'b0;
+      end else if (flush) begin
+        bg_wr_valid[bank] <= 1'b0;
+      end else begin
+        bg_wr_valid[bank] <= bank_load;
+      end
+    end
+
+    always_ff @(posedge write_clk) begin
+      bg_wr_addr[bank]  <= {aged_row[2:1], aged_col[6:1]};
+      bg_wr_entry[bank] <= result;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Lookup window
@@ -364,6 +450,11 @@ module bvt_update
   logic       window_hold;
   logic [6:0] row_first;
   logic [6:0] field_first;
+  logic       window_valid_next;
+  logic [6:0] window_first_next;
+  logic [6:0] window_last_next;
+  logic       window_load;
+  logic       window_clk;
 
   assign row_first   = (res_row > 7'd6) ? res_row - 7'd6 : 7'd0;
   assign field_first = (field_height > 7'd6) ? field_height - 7'd6 : 7'd0;
@@ -383,24 +474,75 @@ module bvt_update
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    window_valid_next = win_valid;
+    window_first_next = win_first;
+    window_last_next  = win_last;
+    if (flush || field_start) begin
+      window_valid_next = 1'b0;
+    end else if (background_write && !window_hold) begin
+      if (res_last) begin
+        window_valid_next = 1'b1;
+        window_first_next = field_first;
+        window_last_next  = field_height - 7'd1;
+      end else if (res_col == 7'd0) begin
+        window_valid_next = (res_row != 7'd0);
+        window_first_next = row_first;
+        window_last_next  = res_row - 7'd1;
+      end
+    end
+  end
+
+  // The window moves about once a row, so its register and the bank
+  // copies are clocked only when it moves.
+  assign window_load = flush | field_start
+                     | (background_write & ~window_hold & (res_last | (res_col == 7'd0)));
+
+  bvt_clock_gate u_gate_window (
+    .clk       (clk),
+    .enable    (window_load),
+    .scan_en   (scan_en),
+    .gated_clk (window_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge window_clk or negedge rst_n) begin
     if (!rst_n) begin
       win_valid <= 1'b0;
       win_first <= '0;
       win_last  <= '0;
-    end else if (flush) begin
-      win_valid <= 1'b0;
-    end else if (field_start) begin
-      win_valid <= 1'b0;
-    end else if (bg_wr_valid && !window_hold) begin
-      if (res_last) begin
-        win_valid <= 1'b1;
-        win_first <= field_first;
-        win_last  <= field_height - 7'd1;
-      end else if (res_col == 7'd0) begin
-        win_valid <= (res_row != 7'd0);
-        win_first <= row_first;
-        win_last  <= res_row - 7'd1;
+    end else begin
+      win_valid <= window_valid_next;
+      win_first <= window_first_next;
+      win_last  <= window_last_next;
+    end
+  end
+
+  // Every background bank reads the window and the field size from copies
+  // of its own, placed beside the macro. The keep attribute stops
+  // synthesis from merging the copies again.
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_bank_window
+    (* keep *)
+    always_ff @(posedge field_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_field_width[bank]  <= '0;
+        bank_field_height[bank] <= '0;
+      end else begin
+        bank_field_width[bank]  <= blk_width;
+        bank_field_height[bank] <= blk_height;
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bank_win_valid[bank] <= 1'b0;
+        bank_win_first[bank] <= '0;
+        bank_win_last[bank]  <= '0;
+      end else begin
+        bank_win_valid[bank] <= window_valid_next;
+        bank_win_first[bank] <= window_first_next;
+        bank_win_last[bank]  <= window_last_next;
       end
     end
   end
