@@ -65,6 +65,7 @@ check-floorplan-bad:
 ci-flow:
 	$(ORFS) place
 	CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SETTINGS=$(DESIGN_CONFIG) $(CHECK_FLOORPLAN)
+	$(MAKE) check-macro-drivers
 
 # ----------------------------------------------------------------------------
 # Function and sign-off
@@ -119,6 +120,7 @@ ci:
 	scripts/run_xcheck.sh
 	$(MAKE) ci-flow
 	$(MAKE) check-floorplan-bad
+	$(MAKE) check-macro-drivers-bad
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff_early
 
 clean-flow:
@@ -222,3 +224,5 @@ $(VIEWS)/bvt_%.sdc: $(VIEWS)/bvt.spef $(VIEWS_SCRIPTS)/write_constraints.tcl $(V
                     constraints/bvt_%.sdc constraints/bvt_common.tcl
 	VIEWS_CORNER=slow VIEWS_MODE=$* VIEWS_SPEF=$< VIEWS_OUTPUT=$@ \
 	  $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_constraints.tcl
+
+include scripts/rtl_reports.mk
