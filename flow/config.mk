@@ -56,9 +56,10 @@ export REMOVE_ABC_BUFFERS     = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# the core stands 20 um inside the die, on the site and row grid
-export DIE_AREA  = 0 0 2340 1560
-export CORE_AREA = 20.16 22.68 2319.84 1538.46
+# The die is the outline fixed at RTL freeze. The core holds 400 rows and
+# 4770 sites, about 20 um inside each die edge.
+export DIE_AREA  = 0 0 2330 1552
+export CORE_AREA = 20.16 18.9 2309.76 1530.9
 
 export MAKE_TRACKS        = $(FLOW_DIR)/tracks.tcl
 export FASTROUTE_TCL      = $(FLOW_DIR)/fastroute.tcl

@@ -4,28 +4,8 @@
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-
-# ----------------------------------------------------------------------------
-# Macro pairs
-# ----------------------------------------------------------------------------
-
-# Each pair faces its pins across the channel: the lower macro is mirrored
-# (MX, pins up) and the upper one stays upright (R0, pins down).
-set macro_width    702.83
-set macro_height   136.97
-set channel_height 80.0
-set pair_gap       20.0
-set pair_height    [expr {2 * $macro_height + $channel_height}]
-
-set column_p_x 330.0
-set column_q_x 1310.0
-
-# keep-out in um: pin edge, back edge and the two side edges. The sides
-# keep the cells' n-wells 5 um from the macro's, over the kit's 1.8 um
-# p-well and 3.2 um buried-layer spacings.
-set pin_edge_halo  6.0
-set back_edge_halo 1.0
-set side_halo      5.0
+set core  [$block getCoreArea]
+set grid  [[[ord::get_db] getTech] getManufacturingGrid]
 
 # The netlist keeps the escaped brackets of generate blocks in instance
 # names, so macros are looked up by their plain hierarchical name.
@@ -42,12 +22,46 @@ proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-# lower macro, upper macro, x and y of the pair in um
+proc on_grid {value} {
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  return [expr {round(double($value) / $grid) * $grid}]
+}
+
+# ----------------------------------------------------------------------------
+# Macro pairs
+# ----------------------------------------------------------------------------
+
+# Each pair faces its pins across the channel: the lower macro is mirrored
+# (MX, pins up) and the upper one stays upright (R0, pins down).
+set macro_master [[find_macro "u_prefetch.gen_candidate\[0\].u_sram.u_macro"] getMaster]
+set macro_width  [$macro_master getWidth]
+set macro_height [$macro_master getHeight]
+set channel_height [um 80.0]
+set pair_gap       [um 20.0]
+set pair_height    [expr {2 * $macro_height + $channel_height}]
+set pair_pitch     [expr {$pair_height + $pair_gap}]
+
+# Two columns split the free core width into three equal strips of logic.
+# Four pair slots are stacked in each column and centred in the core height.
+set strip      [expr {([$core dx] - 2 * $macro_width) / 3}]
+set column_p_x [on_grid [expr {[$core xMin] + $strip}]]
+set column_q_x [on_grid [expr {$column_p_x + $macro_width + $strip}]]
+set stack      [expr {4 * $pair_height + 3 * $pair_gap}]
+set slot_y0    [on_grid [expr {[$core yMin] + ([$core dy] - $stack) / 2}]]
+
+# keep-out in um: pin edge, back edge and the two side edges. The sides
+# keep the cells' n-wells 5 um from the macro's, over the kit's 1.8 um
+# p-well and 3.2 um buried-layer spacings.
+set pin_edge_halo  6.0
+set back_edge_halo 1.0
+set side_halo      5.0
+
+# lower macro, upper macro, column x and slot of the pair
 set pairs {}
 for {set bank 0} {$bank < 4} {incr bank} {
   lappend pairs "u_scatter_bank_${bank}.gen_candidate\[0\].u_sram.u_macro" \
                 "u_scatter_bank_${bank}.gen_candidate\[1\].u_sram.u_macro" \
-                $column_p_x [expr {42.0 + $bank * ($pair_height + $pair_gap)}]
+                $column_p_x $bank
 }
 
 # Column Q holds the prefetch pair under the fabric pins, and the background
@@ -55,13 +69,13 @@ for {set bank 0} {$bank < 4} {incr bank} {
 # neighbourhood.
 lappend pairs "u_prefetch.gen_candidate\[0\].u_sram.u_macro" \
               "u_prefetch.gen_candidate\[1\].u_sram.u_macro" \
-              $column_q_x 42.0
+              $column_q_x 0
 lappend pairs "u_background.gen_bank\[0\].u_sram.u_macro" \
               "u_background.gen_bank\[1\].u_sram.u_macro" \
-              $column_q_x 790.0
+              $column_q_x 2
 lappend pairs "u_background.gen_bank\[2\].u_sram.u_macro" \
               "u_background.gen_bank\[3\].u_sram.u_macro" \
-              $column_q_x [expr {790.0 + $pair_height + $pair_gap}]
+              $column_q_x 3
 
 # The database keeps a halo as a normalized box, which cannot hold a deeper
 # keep-out at the bottom than at the top. Every macro therefore gets the
@@ -69,21 +83,23 @@ lappend pairs "u_background.gen_bank\[2\].u_sram.u_macro" \
 # and a hard placement blockage covers the deeper keep-out along its pin
 # edge. FIRM is the database name of a DEF
 # FIXED placement.
-foreach {lower_name upper_name x y} $pairs {
+foreach {lower_name upper_name x slot} $pairs {
+  set y [expr {$slot_y0 + $slot * $pair_pitch}]
+
   set lower [find_macro $lower_name]
   $lower setOrient MX
-  $lower setLocation [um $x] [um $y]
+  $lower setLocation $x $y
 
   set upper [find_macro $upper_name]
   $upper setOrient R0
-  $upper setLocation [um $x] [um [expr {$y + $macro_height + $channel_height}]]
+  $upper setLocation $x [expr {$y + $macro_height + $channel_height}]
 
   set lower_pin_edge [expr {$y + $macro_height}]
   set upper_pin_edge [expr {$y + $macro_height + $channel_height}]
-  set x_low  [um [expr {$x - $back_edge_halo}]]
-  set x_high [um [expr {$x + $macro_width + $back_edge_halo}]]
-  odb::dbBlockage_create $block $x_low [um $lower_pin_edge] $x_high [um [expr {$lower_pin_edge + $pin_edge_halo}]]
-  odb::dbBlockage_create $block $x_low [um [expr {$upper_pin_edge - $pin_edge_halo}]] $x_high [um $upper_pin_edge]
+  set x_low  [expr {$x - [um $back_edge_halo]}]
+  set x_high [expr {$x + $macro_width + [um $back_edge_halo]}]
+  odb::dbBlockage_create $block $x_low $lower_pin_edge $x_high [expr {$lower_pin_edge + [um $pin_edge_halo]}]
+  odb::dbBlockage_create $block $x_low [expr {$upper_pin_edge - [um $pin_edge_halo]}] $x_high $upper_pin_edge
 
   foreach inst [list $lower $upper] {
     $inst setPlacementStatus FIRM
@@ -99,22 +115,21 @@ foreach {lower_name upper_name x y} $pairs {
 # between two pairs, or between a pair and the core edge, can reach its
 # fanout only across a macro. These strips are closed to placement.
 set narrow_gap [um 40.0]
-set core_box   [$block getCoreArea]
 foreach column_x [list $column_p_x $column_q_x] {
   set spans {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == [um $column_x]} {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == $column_x} {
       lappend spans [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
     }
   }
   set spans [lsort -integer -index 0 $spans]
-  set edges [list [$core_box yMin]]
+  set edges [list [$core yMin]]
   foreach span $spans {
     lappend edges [lindex $span 0] [lindex $span 1]
   }
-  lappend edges [$core_box yMax]
-  set x_low  [um [expr {$column_x - $back_edge_halo}]]
-  set x_high [um [expr {$column_x + $macro_width + $back_edge_halo}]]
+  lappend edges [$core yMax]
+  set x_low  [expr {$column_x - [um $back_edge_halo]}]
+  set x_high [expr {$column_x + $macro_width + [um $back_edge_halo]}]
   foreach {gap_low gap_high} $edges {
     if {$gap_high > $gap_low && $gap_high - $gap_low < $narrow_gap} {
       odb::dbBlockage_create $block $x_low $gap_low $x_high $gap_high
@@ -123,8 +138,6 @@ foreach column_x [list $column_p_x $column_q_x] {
 }
 
 # every macro placed, on the manufacturing grid, inside the core and apart
-set grid  [[[ord::get_db] getTech] getManufacturingGrid]
-set core  [$block getCoreArea]
 set boxes {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -187,10 +200,14 @@ foreach bterm [$block getBTerms] {
 # Pins are spread evenly over their span, each centred on a routing track:
 # Metal2 at a 0.48 um pitch on the south edge, Metal3 at 0.42 um on the
 # west and east edges. The estimator and interpolator pins take the middle
-# 600 um of their edges, level with the middle of the macro columns.
+# 600 um of their edges, level with the middle of the macro columns, and
+# the south group stands between the two columns.
 proc spread_pins {names edge low high} {
-  set die  [[ord::get_db_block] getDieArea]
-  set die_width  [expr {[$die xMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
+  set low   [expr {$low / double($dbu)}]
+  set high  [expr {$high / double($dbu)}]
   set pitch [expr {($high - $low) / [llength $names]}]
   set index 0
   foreach name $names {
@@ -207,6 +224,10 @@ proc spread_pins {names edge low high} {
   }
 }
 
-spread_pins $west_pins  west  480.0  1080.0
-spread_pins $east_pins  east  480.0  1080.0
-spread_pins $south_pins south 1036.0 1307.0
+set side_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set side_span   [um 600.0]
+set side_low    [expr {$side_middle - $side_span / 2}]
+set side_high   [expr {$side_middle + $side_span / 2}]
+spread_pins $west_pins  west  $side_low $side_high
+spread_pins $east_pins  east  $side_low $side_high
+spread_pins $south_pins south [expr {$column_p_x + $macro_width + [um $side_halo]}] [expr {$column_q_x - [um $side_halo]}]

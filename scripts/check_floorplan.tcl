@@ -10,7 +10,6 @@ set utilization_limit 70.0
 set pin_edge_halo     6.0
 set back_edge_halo    1.0
 set side_halo         5.0
-set south_region      {1033.0 1310.0}
 set routing_layer     Metal5
 set chain_clocks      {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_fab}
 
@@ -188,6 +187,14 @@ if {$keepout_faults == 0} {
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
+
+# the south group stands between the two macro columns
+set column_edges [lsort -unique -integer [lmap inst $macros {[$inst getBBox] xMin}]]
+set south_low  [um [tcl::mathfunc::max {*}[lmap inst $macros {
+  expr {[[$inst getBBox] xMin] == [lindex $column_edges 0] ? [[$inst getBBox] xMax] : 0}
+}]]]
+set south_high [um [lindex $column_edges end]]
+set south_region [list $south_low $south_high]
 
 set pin_faults 0
 set pin_count  0
