@@ -108,6 +108,27 @@ foreach {lower_name upper_name x slot} $pairs {
 }
 
 # ----------------------------------------------------------------------------
+# Macro corners
+# ----------------------------------------------------------------------------
+
+# The macro's n-well runs along its sides and pin edge and reaches the back
+# edge within 4.5 um of each corner. The halo box leaves the corners open,
+# and cells there stood 1 um from that n-well (NW.b1). Each corner is
+# closed 5 um outwards and 8 um along the edge.
+set corner_reach [um 8.0]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach {x_low x_high} [list [expr {[$box xMin] - [um $side_halo]}] [expr {[$box xMin] + $corner_reach}] \
+                               [expr {[$box xMax] - $corner_reach}] [expr {[$box xMax] + [um $side_halo]}]] {
+    odb::dbBlockage_create $block $x_low [expr {[$box yMin] - [um $side_halo]}] $x_high [$box yMin]
+    odb::dbBlockage_create $block $x_low [$box yMax] $x_high [expr {[$box yMax] + [um $side_halo]}]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Gaps between back-to-back macros
 # ----------------------------------------------------------------------------
 
