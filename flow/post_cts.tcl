@@ -166,6 +166,54 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Registers on trunk nets
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves a few registers hanging straight on a trunk net,
+# hundreds of um from its buffer, and in run 09 two of them saw 185 ps of
+# clock transition at the typical corner. Each such register gets a leaf
+# buffer of its own beside it, one stage down like its neighbours.
+set trunk_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+      incr buffers
+    } elseif {[[$inst getMaster] isSequential] && [$inst findITerm GATE] eq "NULL" && ![[$inst getMaster] isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || [$driver findITerm A] eq "NULL" || $buffers == 0} {
+    continue
+  }
+  foreach clock_iterm $registers {
+    set register [$clock_iterm getInst]
+    set name   [string map {\\ {} [ _ ] _ . _ $ _} "[$register getName]_clock"]
+    set buffer [odb::dbInst_create $block [$driver getMaster] ${name}_buffer]
+    set leaf   [odb::dbNet_create $block $name]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $clock_iterm disconnect
+    $clock_iterm connect $leaf
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    incr trunk_registers
+  }
+}
+utl::info FLW 954 "$trunk_registers registers on trunk nets moved behind leaf buffers"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Clock fanout
 # ----------------------------------------------------------------------------
 
@@ -232,6 +280,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $::env(BVT_SDC_FILE)
 estimate_parasitics -placement
+
 
 # Setup first. Hold repair then follows a transition repair and is followed
 # by another, because in run 08 hold repair answered a slow edge at the
