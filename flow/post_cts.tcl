@@ -281,6 +281,70 @@ set ::clock_tree_built 1
 read_sdc $::env(BVT_SDC_FILE)
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Macro clock balance
+# ----------------------------------------------------------------------------
+
+# A macro pin's buffer drives one pin while each capture leaf drives eight
+# flip-flops, so the pin ran up to 105 ps from its captures in run 09. The
+# pin buffer takes the size that puts the pin nearest the middle of its
+# captures' arrivals at the slow corner.
+set pin_buffer_masters {}
+foreach name {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+  lappend pin_buffer_masters [[ord::get_db] findMaster $name]
+}
+
+proc clock_arrival {iterm} {
+  return [get_property [get_pins [$iterm getName]] arrival_max_rise]
+}
+
+foreach entry $::read_clock_pins {
+  lassign $entry macro port
+  set clock_pin [$macro findITerm ${port}_CLK]
+  set pin_buffer ""
+  foreach iterm [[$clock_pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin_buffer [$iterm getInst]
+    }
+  }
+  set captures {}
+  foreach iterm [$macro getITerms] {
+    set dout_net [$iterm getNet]
+    if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || $dout_net eq "NULL"} {
+      continue
+    }
+    foreach load [$dout_net getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        lappend captures [[$load getInst] findITerm CLK]
+      }
+    }
+  }
+  if {$pin_buffer eq "" || [$pin_buffer findITerm A] eq "NULL" || [llength $captures] == 0} {
+    continue
+  }
+
+  set best_master [$pin_buffer getMaster]
+  set best_skew   ""
+  foreach master $pin_buffer_masters {
+    $pin_buffer swapMaster $master
+    set times [lmap capture $captures {clock_arrival $capture}]
+    set pin_time [clock_arrival $clock_pin]
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set skew [expr {max(abs($high - $pin_time), abs($pin_time - $low))}]
+    if {$best_skew eq "" || $skew < $best_skew} {
+      set best_skew   $skew
+      set best_master $master
+      set best_times  [list $pin_time $low $high]
+    }
+  }
+  $pin_buffer swapMaster $best_master
+  utl::info FLW 955 [format "%s %s_CLK on %s at %.3f ns, captures %.3f to %.3f ns" \
+    [$macro getName] $port [$best_master getName] {*}$best_times]
+}
+
+# the resizer's parasitics are rebuilt after the swaps
+estimate_parasitics -placement
 
 # Setup first. Hold repair then follows a transition repair and is followed
 # by another, because in run 08 hold repair answered a slow edge at the
