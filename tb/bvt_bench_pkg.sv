@@ -283,18 +283,70 @@ package bvt_bench_pkg;
   endclass
 
   // --------------------------------------------------------------------------
+  // Ingress schedule
+  // --------------------------------------------------------------------------
+
+  // Edges at which packets leave the ingress and the update takes blocks.
+  // The early schedule assumes that the update never waits. The late one
+  // counts every edge with me_ready low as a wait of every packet in flight,
+  // which bounds the true edge from above.
+  class bvt_ingress_schedule;
+    localparam longint IDLE = -1_000_000;
+
+    longint leave;
+    longint take;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      leave = IDLE;
+      take  = IDLE;
+    endfunction
+
+    static function longint later(longint first, longint second);
+      return first > second ? first : second;
+    endfunction
+
+    // take edges of an updated block and of the null blocks after it
+    function void place(longint accept_edge, bit updated, int nulls, ref longint takes [$]);
+      takes.delete();
+      leave = later(accept_edge + 1, leave + 1);
+      if (!updated)
+        return;
+      leave = later(leave, take + 1);
+      take  = leave + 1;
+      takes.push_back(take);
+      for (int n = 0; n < nulls; n++) begin
+        take += 2;
+        takes.push_back(take);
+      end
+      if (nulls > 0)
+        leave = take - 1;
+    endfunction
+
+    function void delay(longint low_edge);
+      if (leave >= low_edge)
+        leave++;
+      if (take >= low_edge)
+        take++;
+    endfunction
+  endclass
+
+  // --------------------------------------------------------------------------
   // Window tracking and lookup check
   // --------------------------------------------------------------------------
 
+  // A window state applies from its move edge on. The move edge is fixed
+  // when early_edge equals late_edge, and otherwise lies between them.
   class window_state;
     bvt_field field;
     int       first_row;
     int       last_row;
-    longint   anchor_edge;
-    longint   possible_edge;
-    longint   certain_edge;
-    int       null_offset;
-    int       ready_count;
+    longint   early_edge;
+    longint   late_edge;
+    bit       scheduled;
   endclass
 
   class lookup_request;
@@ -307,8 +359,6 @@ package bvt_bench_pkg;
   endclass
 
   class bvt_window_tracker;
-    int             latency_min;
-    int             latency_max;
     window_state    states [$];
     longint         base;
     longint         inferred;
@@ -323,78 +373,56 @@ package bvt_bench_pkg;
     longint         ambiguous;
     longint         with_answer;
 
-    function new(int latency_min, int latency_max);
-      this.latency_min = latency_min;
-      this.latency_max = latency_max;
-      base             = 0;
-      inferred         = 0;
-      inferred_edge    = -1;
-      known            = 1'b0;
-      held             = NO_ANSWER;
-      last_request     = null;
-      requested        = 0;
-      checked          = 0;
-      exact            = 0;
-      ambiguous        = 0;
-      with_answer      = 0;
-      add(null, 0, -1, 0, 0, 0, 0);
+    function new();
+      base          = 0;
+      inferred      = 0;
+      inferred_edge = -1;
+      known         = 1'b0;
+      held          = NO_ANSWER;
+      last_request  = null;
+      requested     = 0;
+      checked       = 0;
+      exact         = 0;
+      ambiguous     = 0;
+      with_answer   = 0;
+      add(null, 0, -1, 0, 0, 1'b0);
     endfunction
 
-    function void add(bvt_field field, int first_row, int last_row, longint anchor_edge,
-                      longint possible_edge, longint certain_edge, int null_offset);
+    function void add(bvt_field field, int first_row, int last_row, longint early_edge,
+                      longint late_edge, bit scheduled);
       window_state state;
-      state               = new();
-      state.field         = field;
-      state.first_row     = first_row;
-      state.last_row      = last_row;
-      state.anchor_edge   = anchor_edge;
-      state.possible_edge = possible_edge;
-      state.certain_edge  = certain_edge;
-      state.null_offset   = null_offset;
-      state.ready_count   = 0;
+      state            = new();
+      state.field      = field;
+      state.first_row  = first_row;
+      state.last_row   = last_row;
+      state.early_edge = early_edge;
+      state.late_edge  = late_edge;
+      state.scheduled  = scheduled;
       states.push_back(state);
     endfunction
 
-    // A block's window move is possible from the shortest latency after its
-    // acceptance, with two cycles per null block before it.
-    function void add_event(bvt_window_event window_event, longint accept_edge);
-      longint possible;
-      if (window_event.opens_field)
-        possible = accept_edge + 1;
-      else
-        possible = accept_edge + latency_min + 2 * window_event.null_offset;
-      add(window_event.field, window_event.first_row, window_event.last_row, accept_edge,
-          possible, -1, window_event.null_offset);
+    function void add_event(bvt_window_event window_event, longint early_edge, longint late_edge);
+      add(window_event.field, window_event.first_row, window_event.last_row, early_edge,
+          late_edge, 1'b1);
     endfunction
 
-    // A move turns certain once the longest latency has passed in edges that
-    // show progress: me_ready high, or low only for the cycle after a block
-    // was taken. Every internal wait lowers me_ready, so the edges it costs
-    // are not counted. Null blocks lower me_ready while they are inserted,
-    // which costs them one more edge of margin.
-    function void age(longint at_edge, bit progress);
-      foreach (states[index]) begin
-        window_state state;
-        int          needed;
-        state = states[index];
-        if (state.certain_edge < 0 && at_edge > state.anchor_edge) begin
-          if (progress)
-            state.ready_count++;
-          needed = state.null_offset > 0 ? latency_max + 1 : latency_max;
-          if (at_edge - state.anchor_edge >= longint'(latency_max + 2 * state.null_offset) &&
-              state.ready_count >= needed)
-            state.certain_edge = at_edge;
-        end
-      end
+    // me_ready low after the edge: a wait may hold every move still ahead
+    function void delay(longint low_edge);
+      foreach (states[index])
+        if (states[index].scheduled && states[index].late_edge >= low_edge)
+          states[index].late_edge++;
     endfunction
 
+    // The window after edge at_edge is the latest state that has moved. A
+    // state that moves before an earlier one never shows, which is the case
+    // of a write that lands after the next field's SOF block is taken.
     function void span(longint at_edge, output longint first, output longint last);
       first = base;
       last  = base;
       foreach (states[index]) begin
-        if (states[index].certain_edge >= 0 && states[index].certain_edge <= at_edge)
+        if (states[index].late_edge <= at_edge)
           first = base + longint'(index);
-        if (states[index].possible_edge <= at_edge)
+        if (states[index].early_edge <= at_edge)
           last = base + longint'(index);
       end
       if (first < inferred)
@@ -415,7 +443,7 @@ package bvt_bench_pkg;
 
     function bit settled(longint at_edge);
       foreach (states[index])
-        if (states[index].certain_edge < 0 || states[index].certain_edge > at_edge)
+        if (states[index].late_edge > at_edge)
           return 1'b0;
       return 1'b1;
     endfunction
@@ -425,6 +453,13 @@ package bvt_bench_pkg;
       longint last;
       span(at_edge, first, last);
       return states[first - base];
+    endfunction
+
+    // oldest sample edge still waiting for its response
+    function longint oldest_request(longint at_edge);
+      if (pipe.size() > 0 && pipe[0].sample_edge < at_edge)
+        return pipe[0].sample_edge;
+      return at_edge;
     endfunction
 
     // Lookups mostly inside the settled window, otherwise anywhere
@@ -454,32 +489,33 @@ package bvt_bench_pkg;
       return position;
     endfunction
 
-    // Every answer the request may get, one for each window it may meet
     function void request(position_t position, longint at_edge, bit answered);
       lookup_request item;
-      longint        first;
-      longint        last;
-
       item             = new();
       item.sample_edge = at_edge;
       item.x           = position.x;
       item.y           = position.y;
       item.answered    = answered;
       requested++;
-
-      if (answered) begin
-        span(at_edge, first, last);
-        for (longint index = first; index <= last; index++) begin
-          window_state    state;
-          lookup_answer_t answer;
-          state  = states[index - base];
-          answer = state.field == null ? NO_ANSWER :
-                   state.field.lookup(position.x, position.y, state.first_row, state.last_row);
-          item.state_index.push_back(index);
-          item.answers.push_back(answer);
-        end
-      end
       pipe.push_back(item);
+    endfunction
+
+    // Every answer that the request may get, one for each window it may
+    // meet. Worked out at the response, because a wait after the sample edge
+    // can still hold a move that was due at it.
+    function void expect_answers(lookup_request item);
+      longint first;
+      longint last;
+      span(item.sample_edge, first, last);
+      for (longint index = first; index <= last; index++) begin
+        window_state    state;
+        lookup_answer_t answer;
+        state  = states[index - base];
+        answer = state.field == null ? NO_ANSWER :
+                 state.field.lookup(item.x, item.y, state.first_row, state.last_row);
+        item.state_index.push_back(index);
+        item.answers.push_back(answer);
+      end
     endfunction
 
     function void core_reset();
@@ -497,9 +533,10 @@ package bvt_bench_pkg;
         if (item.state_index[index] < inferred)
           continue;
         if (position >= 0 && states[position].field != null)
-          text = {text, $sformatf(" [rows %0d..%0d of field %0d: %s]", states[position].first_row,
-                                  states[position].last_row, states[position].field.number,
-                                  answer_text(item.answers[index]))};
+          text = {text, $sformatf(" [rows %0d..%0d of field %0d from edge %0d to %0d: %s]",
+                                  states[position].first_row, states[position].last_row,
+                                  states[position].field.number, states[position].early_edge,
+                                  states[position].late_edge, answer_text(item.answers[index]))};
         else
           text = {text, $sformatf(" [%s]", answer_text(item.answers[index]))};
       end
@@ -541,6 +578,7 @@ package bvt_bench_pkg;
         return "";
       end
 
+      expect_answers(item);
       matched       = 1'b0;
       same          = 1'b1;
       matched_index = 0;

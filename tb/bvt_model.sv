@@ -367,6 +367,11 @@ package bvt_model_pkg;
     bvt_frame        frames [$];
     bvt_window_event events [$];
 
+    // how the last packet passed the ingress: a block that reached the
+    // update, and the null blocks inserted after it
+    bit              packet_updated;
+    int              packet_nulls;
+
     // statistics
     int blocks_processed;
     int null_blocks;
@@ -388,6 +393,8 @@ package bvt_model_pkg;
       blocks_processed = 0;
       null_blocks      = 0;
       blocks_dropped   = 0;
+      packet_updated   = 1'b0;
+      packet_nulls     = 0;
       confirmations    = 0;
       fields_complete  = 0;
       fields_short     = 0;
@@ -570,6 +577,8 @@ package bvt_model_pkg;
       int        column;
       bit [31:0] candidate;
 
+      packet_updated = 1'b0;
+      packet_nulls   = 0;
       if (packet[71]) begin
         write_register(int'(packet[67:64]), packet[15:0]);
         return;
@@ -591,15 +600,18 @@ package bvt_model_pkg;
       row    = next_row;
       column = next_column;
 
-      if (column < field.width)
+      if (column < field.width) begin
         process_block(row, column, int'(packet[35:29]), candidate, 0);
-      else
+        packet_updated = 1'b1;
+      end else begin
         blocks_dropped++;
+      end
 
       if (end_of_row) begin
         for (int pad = column + 1; pad < field.width && field_open; pad++) begin
           process_block(row, pad, 0, EMPTY_ENTRY, pad - column);
           null_blocks++;
+          packet_nulls++;
         end
         next_row    = row + 1;
         next_column = 0;

@@ -14,9 +14,8 @@ module bvt_tb;
   // Settings
   // --------------------------------------------------------------------------
 
-  // Edges from the acceptance of a block at me_* to its background write,
-  // the range within which the lookup window may move
-  localparam int  WRITE_LATENCY [2]  = '{3, 12};
+  // edges from the update taking a block to its background write
+  localparam int  WRITE_AFTER_TAKE   = 3;
 
   localparam int  RESPONSE_LATENCY   = 6;
   localparam int  SCRUB_CYCLES       = 480;
@@ -97,17 +96,19 @@ module bvt_tb;
   // Bench state
   // --------------------------------------------------------------------------
 
-  string             test_name;
-  int                seed;
-  int                max_errors;
-  int                error_count;
-  real               core_period;
-  bvt_random         random;
-  bvt_random         stimulus_random;
-  bvt_model          model;
-  bvt_stimulus       stimulus;
-  bvt_window_tracker tracker;
-  bvt_frame_checker  frame_check;
+  string               test_name;
+  int                  seed;
+  int                  max_errors;
+  int                  error_count;
+  real                 core_period;
+  bvt_random           random;
+  bvt_random           stimulus_random;
+  bvt_model            model;
+  bvt_stimulus         stimulus;
+  bvt_window_tracker   tracker;
+  bvt_ingress_schedule early_schedule;
+  bvt_ingress_schedule late_schedule;
+  bvt_frame_checker    frame_check;
 
   // clock edges
   longint            core_edge;
@@ -218,7 +219,6 @@ module bvt_tb;
   function automatic void core_cycle();
     longint         at_edge;
     lookup_answer_t response;
-    bit             block_taken;
 
     at_edge = core_edge;
 
@@ -227,11 +227,16 @@ module bvt_tb;
     if (measuring && burst_blocks > 0 && offering && !offered[71] && !me_ready_seen)
       fail($sformatf("block %0d of the full-rate burst held back by me_ready", burst_blocks));
 
-    block_taken = 1'b0;
+    // A low me_ready may stand for a wait of the update, which holds every
+    // packet still in flight for this edge.
+    if (me_ready !== 1'b1) begin
+      late_schedule.delay(at_edge);
+      tracker.delay(at_edge);
+    end
+
     if (offering && me_ready_seen) begin
       accept_packet(offered, at_edge);
-      block_taken = !offered[71];
-      offering    = 1'b0;
+      offering = 1'b0;
     end
 
     if (checks_armed) begin
@@ -257,8 +262,7 @@ module bvt_tb;
     end
     me_ready_seen = me_ready === 1'b1;
 
-    tracker.age(at_edge + 1, me_ready_seen || block_taken);
-    tracker.prune(at_edge);
+    tracker.prune(tracker.oldest_request(at_edge));
 
     // estimator stream
     if (!offering) begin
@@ -299,6 +303,9 @@ module bvt_tb;
   endfunction
 
   function automatic void accept_packet(bit [71:0] packet, longint at_edge);
+    longint early_takes [$];
+    longint late_takes [$];
+
     if (packet[71])
       configs_accepted++;
     else
@@ -312,10 +319,23 @@ module bvt_tb;
     end
 
     model.accept(packet);
+    early_schedule.place(at_edge, model.packet_updated, model.packet_nulls, early_takes);
+    late_schedule.place(at_edge, model.packet_updated, model.packet_nulls, late_takes);
     while (model.frames.size() > 0)
       frame_check.expected.push_back(model.frames.pop_front());
-    while (model.events.size() > 0)
-      tracker.add_event(model.events.pop_front(), at_edge);
+
+    // An SOF block empties the window when the update takes it, and a write
+    // moves it three edges after the take, or four when the update first
+    // takes the block's beat of the previous field.
+    while (model.events.size() > 0) begin
+      bvt_window_event window_event;
+      int              after_take;
+      window_event = model.events.pop_front();
+      after_take   = window_event.opens_field ? 0 :
+                     WRITE_AFTER_TAKE + int'(window_event.field.present);
+      tracker.add_event(window_event, early_takes[window_event.null_offset] + after_take,
+                        late_takes[window_event.null_offset] + after_take);
+    end
   endfunction
 
   initial begin
@@ -437,7 +457,9 @@ module bvt_tb;
       frame_check.core_reset();
     model.core_reset();
     tracker.core_reset();
-    tracker.add(null, 0, -1, core_edge, core_edge + 1, core_edge + 1, 0);
+    tracker.add(null, 0, -1, core_edge + 1, core_edge + 1, 1'b0);
+    early_schedule.clear();
+    late_schedule.clear();
     answer_from_edge      = 64'h7FFF_FFFF_FFFF_FFFF;
     me_ready_seen         = 1'b0;
     core_fall_fabric_edge = fabric_edge;
@@ -456,7 +478,9 @@ module bvt_tb;
   always @(negedge rst_fab_n) begin
     frame_check.fabric_reset();
     model.fabric_reset();
-    tracker.add(null, 0, -1, core_edge, core_edge + 1, core_edge + FABRIC_RESET_REACH, 0);
+    tracker.add(null, 0, -1, core_edge + 1, core_edge + FABRIC_RESET_REACH, 1'b0);
+    early_schedule.clear();
+    late_schedule.clear();
     fabric_fall_core_edge = core_edge;
     store.delete();
     read_offering    = 1'b0;
@@ -1067,7 +1091,9 @@ module bvt_tb;
     model                 = new();
     stimulus_random       = new(seed + 1000);
     stimulus              = new(stimulus_random);
-    tracker               = new(WRITE_LATENCY[0], WRITE_LATENCY[1]);
+    tracker               = new();
+    early_schedule        = new();
+    late_schedule         = new();
     frame_check           = new();
     error_count           = 0;
     checks_armed          = 1'b0;
