@@ -113,7 +113,10 @@ block accepts a configuration packet in any cycle in which me_ready is high. It 
 estimator that offers a block every two cycles is never held back within a
 field or across a field boundary, provided the fabric keeps up. me_ready is
 low while a source row waits for its ring rows, while null blocks are
-inserted, while the update waits for a prefetched beat, and in reset.
+inserted, while the update waits for a prefetched beat, while the ingress
+holds two packets, and in reset. The ingress holds two packets when the
+estimator offers them faster than the update takes them (specification
+section 8.3).
 
 3 Interpolator lookup
 =====================
@@ -124,6 +127,28 @@ exactly that cycle. A request is answered whenever the core is out of reset
 at edge k. The data outputs change only with a response and otherwise hold.
 The answer is defined in the specification (sections 8.3 to 8.5). Lookups
 never stall the other units, and the other units never delay a lookup.
+
+The rows that a lookup is served from change at the edges given in the
+specification's section 8.3, which are exact while the update does not
+wait. A wait lasts until a beat of the previous field has crossed from
+clk_fab, or until the drain has freed ring rows, which depends on fab_wr.
+Its length is therefore not fixed at the ports. me_ready is low at the edge
+after every cycle of waiting, but it is also low while the ingress is full
+or null blocks are inserted, and a wait can hide behind those. A window
+move is therefore known only within a range of edges.
+
+* The range begins at the edge of section 8.3 computed as if the update
+  never waited.
+* It ends at the edge computed when every edge at which me_ready is low
+  delays by one edge each move still ahead and the ingress schedule of
+  every packet accepted before it.
+
+A lookup sampled within the range may be answered with the window before or
+after the move, where the two differ. Every other lookup has exactly one
+answer. The range is a single edge as long as me_ready has not fallen
+since it rose after the last reset, and it closes again once the estimator
+leaves the ingress empty by both counts. After rst_fab_n falls, the window empties between one and six
+edges later (specification section 9.3).
 
 4 Fabric streams
 ================
@@ -161,7 +186,7 @@ Case                                                Outcome
 Successive insertions into one block                applied in source raster order, the next slot forwarded
 Two targets of one footprint in one bank            impossible, a footprint touches each bank once
 Lookup read against update write                    never one address, by the window (spec section 8.3)
-Lookup at a field boundary                          window closed when the SOF block is registered
+Lookup at a field boundary                          window emptied when the update takes the SOF block
 Drain or clear against insertion                    separate edges of the slot, complete rows only
 Drain against a new field in the same ring row      new source row waits for the free flag
 Configuration against blocks in flight              takes effect at the next SOF only

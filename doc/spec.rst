@@ -421,14 +421,13 @@ Lookups are served only from block rows whose background is final. The
 window is a range of rows held in a register, and is set by the update unit
 as follows.
 
-* When the update unit registers an SOF block, the window becomes empty. The
-  first write of the new field lands at least three edges later.
+* When the update unit takes an SOF block, the window becomes empty.
 * When the background write of block (r, 0) lands, the window becomes rows
   max(0, r-6) to r-1 (empty for r = 0).
 * When the background write of block (H-1, W-1) lands, the window becomes
   rows max(0, H-6) to H-1, and stays so until the next SOF.
 * A reset of either domain empties the window.
-* A write of the previous field that lands after the SOF block is registered
+* A write of the previous field that lands after the SOF block is taken
   does not change the window. When an SOF follows the last block of a field
   within two slots, the bottom rows of that field are therefore not served.
 
@@ -437,6 +436,34 @@ written next is never read while a lookup is in flight. A request sampled at
 edge k uses the window value after edge k. A window that changes at edge w
 thus applies to requests sampled at w and later, whose reads fall at w+1 or
 later.
+
+The edge of every move follows from the edges at which packets are accepted
+at me_*. Packets pass the ingress in the order of acceptance, and the update
+takes blocks from it, at most one every second edge. A packet accepted at
+edge a leaves the ingress at edge h, and the update takes a block at edge t,
+as listed below. h' and t' belong to the packet and the block before it. A
+dropped block leaves like a configuration packet, and after null blocks h'
+is the last null block's t less one.
+
+=========================================== ===========================================
+Event                                       Edge
+=========================================== ===========================================
+configuration packet leaves the ingress     h = max(a + 1, h' + 1)
+block leaves the ingress                    h = max(a + 1, h' + 1, t' + 1)
+update takes the block                      t = h + 1
+update takes the null blocks after it       t + 2, t + 4 and so on
+SOF block empties the window                t
+write of (r, 0) or (H-1, W-1) lands         t + 3, or t + 4 when the field uses its
+                                            previous field
+=========================================== ===========================================
+
+A block accepted at edge a into an idle ingress is therefore taken at a + 2,
+and moves the window at a + 5, or a + 6 with the previous field. These edges
+hold exactly while the update does not wait. It waits for the beat of the
+previous field (section 7) and for the project unit (section 5.4), and each
+cycle of waiting holds every packet in flight and every later edge of the
+table by one edge. The length of a wait is not fixed at the ports, so the
+interface specification gives the range within which a move may then fall.
 
 8.4 Neighbourhood and weights
 -----------------------------
