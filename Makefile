@@ -84,8 +84,9 @@ xcheck:
 early: ci-flow
 	$(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff_early
 
+# SCAN_DATABASE picks another routed database, read only
 scan-sim:
-	scripts/run_scan_sim.sh
+	scripts/run_scan_sim.sh $(SCAN_DATABASE)
 
 # the floorplan picture of the README, from the final database
 picture:
@@ -96,10 +97,28 @@ picture:
 # one scan link opened halfway along chain 3 must fail the shift check
 scan-sim-bad:
 	mkdir -p build/scan/fault
-	SCAN_FAULT_INPUT=$(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb)) \
+	SCAN_FAULT_INPUT=$(or $(SCAN_DATABASE),$(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb))) \
 	  SCAN_FAULT_OUTPUT=build/scan/fault/broken_chain.odb \
 	  openroad -no_init -no_splash -exit tests/cases/scan_broken_chain.tcl
 	! SCAN_BUILD=build/scan/fault/sim scripts/run_scan_sim.sh build/scan/fault/broken_chain.odb
+
+# Two chains' last links swapped must fail the shift check: chains 7 and 8,
+# which mixes the clocks, chains 2 and 5 of one clock and length, and 7 and 8
+# with the first links swapped too, which only the clock of each chain shows.
+.PHONY: scan-sim-swapped
+scan-sim-swapped:
+	mkdir -p build/scan/fault
+	for fault in "7 8 0" "2 5 0" "7 8 1"; do \
+	  set -- $$fault; \
+	  name=swapped_$$1_$$2_$$3; \
+	  SCAN_FAULT_CHAINS="$$1 $$2" SCAN_FAULT_HEADS=$$3 \
+	    SCAN_FAULT_INPUT=$(or $(SCAN_DATABASE),$(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb))) \
+	    SCAN_FAULT_OUTPUT=build/scan/fault/$$name.odb \
+	    openroad -no_init -no_splash -exit tests/cases/scan_swapped_tails.tcl || exit 1; \
+	  if SCAN_BUILD=build/scan/fault/$$name scripts/run_scan_sim.sh build/scan/fault/$$name.odb; then \
+	    echo "scan: $$name passed the shift check" >&2; exit 1; \
+	  fi; \
+	done
 
 # the whole sign-off run, then the project's own checks on the final database
 signoff: final

@@ -7,29 +7,22 @@
 
 module bvt_scan_tb;
 
-  localparam int CHAINS      = 9;
-  localparam int CORE_CHAINS = 8;
-  localparam int MAX_CYCLES  = 16384;
+  localparam int  CHAINS      = 9;
+  localparam int  CORE_CHAINS = 8;
+  localparam int  MAX_CYCLES  = 16384;
+  localparam real HALF_PERIOD = 20.0;
 
-  // shift clocks, 25 MHz each
+  // Each domain shifts alone at 25 MHz while the other clock is held low,
+  // so a chain stitched through a flip-flop of the other domain breaks.
   logic        clk_core = 1'b0;
   logic        clk_fab  = 1'b0;
-
-  always #20 clk_core = ~clk_core;
-
-  initial begin
-    #7;
-    forever #20 clk_fab = ~clk_fab;
-  end
 
   // shift mode
   logic        rst_core_n = 1'b1;
   logic        rst_fab_n  = 1'b1;
   logic        test_mode  = 1'b1;
   logic        scan_en    = 1'b1;
-  logic  [7:0] core_scan_in = '0;
-  logic        fab_scan_in  = 1'b0;
-  wire   [8:0] scan_in = {fab_scan_in, core_scan_in};
+  logic  [8:0] scan_in    = '0;
   wire   [8:0] scan_out;
 
   // functional inputs held low
@@ -93,18 +86,25 @@ module bvt_scan_tb;
   int          longest;
   int          pattern_bits;
   int          cycles;
-  logic        ready = 1'b0;
+  int          errors;
 
   bit          pattern  [CHAINS][MAX_CYCLES];
   bit          captured [CHAINS][MAX_CYCLES];
 
-  initial begin
+  function automatic bit core_chain(int chain);
+    return chain < CORE_CHAINS;
+  endfunction
+
+  function automatic string clock_name(int chain);
+    return core_chain(chain) ? "clk_core" : "clk_fab";
+  endfunction
+
+  task automatic read_chains();
     string path;
     string label;
     int    file;
     int    chain;
     int    fields;
-    logic [31:0] state;
 
     if (!$value$plusargs("chains=%s", path)) begin
       $display("SCAN FAIL no chain file given (+chains=FILE)");
@@ -131,8 +131,12 @@ module bvt_scan_tb;
       $finish;
     end
     $fclose(file);
+  endtask
 
-    // pseudo-random pattern twice the longest chain
+  // A pseudo-random pattern of twice the longest chain, seeded by the
+  // chain number, so that no two chains carry the same bits.
+  task automatic make_patterns();
+    logic [31:0] state;
     pattern_bits = 2 * longest;
     cycles       = longest + pattern_bits;
     if (cycles > MAX_CYCLES) begin
@@ -148,92 +152,123 @@ module bvt_scan_tb;
         pattern[c][n] = (n < pattern_bits) ? state[0] : 1'b0;
       end
     end
-    ready = 1'b1;
-  end
+  endtask
 
   // ----------------------------------------------------------------------------
   // Shift
   // ----------------------------------------------------------------------------
 
-  // scan_out is sampled and scan_in changed at the falling edge, half a
-  // cycle clear of the shift edge.
-  logic        core_done = 1'b0;
-  logic        fab_done  = 1'b0;
+  // scan_out is sampled and scan_in changed half a cycle clear of the shift
+  // edge. The outputs of the held domain must not move.
+  task automatic shift_domain(bit core_domain);
+    logic [8:0] held_outputs;
+    int         moved [CHAINS];
 
-  initial begin
-    wait (ready);
+    held_outputs = scan_out;
+    foreach (moved[c])
+      moved[c] = 0;
+
     for (int n = 0; n < cycles; n++) begin
-      @(negedge clk_core);
-      for (int c = 0; c < CORE_CHAINS; c++) begin
-        captured[c][n]  = scan_out[c];
-        core_scan_in[c] = pattern[c][n];
+      for (int c = 0; c < CHAINS; c++) begin
+        if (core_chain(c) == core_domain) begin
+          captured[c][n] = scan_out[c];
+          scan_in[c]     = pattern[c][n];
+        end else if (scan_out[c] !== held_outputs[c]) begin
+          moved[c]++;
+          held_outputs[c] = scan_out[c];
+        end
+      end
+      #(HALF_PERIOD);
+      if (core_domain)
+        clk_core = 1'b1;
+      else
+        clk_fab = 1'b1;
+      #(HALF_PERIOD);
+      clk_core = 1'b0;
+      clk_fab  = 1'b0;
+    end
+
+    for (int c = 0; c < CHAINS; c++) begin
+      if (core_chain(c) != core_domain && moved[c] > 0) begin
+        errors++;
+        $display("chain %0d %-8s FAIL scan_out[%0d] changed %0d times while only %s ran",
+                 c, clock_name(c), c, moved[c], core_domain ? "clk_core" : "clk_fab");
       end
     end
-    core_done = 1'b1;
-  end
-
-  initial begin
-    wait (ready);
-    for (int n = 0; n < cycles; n++) begin
-      @(negedge clk_fab);
-      captured[CHAINS-1][n] = scan_out[CHAINS-1];
-      fab_scan_in           = pattern[CHAINS-1][n];
-    end
-    fab_done = 1'b1;
-  end
+  endtask
 
   // ----------------------------------------------------------------------------
   // Check
   // ----------------------------------------------------------------------------
 
-  function automatic bit pattern_at(int chain, int delay);
+  function automatic bit pattern_at(int chain, int source, int delay);
     for (int n = 0; n < pattern_bits; n++) begin
-      if (captured[chain][n + delay] != (pattern[chain][n] ^ 1'(inverted[chain])))
+      if (captured[chain][n + delay] != (pattern[source][n] ^ 1'(inverted[chain])))
         return 1'b0;
     end
     return 1'b1;
   endfunction
 
+  function automatic void check_chain(int c);
+    int seen_after;
+    int foreign;
+
+    if (closed[c] == 0) begin
+      errors++;
+      $display("chain %0d %-8s FAIL the link back from scan_out[%0d] does not end at scan_in[%0d]",
+               c, clock_name(c), c, c);
+    end
+
+    if (pattern_at(c, c, length[c])) begin
+      $display("chain %0d %-8s length %4d  own pattern after %0d cycles", c, clock_name(c),
+               length[c], length[c]);
+      return;
+    end
+
+    errors++;
+    seen_after = -1;
+    foreign    = -1;
+    for (int delay = 0; delay <= cycles - pattern_bits && seen_after < 0; delay++)
+      if (pattern_at(c, c, delay))
+        seen_after = delay;
+    for (int other = 0; other < CHAINS && foreign < 0; other++)
+      for (int delay = 0; delay <= cycles - pattern_bits && foreign < 0; delay++)
+        if (other != c && core_chain(other) == core_chain(c) && pattern_at(c, other, delay))
+          foreign = other;
+
+    if (seen_after >= 0)
+      $display("chain %0d %-8s length %4d  FAIL own pattern after %0d cycles", c, clock_name(c),
+               length[c], seen_after);
+    else if (foreign >= 0)
+      $display("chain %0d %-8s length %4d  FAIL scan_out[%0d] carries the pattern of scan_in[%0d]",
+               c, clock_name(c), length[c], c, foreign);
+    else
+      $display("chain %0d %-8s length %4d  FAIL own pattern never reaches scan_out[%0d]",
+               c, clock_name(c), length[c], c);
+  endfunction
+
+  // ----------------------------------------------------------------------------
+  // Run
+  // ----------------------------------------------------------------------------
+
   initial begin
-    int    errors;
     int    on_chains;
-    int    first_miss;
-    int    seen_after;
-    string clock_name;
     string lengths;
 
-    wait (core_done && fab_done);
-    errors    = 0;
+    errors = 0;
+    read_chains();
+    make_patterns();
+    #(HALF_PERIOD);
+
+    shift_domain(1'b1);
+    shift_domain(1'b0);
+
     on_chains = 0;
     lengths   = "";
     for (int c = 0; c < CHAINS; c++) begin
-      clock_name = (c < CORE_CHAINS) ? "clk_core" : "clk_fab";
       on_chains += length[c];
       lengths    = {lengths, $sformatf(" %0d", length[c])};
-
-      if (pattern_at(c, length[c])) begin
-        $display("chain %0d %-8s length %4d  pattern after %0d cycles", c, clock_name, length[c], length[c]);
-        continue;
-      end
-
-      errors++;
-      first_miss = -1;
-      for (int n = 0; n < pattern_bits && first_miss < 0; n++) begin
-        if (captured[c][n + length[c]] != (pattern[c][n] ^ 1'(inverted[c])))
-          first_miss = n;
-      end
-      seen_after = -1;
-      for (int delay = 0; delay <= cycles - pattern_bits && seen_after < 0; delay++) begin
-        if (pattern_at(c, delay))
-          seen_after = delay;
-      end
-      if (seen_after >= 0)
-        $display("chain %0d %-8s length %4d  FAIL pattern after %0d cycles", c, clock_name, length[c], seen_after);
-      else
-        $display("chain %0d %-8s length %4d  FAIL pattern never reaches scan_out[%0d], first wrong bit %0d",
-                 c, clock_name, length[c], c, first_miss);
-      if (closed[c] == 0)
-        $display("chain %0d %-8s the database link from scan_in[%0d] is open", c, clock_name, c);
+      check_chain(c);
     end
 
     // every flip-flop on a chain
@@ -243,7 +278,8 @@ module bvt_scan_tb;
     end
 
     if (errors == 0)
-      $display("SCAN PASS chains %0d, lengths%s, %0d flip-flops, %0d shift cycles", CHAINS, lengths, on_chains, cycles);
+      $display("SCAN PASS chains %0d, lengths%s, %0d flip-flops, %0d shift cycles in each clock",
+               CHAINS, lengths, on_chains, cycles);
     else
       $display("SCAN FAIL %0d errors, lengths%s", errors, lengths);
     $finish;
