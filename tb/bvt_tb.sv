@@ -805,6 +805,24 @@ module bvt_tb;
       end
     end
     wait_idle();
+
+    // The last block of row r lands on block (r-2, 0), which the drain reads
+    // first once row r is done. A row event that overtakes that write shows
+    // as a stale beat, at row ends and at the close of the field.
+    stimulus.configure_field(6, 6, 1'b0);
+    stimulus.push_config(REGISTER_FG_HIGH, 0);
+    stimulus.push_config(REGISTER_BG_LOW, 126);
+    for (int field = 0; field < 3; field++) begin
+      if (field == 1)
+        stimulus.push_config(REGISTER_PREVIOUS, 1);
+      for (int row = 0; row < 6; row++)
+        for (int column = 0; column < 6; column++)
+          if (column == 5)
+            stimulus.push_block(row == 0 && column == 0, 1'b1, 0, -320, -128, 1 + row + field, 1);
+          else
+            stimulus.push_block(row == 0 && column == 0, 1'b0, 0, 0, 0, 20 + column, 1);
+    end
+    wait_idle();
   endtask
 
   // Markers: drops, early and late SOF, over-long and short rows, tags
