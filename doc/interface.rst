@@ -125,6 +125,8 @@ The lookup has no ready. A request with ip_req_valid high at rising edge k is
 answered by outputs that change at edge k+6, and ip_rsp_valid is high for
 exactly that cycle. A request is answered whenever the core is out of reset
 at edge k. The data outputs change only with a response and otherwise hold.
+A core reset sets them to vector 0, error 127 and confidence 0, which they
+keep until the next response.
 The answer is defined in the specification (sections 8.3 to 8.5). Lookups
 never stall the other units, and the other units never delay a lookup.
 
@@ -173,6 +175,9 @@ skips older frames, and it reads only frames that it knows to be complete. A
 frame that the fabric loses stalls the block until the next reset.
 fab_rd_last is not read by the block. Note that a complete frame whose last
 block has two empty candidates ends with a beat equal to a close beat.
+
+While rst_fab_n is low, fab_wr_valid, fab_wr_last and fab_rd_ready are low
+and fab_wr_data is zero.
 
 5 Conflicts and their outcomes
 ==============================

@@ -462,11 +462,38 @@ package bvt_bench_pkg;
       return at_edge;
     endfunction
 
-    // Lookups mostly inside the settled window, otherwise anywhere
+    // A neighbourhood across the top or the bottom edge of a window that
+    // moves exactly at this edge, half of them in the last two columns
+    function bit boundary_position(bvt_random random, longint at_edge, output position_t position);
+      foreach (states[index]) begin
+        window_state state;
+        int          row;
+        int          width;
+        state = states[index];
+        if (state.field != null && state.last_row > 0 && state.early_edge == at_edge &&
+            state.late_edge == at_edge) begin
+          width = state.field.width;
+          row   = random.chance(50) || state.first_row == 0 ? state.last_row : state.first_row;
+          position.y = random.range(4 * row - 2, 4 * row + 1);
+          if (row == state.field.height - 1)
+            position.y = random.range(4 * row - 2, 4 * row + 3);
+          position.x = random.chance(50) ? random.range(4 * width - 6, 4 * width - 1) :
+                                           random.range(0, 4 * width - 1);
+          return position.y < Y_RANGE;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Lookups on the edges of a moving window, mostly inside the settled
+    // window, otherwise anywhere
     function position_t random_position(bvt_random random, longint at_edge);
       position_t   position;
       window_state state;
       int          height;
+
+      if (random.chance(60) && boundary_position(random, at_edge, position))
+        return position;
 
       state = current(at_edge);
       if (state.field != null && state.first_row < state.last_row && random.chance(75)) begin
@@ -518,10 +545,14 @@ package bvt_bench_pkg;
       end
     endfunction
 
-    function void core_reset();
+    // A core reset sets the outputs to no answer until the next response.
+    // The simulation shows that only for a reset edge that follows a
+    // release, because the gated output registers see no edge at power-up.
+    function void core_reset(bit after_release);
       foreach (pipe[index])
         pipe[index].answered = 1'b0;
-      known = 1'b0;
+      known = after_release;
+      held  = NO_ANSWER;
     endfunction
 
     function string window_text(lookup_request item);
@@ -569,10 +600,9 @@ package bvt_bench_pkg;
       end
 
       if (!valid) begin
-        if (in_reset)
-          return "";
         if (known && got != held)
-          return $sformatf("lookup outputs changed to %s without ip_rsp_valid", answer_text(got));
+          return $sformatf("lookup outputs changed to %s without ip_rsp_valid%s", answer_text(got),
+                           in_reset ? " during rst_core_n" : "");
         known = 1'b1;
         held  = got;
         return "";

@@ -416,6 +416,8 @@ module bvt_tb;
     if (checks_armed && rst_fab_n !== 1'b1) begin
       if (fab_wr_valid !== 1'b0)
         fail("fab_wr_valid high during rst_fab_n");
+      if ({fab_wr_last, fab_wr_data} !== '0)
+        fail($sformatf("fab_wr beat %s during rst_fab_n", frame_check.beat_text(fab_wr_data, fab_wr_last)));
       if (fab_rd_ready !== 1'b0)
         fail("fab_rd_ready high during rst_fab_n");
     end
@@ -456,7 +458,7 @@ module bvt_tb;
     if (checks_armed)
       frame_check.core_reset();
     model.core_reset();
-    tracker.core_reset();
+    tracker.core_reset(checks_armed);
     tracker.add(null, 0, -1, core_edge + 1, core_edge + 1, 1'b0);
     early_schedule.clear();
     late_schedule.clear();
@@ -688,8 +690,8 @@ module bvt_tb;
 
   // One domain's reset in mid-traffic, five times: both release phases, at a
   // field boundary, with the fabric streams stalled and with fab_wr taking a
-  // beat every cycle from a full egress FIFO, each followed by two complete
-  // fields
+  // beat every cycle from a full egress FIFO, then once with every stream
+  // idle, each followed by two complete fields
   task automatic test_reset(bit core_domain);
     int offsets [5] = '{230, 270, 160, 300, 200};
     lookup_percent    = 60;
@@ -753,6 +755,27 @@ module bvt_tb;
       lookup_percent = 60;
       wait_idle();
     end
+
+    // A reset with every stream idle, while the ports still hold the last
+    // beat of a frame and the last answer, then two more fields
+    write_ready_percent = 100;
+    read_valid_percent  = 100;
+    stall_burst_percent = 0;
+    lookup_percent      = 0;
+    repeat (8) @(posedge clk_core);
+    if (core_domain)
+      assert_core_reset();
+    else
+      assert_fabric_reset();
+    stimulus.configure_field(16, 10, 1'b1);
+    stimulus.push_field(16, 10, STYLE_SCENE);
+    stimulus.push_field(16, 10, STYLE_SCENE);
+    lookup_percent = 60;
+    if (core_domain)
+      release_core_reset(0);
+    else
+      release_fabric_reset(0);
+    wait_idle();
   endtask
 
   // Two-cycle slots: odd gaps and configuration between blocks with the drain
