@@ -52,6 +52,14 @@ block. It may be 1 or 2 and is 2 in the delivered design. The design holds
 ``6 + 4 x CANDIDATES`` macros, 14 at the delivered value. The choice is
 recorded in section 11.
 
+The planned size of the block is about 24,000 cells and 14 macros at
+synthesis, the measured count at CANDIDATES = 2 (section 11). The earlier
+estimate of 30,000 instances lay above the top of the parameter's range. The
+clock tree, hold repair and fill add to the count, so the placed instance
+count of the final layout is given with each run. The sign-off ceiling of
+60,000 cells is twice the plan, because synthesis settings alone move the
+count by about half.
+
 2 Block operation
 =================
 
@@ -303,7 +311,8 @@ at a time from both banks of the row's parity on an even edge, clears the
 same words on the next odd edge, and writes one beat per block to the egress
 FIFO. A beat is ``{candidate 1, candidate 0}`` (candidate 1 is the empty word
 when CANDIDATES is 1). The drain reads only when the egress FIFO has room for
-two beats.
+two beats. Each bank has read request and address registers of its own in
+the drain, because the four banks span the height of the scatter column.
 
 6.2 Frames
 ----------
@@ -392,6 +401,11 @@ macros, banked like the scatter memory but with ring row ``R mod 8``. Block
 (R, C) lies in bank ``{R[0], C[0]}`` at address ``{R[2:1], C[6:1]}``. Port A
 is the lookup read, port B the update write.
 
+The update unit holds a write enable, address and entry register for each
+bank. They are loaded together with its result register, and only the
+bank that the result belongs to is loaded, so every input of a background
+macro is driven from registers of that bank alone.
+
 8.2 Lookup pipeline
 -------------------
 
@@ -401,7 +415,7 @@ k+6. The steps are listed below.
 ======= =================================================================
 Edge    Step
 ======= =================================================================
-k       request registered (L0)
+k       request registered (L0), once for the blend and once for each bank
 k+1     bank addresses latched by the four macros, window decision
 k+2     read data registered in the background pair channels
 k+3     read data registered at the blend unit
@@ -409,6 +423,12 @@ k+4     empty neighbours replaced, weighted products registered
 k+5     sums, error and confidence registered
 k+6     output registers change
 ======= =================================================================
+
+Each bank forms its read address and read enable at k+1 from its own copy
+of the request and of the window and field size registers, and places them
+beside its macro. A register that drives two banks a pair apart cannot
+meet the macros' hold and transition limits on both branches, so the copies
+are never shared. Every copy takes the same value at the same edge.
 
 ip_rsp_valid is high for the one cycle after edge k+6 exactly when a
 request was sampled at k while the core was out of reset. The data outputs
@@ -674,6 +694,14 @@ clock pin and its capture flip-flops is held under 100 ps. clk_fab reaches the
 prefetch write port in the prefetch pair's channel and the fabric registers
 under the middle region. Clock gates sit at unit level.
 
+The port registers of one interface must lie within 2% of the period of
+each other in clock arrival. The interpolator's request and response
+registers are therefore clocked from the ungated branch and load through an
+enable, and only the internal lookup stages L1 to L5 are gated. The
+estimator and fabric read ports have no gated register. The fabric write
+data and last registers sit behind the egress port gate, which met the
+limit with 85 ps in run 09.
+
 The tree builder is kept off the macro clock pins. After the register tree is
 built, each macro clock pin is driven by a buffer of its own beside the pin,
 hung on the parent net of the leaf that clocks the registers it talks to: the
@@ -684,12 +712,64 @@ port, so that pin and captures sit one buffer below one tree node. A clock net
 with more than eight loads is split, because the kit's fanout limit of 8
 holds on clocks too.
 
-10.5 Area and utilization
+10.5 Clock gating
+-----------------
+
+A register group that loads on one enable and is idle in much of the
+workload is clocked through a clock gate of its own (``bvt_clock_gate``,
+sg13g2_slgcp_1 with its scan enable on scan_en). The gate's enable is the
+group's load condition, so the registers load at every edge that passes the
+gate. Port registers and synchronizers are never gated, and groups of fewer
+than about 8 flip-flops are not gated, because the gate and its tree would
+cost about as much as they save. In shift mode scan_en opens every gate, so
+every gated register shifts.
+
+The gated groups are listed below. The load share is the share of cycles in
+which the enable was high on the workload run of run 09.
+
+============ ================================ ===== ========== ======================== ============
+Unit         Group                            Gates Flip-flops Enable                   Load share
+============ ================================ ===== ========== ======================== ============
+egress       FIFO words                       8     8 x 65     word write               6%
+egress       read pointers, fabric port data  2     89         read step, port load     50%
+lookup       stages L1 to L5                  5     417        stage valid              100%
+prefetch     output buffer entries            4     4 x 65     entry write enable       8%
+drain        beat buffer halves               4     260        hold select low          12%
+scatter bank insertion read stage             4     4 x 40     request at an odd edge   29%
+scatter bank merge stage                      4     4 x 107    read valid at odd edge   29%
+project      descriptor queue entries         4     4 x 33     descriptor push          once a field
+update       block register                   1     76         blk_ready                67%
+update       beat register                    1     64         pf_ready                 33%
+update       ageing stage                     1     140        ageing stage empty       51%
+update       result stage                     1     79         result stage empty       51%
+update       field registers and bank copies  1     87         field start              once a field
+update       bank write registers             4     4 x 40     write to the bank        12%
+update       window and bank copies           1     75         window move              once a row
+============ ================================ ===== ========== ======================== ============
+
+The script scripts/report_clock_gating.tcl gives the share of flip-flops
+behind a gate for each unit from a netlist or database, and with a power
+report also the flip-flop and clock tree power of each unit.
+
+10.6 Macro input drivers
+------------------------
+
+Every register that reaches an input of a macro, through buffers and
+combinational logic, reaches the inputs of one macro group only: one
+background bank, one scatter bank pair or the prefetch pair. Registers that
+must hold equal values for several banks are copies with the keep
+attribute, so synthesis does not merge them again. The script
+scripts/check_macro_drivers.tcl reads a placed database and lists every
+register whose driven macro pins lie more than 150 um apart. It fails on
+the database of run 09.
+
+10.7 Area and utilization
 -------------------------
 
-The macros take 14 x 96,267 um2 = 1.348 mm2. The core is 2300 x 1520 um =
-3.496 mm2, so 56% utilization leaves 0.61 mm2 for cells. The outline is fixed
-at RTL freeze from the measured cell area.
+The macros take 14 x 96,267 um2 = 1.348 mm2. The outline was fixed at RTL
+freeze from the measured cell area. The die is 2330 x 1552 um
+(3.616 mm2) and the core 2290 x 1512 um (3.462 mm2), so 56% utilization
+leaves 0.59 mm2 for cells.
 
 11 Sizing record
 ================
@@ -697,6 +777,76 @@ at RTL freeze from the measured cell area.
 The first synthesis of the full design gave 24,027 cells with the 14 macros,
 or 22,284 without the buffers that ABC inserts (run 01). CANDIDATES = 1 would
 remove four scatter macros and the second list position, moving the design
-further from the planned 30,000 instances and 14 macros, so CANDIDATES is 2.
+further from the 30,000 instances and 14 macros then estimated, so
+CANDIDATES is 2, the top of its range.
 After the timing fixes of run 02 synthesis gives 23,653 cells and 4,398
 flip-flops.
+
+12 Change notes
+===============
+
+The RTL was frozen before the first layout. It has since changed only for
+the reasons listed below, each taken from a run's reports.
+
+=== ============================================================ ==================== ===============================================
+No  Change                                                       Units                Reason
+=== ============================================================ ==================== ===============================================
+1   Each background bank registers the lookup request, the       lookup, update,      run 09 setup and transition reports
+    window and the field size in copies of its own, and is       background
+    written from write registers of its own.
+2   Each scatter bank gets drain read request and address        drain, project       run 09 database, macro driver check
+    registers of its own, and the per-bank insertion addresses
+    are kept apart in synthesis.
+3   The interpolator's request and response registers move to    lookup               run 09 port-register skew
+    the ungated clock.
+4   Clock gates on the idle register groups of section 10.5.     prefetch, drain,     run 09 power report (clock 35.7 of 91.8 mW)
+                                                                 scatter bank,
+                                                                 project, update
+=== ============================================================ ==================== ===============================================
+
+In run 09 one register stage drove column address bit 0 to background
+banks 0 and 2, which are 374 um apart. Hold repair at the clock tree put
+delay cells on the shared net, and the path missed setup by 0.525 ns with
+1.855 ns transition at 12 macro pins against the macro's 0.595 ns. The macro
+driver check then listed 115 registers of the lookup, update, drain and
+project units that drive macros 454 to 1,202 um apart. After change 1 and 2
+every such register drives one bank, so hold repair lands on each branch
+alone. The check passed on a trial placement of the changed RTL, which is
+not a numbered run, and is to be repeated on the next full run.
+
+The interpolator's request registers sat behind the lookup's clock gate and
+spread over 408 ps against 148 ps at the port registers in run 09. After
+change 3 they are on the ungated branch with the other port registers.
+
+In run 09 the clock took 35.7 mW of the 91.8 mW of the workload, and only
+the egress and lookup registers were behind clock gates. The share of
+flip-flops behind a gate is given below for each unit, for run 09's final
+netlist and for the synthesized netlist after change 4. Units without a
+gate in either are left out.
+
+============== ============ ============ ============ ===========
+Unit           Run 09       Run 09 share After        After share
+============== ============ ============ ============ ===========
+drain          0 of 450     0.0%         260 of 476   54.6%
+egress         609 of 662   92.0%        609 of 662   92.0%
+lookup         468 of 475   98.5%        417 of 551   75.7%
+prefetch       0 of 660     0.0%         260 of 660   39.4%
+project        0 of 426     0.0%         132 of 442   29.9%
+scatter bank   0 of 932     0.0%         588 of 932   63.1%
+update         0 of 415     0.0%         681 of 695   98.0%
+all units      1077 of 4398 24.5%        2947 of 4796 61.4%
+============== ============ ============ ============ ===========
+
+The lookup's share falls because its request and response registers
+(change 3) and the bank copies of change 1 are on the ungated clock.
+
+The saving is an estimate from the power report of run 09 (typical corner)
+and the load shares of section 10.5. A flip-flop drew about 5.5 uW of
+internal power there, almost all of it at the clock pin, and about 7 to 10
+uW more in its share of the clock buffers. Over their idle cycles the newly
+gated groups save about 8.0 mW at the flip-flops and up to 11.7 mW in the
+clock buffers. The second figure is an upper bound, because the buffers
+above each gate keep running. The 30 new gates draw about 0.2 mW. The bank
+copies added by changes 1 and 2, which run 09 did not have, are counted at
+the update unit's mean figures. The measured power comes from the next full
+run.
