@@ -12,8 +12,8 @@ Quandary-BVT Verification
 
 The self-checking testbench (tb/bvt_tb.sv with the reference model
 tb/bvt_model.sv) checks every fab_wr beat against the model, every lookup
-response exactly six edges after its request, and the reset rules at every
-port. Its runs are listed below.
+response exactly six edges after its request, the output values in reset
+and the reset rules at every port. Its runs are listed below.
 
 =================== ===========================================================
 Run                 Content
@@ -23,10 +23,12 @@ test=workload       three 120 x 68 fields back to back, a block every two cycles
                     throughput and latency figures and is the power workload
 test=stalls (2)     small random fields and configurations, random stalls on all
                     three streams
-test=reset_core     core resets alone in mid-traffic at both release phases
+test=reset_core     core resets alone in mid-traffic at both release phases,
+                    then one with every stream idle
 test=reset_fab      the same for the fabric reset
 test=slots          gaps of 0 to 3 cycles, configuration between blocks, a stale
-                    forwarding register
+                    forwarding register, the last insertion write of a row
+                    against the drain's first read of it
 test=markers        dropped blocks, early and late SOF, over-long and short rows,
                     the right previous frame after a cut field
 test=sizes          size and PREVIOUS changes, bottom rows, 60 x 34 fields with
@@ -36,37 +38,119 @@ test=limits         extreme vectors and errors, ageing to the limit, the second
                     candidate winning, register limits
 =================== ===========================================================
 
-The lookup window moves a few edges after a block is accepted, and the
-specification does not fix that latency. The bench therefore accepts either
-of two answers for a lookup whose rows change window membership within 3 to
-12 edges of progress; 162 of the workload's 49,848 responses fell in that
-range, and the rest were checked exactly.
+1.1 Lookup window
+-----------------
+
+The bench places every window move at the edge that the specification's
+section 8.3 gives from the acceptance edges at me_*, and keeps a second
+schedule in which every edge with me_ready low delays the moves still ahead.
+While the two agree, a lookup has exactly one answer. Where they differ,
+the lookup may give the answer of either window, as the interface
+specification's section 3 allows, and the bench counts it as
+window-dependent. Most random lookups sampled at the edge of a move fall
+across the top or bottom row of the moving window. Shifting the rule by one
+edge either way fails test=workload.
+
+The responses of the bench run at commit b0eb895 (``signoff run
+signoff/bvt.toml --only lock,design,bench -j 4 --out build/so_bench``, all
+ten runs passing) are listed below.
+
+=================== ========= ================
+Run                 Checked   Window-dependent
+=================== ========= ================
+test=workload       50,022    0
+test=stalls seed 1  18,420    43
+test=stalls seed 2  17,188    38
+test=reset_core     7,548     0
+test=reset_fab      7,810     4
+test=slots          5,010     2
+test=markers        2,322     24
+test=sizes          11,908    0
+test=edges          10,010    0
+test=limits         2,632     1
+=================== ========= ================
 
 2 Mutants
 =========
 
-The first draw left five survivors. Three are now caught: a fabric-side
-transfer during the core's crossing reset (test=reset_core), a stuck bit of
-the second prefetched candidate (test=limits) and a prefetch that leaves its
-stream state late (test=workload, which now fails on any pause of the
-estimator). Two have no test, for the reasons below.
+The figures below come from ``signoff run signoff/bvt.toml --only
+mutants,coverage -j 4 --out build/so_mut`` at commit b0eb895, the RTL with a
+register set of its own for every macro bank and the added clock gates.
 
-* The egress header flag with its check of bits 41:32 stuck true. A FIFO
-  word whose low ten bits are 10'h3FF is a header, because no entry has
-  error 127 with age 7 and a close beat ends in 10'h3F8. No legal input
-  sequence shows the difference at a port.
-* Row and close events of the project one slot earlier. The drain then reads
-  a complete row two cycles sooner, after its last write has landed. Beats
-  keep their content and order, and only their timing moves, which the
-  specification leaves free.
+=================== ======== ==================================================
+Draw                Caught   Other
+=================== ======== ==================================================
+all modules         29 of 30 one proved equivalent, four set aside as idle RAM
+                             pins, one survivor
+control logic       18 of 20 two survivors
+=================== ======== ==================================================
+
+The same run covers 99.8% of the 1,422 lines and 99.2% of the 473 branches.
+No test catches the three survivors, for the reasons below.
+
+* Mutant 27, the field height register of the update unit without reset.
+  After a core reset the window is empty and the lookup answers nothing
+  until a write of the next field lands, and that field's SOF block loads
+  the register first. The prefetch and the project unit read the height only
+  from that SOF on. A fabric reset leaves the register alone in both
+  designs. No input sequence shows the difference.
+* Mutant 92, the egress header flag with its check of bits 41:32 stuck true.
+  A word whose low ten bits are 10'h3FF is then taken for a header. Every
+  entry that the block writes has an error of at most 126, or is the empty
+  word with age 0, because ageing empties a propagated candidate of error
+  127 and confirmation takes only errors up to 126. A close beat ends in
+  10'h3F8. No input sequence, legal or not, gives such a word in a block
+  beat.
+* Mutant 95, the row and close events of the project unit advancing at every
+  edge instead of every even edge. They then reach the drain two edges
+  sooner. The drain's first read of a completed row follows the request of
+  the row's last insertion by at least seven edges (an event register, two
+  slots, the descriptor and head registers and a decision at an odd edge),
+  so it reads at the fourth edge after that insertion write has landed, and
+  with the mutant at the second. Beats keep their content and order, and
+  only their timing and the ring releases move two cycles earlier, which
+  the specification leaves free.
 
 3 Own checks
 ============
 
+3.1 Scan shift test
+-------------------
+
+The scan shift test (scripts/run_scan_sim.sh with tests/scan/bvt_scan_tb.sv)
+runs a routed netlist in Verilator. Every chain is traced from its scan_out
+back through buffers to a scan_in port, and gets a pattern of its own, twice
+the longest chain, seeded by its number. The eight clk_core chains shift
+with clk_fab held low, then chain 8 shifts with clk_core held low. The test
+fails when a chain's trace ends anywhere but its own scan_in, when its own
+pattern does not reach its own scan_out after exactly its traced length,
+when an output of the held domain moves, or when a scan flip-flop lies on no
+chain.
+
+The results on the database of run 09 are listed below. The test has not
+been run on a database built from the RTL of commit b0eb895, because no flow
+run of that RTL exists yet.
+
+=========================================== ==============================================
+Case                                        Result
+=========================================== ==============================================
+run 09 as built                             pass, lengths 521 to 522 and 227
+link opened halfway along chain 3           fail, chain 3 traced to 262 flip-flops
+last links of chains 7 and 8 swapped        fail, both traces open, own patterns lost
+last links of chains 2 and 5 swapped        fail, each output carries the other's pattern
+chains 7 and 8 swapped at both ends         fail on both, where the earlier test passed
+                                            chain 7
+=========================================== ==============================================
+
+The first case is ``make scan-sim``, the second ``make scan-sim-bad``, and
+the three swaps, made by tests/cases/scan_swapped_tails.tcl in copies of
+the database, are ``make scan-sim-swapped``, each with
+SCAN_DATABASE naming the database of run 09.
+
+3.2 Other checks
+----------------
+
 The four-state reset check (scripts/run_xcheck.sh) runs the RTL mapped to
 generic gates in Icarus and is seen to fail when the slot phase register
-loses its reset. The scan shift test (scripts/run_scan_sim.sh) runs the
-final netlist in Verilator and fails on an opened scan link. The floorplan,
-utilization and clock checks under scripts/ each have a `-bad` make target
-that plants a fault. The scan test does not check which clock a chain uses,
-and two chains that swapped tails would pass it.
+loses its reset. The floorplan, utilization and clock checks under scripts/
+each have a `-bad` make target that plants a fault.
