@@ -142,15 +142,15 @@ move is therefore known only within a range of edges.
 * The range begins at the edge of section 8.3 computed as if the update
   never waited.
 * It ends at the edge computed when every edge at which me_ready is low
-  delays by one edge each move still ahead and the ingress schedule of
-  every packet accepted before it.
+  counts as one edge of waiting for every packet accepted before it whose
+  move is still ahead.
 
 A lookup sampled within the range may be answered with the window before or
 after the move, where the two differ. Every other lookup has exactly one
-answer. The range is a single edge as long as me_ready has not fallen
-since it rose after the last reset, and it closes again once the estimator
-leaves the ingress empty by both counts. After rst_fab_n falls, the window empties between one and six
-edges later (specification section 9.3).
+answer. The range is a single edge as long as me_ready has not fallen since
+it rose after the last reset, and it closes again once the estimator leaves
+the ingress empty by both counts. After rst_fab_n falls, the window empties
+between one and six edges later (specification section 9.3).
 
 4 Fabric streams
 ================
