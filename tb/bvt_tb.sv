@@ -14,9 +14,8 @@ module bvt_tb;
   // Settings
   // --------------------------------------------------------------------------
 
-  // Edges from the acceptance of a block at me_* to its background write,
-  // the range within which the lookup window may move
-  localparam int  WRITE_LATENCY [2]  = '{3, 12};
+  // edges from the update taking a block to its background write
+  localparam int  WRITE_AFTER_TAKE   = 3;
 
   localparam int  RESPONSE_LATENCY   = 6;
   localparam int  SCRUB_CYCLES       = 480;
@@ -97,17 +96,19 @@ module bvt_tb;
   // Bench state
   // --------------------------------------------------------------------------
 
-  string             test_name;
-  int                seed;
-  int                max_errors;
-  int                error_count;
-  real               core_period;
-  bvt_random         random;
-  bvt_random         stimulus_random;
-  bvt_model          model;
-  bvt_stimulus       stimulus;
-  bvt_window_tracker tracker;
-  bvt_frame_checker  frame_check;
+  string               test_name;
+  int                  seed;
+  int                  max_errors;
+  int                  error_count;
+  real                 core_period;
+  bvt_random           random;
+  bvt_random           stimulus_random;
+  bvt_model            model;
+  bvt_stimulus         stimulus;
+  bvt_window_tracker   tracker;
+  bvt_ingress_schedule early_schedule;
+  bvt_ingress_schedule late_schedule;
+  bvt_frame_checker    frame_check;
 
   // clock edges
   longint            core_edge;
@@ -218,7 +219,6 @@ module bvt_tb;
   function automatic void core_cycle();
     longint         at_edge;
     lookup_answer_t response;
-    bit             block_taken;
 
     at_edge = core_edge;
 
@@ -227,11 +227,16 @@ module bvt_tb;
     if (measuring && burst_blocks > 0 && offering && !offered[71] && !me_ready_seen)
       fail($sformatf("block %0d of the full-rate burst held back by me_ready", burst_blocks));
 
-    block_taken = 1'b0;
+    // A low me_ready may stand for a wait of the update, which holds every
+    // packet still in flight for this edge.
+    if (me_ready !== 1'b1) begin
+      late_schedule.delay(at_edge);
+      tracker.delay(at_edge);
+    end
+
     if (offering && me_ready_seen) begin
       accept_packet(offered, at_edge);
-      block_taken = !offered[71];
-      offering    = 1'b0;
+      offering = 1'b0;
     end
 
     if (checks_armed) begin
@@ -257,8 +262,7 @@ module bvt_tb;
     end
     me_ready_seen = me_ready === 1'b1;
 
-    tracker.age(at_edge + 1, me_ready_seen || block_taken);
-    tracker.prune(at_edge);
+    tracker.prune(tracker.oldest_request(at_edge));
 
     // estimator stream
     if (!offering) begin
@@ -299,6 +303,9 @@ module bvt_tb;
   endfunction
 
   function automatic void accept_packet(bit [71:0] packet, longint at_edge);
+    longint early_takes [$];
+    longint late_takes [$];
+
     if (packet[71])
       configs_accepted++;
     else
@@ -312,10 +319,23 @@ module bvt_tb;
     end
 
     model.accept(packet);
+    early_schedule.place(at_edge, model.packet_updated, model.packet_nulls, early_takes);
+    late_schedule.place(at_edge, model.packet_updated, model.packet_nulls, late_takes);
     while (model.frames.size() > 0)
       frame_check.expected.push_back(model.frames.pop_front());
-    while (model.events.size() > 0)
-      tracker.add_event(model.events.pop_front(), at_edge);
+
+    // An SOF block empties the window when the update takes it, and a write
+    // moves it three edges after the take, or four when the update first
+    // takes the block's beat of the previous field.
+    while (model.events.size() > 0) begin
+      bvt_window_event window_event;
+      int              after_take;
+      window_event = model.events.pop_front();
+      after_take   = window_event.opens_field ? 0 :
+                     WRITE_AFTER_TAKE + int'(window_event.field.present);
+      tracker.add_event(window_event, early_takes[window_event.null_offset] + after_take,
+                        late_takes[window_event.null_offset] + after_take);
+    end
   endfunction
 
   initial begin
@@ -396,6 +416,8 @@ module bvt_tb;
     if (checks_armed && rst_fab_n !== 1'b1) begin
       if (fab_wr_valid !== 1'b0)
         fail("fab_wr_valid high during rst_fab_n");
+      if ({fab_wr_last, fab_wr_data} !== '0)
+        fail($sformatf("fab_wr beat %s during rst_fab_n", frame_check.beat_text(fab_wr_data, fab_wr_last)));
       if (fab_rd_ready !== 1'b0)
         fail("fab_rd_ready high during rst_fab_n");
     end
@@ -436,8 +458,10 @@ module bvt_tb;
     if (checks_armed)
       frame_check.core_reset();
     model.core_reset();
-    tracker.core_reset();
-    tracker.add(null, 0, -1, core_edge, core_edge + 1, core_edge + 1, 0);
+    tracker.core_reset(checks_armed);
+    tracker.add(null, 0, -1, core_edge + 1, core_edge + 1, 1'b0);
+    early_schedule.clear();
+    late_schedule.clear();
     answer_from_edge      = 64'h7FFF_FFFF_FFFF_FFFF;
     me_ready_seen         = 1'b0;
     core_fall_fabric_edge = fabric_edge;
@@ -456,7 +480,9 @@ module bvt_tb;
   always @(negedge rst_fab_n) begin
     frame_check.fabric_reset();
     model.fabric_reset();
-    tracker.add(null, 0, -1, core_edge, core_edge + 1, core_edge + FABRIC_RESET_REACH, 0);
+    tracker.add(null, 0, -1, core_edge + 1, core_edge + FABRIC_RESET_REACH, 1'b0);
+    early_schedule.clear();
+    late_schedule.clear();
     fabric_fall_core_edge = core_edge;
     store.delete();
     read_offering    = 1'b0;
@@ -664,8 +690,8 @@ module bvt_tb;
 
   // One domain's reset in mid-traffic, five times: both release phases, at a
   // field boundary, with the fabric streams stalled and with fab_wr taking a
-  // beat every cycle from a full egress FIFO, each followed by two complete
-  // fields
+  // beat every cycle from a full egress FIFO, then once with every stream
+  // idle, each followed by two complete fields
   task automatic test_reset(bit core_domain);
     int offsets [5] = '{230, 270, 160, 300, 200};
     lookup_percent    = 60;
@@ -729,6 +755,27 @@ module bvt_tb;
       lookup_percent = 60;
       wait_idle();
     end
+
+    // A reset with every stream idle, while the ports still hold the last
+    // beat of a frame and the last answer, then two more fields
+    write_ready_percent = 100;
+    read_valid_percent  = 100;
+    stall_burst_percent = 0;
+    lookup_percent      = 0;
+    repeat (8) @(posedge clk_core);
+    if (core_domain)
+      assert_core_reset();
+    else
+      assert_fabric_reset();
+    stimulus.configure_field(16, 10, 1'b1);
+    stimulus.push_field(16, 10, STYLE_SCENE);
+    stimulus.push_field(16, 10, STYLE_SCENE);
+    lookup_percent = 60;
+    if (core_domain)
+      release_core_reset(0);
+    else
+      release_fabric_reset(0);
+    wait_idle();
   endtask
 
   // Two-cycle slots: odd gaps and configuration between blocks with the drain
@@ -779,6 +826,24 @@ module bvt_tb;
         stimulus.push_block(row == 0 && column == 0, column == 47, fg_error, 0, 0, error,
                             column == 0 ? 3 : 1);
       end
+    end
+    wait_idle();
+
+    // The last block of row r lands on block (r-2, 0), which the drain reads
+    // first once row r is done. A row event that overtakes that write shows
+    // as a stale beat, at row ends and at the close of the field.
+    stimulus.configure_field(6, 6, 1'b0);
+    stimulus.push_config(REGISTER_FG_HIGH, 0);
+    stimulus.push_config(REGISTER_BG_LOW, 126);
+    for (int field = 0; field < 3; field++) begin
+      if (field == 1)
+        stimulus.push_config(REGISTER_PREVIOUS, 1);
+      for (int row = 0; row < 6; row++)
+        for (int column = 0; column < 6; column++)
+          if (column == 5)
+            stimulus.push_block(row == 0 && column == 0, 1'b1, 0, -320, -128, 1 + row + field, 1);
+          else
+            stimulus.push_block(row == 0 && column == 0, 1'b0, 0, 0, 0, 20 + column, 1);
     end
     wait_idle();
   endtask
@@ -1067,7 +1132,9 @@ module bvt_tb;
     model                 = new();
     stimulus_random       = new(seed + 1000);
     stimulus              = new(stimulus_random);
-    tracker               = new(WRITE_LATENCY[0], WRITE_LATENCY[1]);
+    tracker               = new();
+    early_schedule        = new();
+    late_schedule         = new();
     frame_check           = new();
     error_count           = 0;
     checks_armed          = 1'b0;
