@@ -69,19 +69,19 @@ count by about half.
 The units are listed below in the order of the data flow. Each is one module
 in one file.
 
-=============== ============================================================ ============
-Unit            Function                                                     Region
-=============== ============================================================ ============
-ingress         estimator skid buffer, packet decode, configuration, position west strip
-prefetch        dual-clock FIFO of the previous frame in two macros          Q south pair
-update          confirm or age the background of each block                  middle
-project         projection, footprint, bank requests, ring flow control      middle
-scatter bank    read-modify-write of the kept candidates of one bank (x4)    P pair channel
-drain           reads completed rows in raster order and clears them         middle
-egress          flop dual-clock FIFO (8 x 65 bits) to the fabric write port  middle, south
-background      current background rows in four macros                       Q north pairs
-lookup          six-stage lookup and bilinear blend                          east strip
-=============== ============================================================ ============
+=============== ================================================================= ============
+Unit            Function                                                          Region
+=============== ================================================================= ============
+ingress         estimator skid buffer, packet decode, configuration, position     west strip
+prefetch        dual-clock FIFO of the previous frame in two macros               Q south pair
+update          confirm or age the background of each block                       middle
+project         projection, footprint, bank requests, ring flow control           middle
+scatter bank    read-modify-write of the kept candidates of one bank (x4)         P pair channel
+drain           reads completed rows in raster order and clears them              middle
+egress          flop dual-clock FIFO (8 x 65 bits) to the fabric write port       middle, south
+background      current background rows in four macros                            Q north pairs
+lookup          six-stage lookup and bilinear blend                               east strip
+=============== ================================================================= ============
 
 The SRAMs, clock gates and synchronizers sit behind the wrappers
 ``bvt_sram_2p``, ``bvt_clock_gate``, ``bvt_sync`` and ``bvt_reset_sync``. The
