@@ -3,9 +3,9 @@
 .. Macro clock pins on their own buffers, repair margins
 .. ----------------------------------------------------------------------------
 
-==========================================
+===========================================
 Run 05: macro clock pins and repair margins
-==========================================
+===========================================
 
 Run 05 took the fixes of run 04 into the flow: every macro clock pin on a
 buffer of its own beside the registers it talks to, the capture flip-flops

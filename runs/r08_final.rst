@@ -3,9 +3,9 @@
 .. One repair round on the run 07 global route
 .. ----------------------------------------------------------------------------
 
-=====================================
+======================================
 Run 08: one repair round after routing
-=====================================
+======================================
 
 Run 08 took the global route of run 07 (5 um side halos) and the repair
 after detailed routing in a single round with 30% transition margin. Its

@@ -3,9 +3,9 @@
 .. Transition repair around hold repair at the clock tree
 .. ----------------------------------------------------------------------------
 
-===========================================
+============================================
 Run 09: transition repair around hold repair
-===========================================
+============================================
 
 Run 08 left the lookup's column address net to background banks 0 and 2
 with five delay cells from the hold repair of the clock tree hook. Run 09
