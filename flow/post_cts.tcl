@@ -272,6 +272,46 @@ global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------------
+# Macro input branches
+# ----------------------------------------------------------------------------
+
+# Hold repair puts its delay cells in front of the loads that miss, and in
+# run 09 it strung them on a column address shared by two background banks,
+# where their weak last stage slowed both macros. Each macro input on a
+# shared net gets a branch buffer of its own, so that delay can only land
+# on one macro's branch. The buffers are not set dont_touch, because hold
+# repair then stopped with RSZ-3009 on a net that fed only them.
+source $::env(FLOW_DIR)/macro_inputs.tcl
+set branch_master [[ord::get_db] findMaster sg13g2_buf_2]
+set branches 0
+foreach net [shared_macro_nets] {
+  foreach iterm [macro_input_pins $net] {
+    set macro  [$iterm getInst]
+    set name   [string map {\\ {} [ _ ] _ . _} "[$macro getName]_[[$iterm getMTerm] getName]_branch"]
+    set buffer [odb::dbInst_create $block $branch_master ${name}_buffer]
+    set branch [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm X] connect $branch
+
+    set pin_box   [$iterm getBBox]
+    set macro_box [$macro getBBox]
+    if {[$macro getOrient] eq "MX"} {
+      set y [expr {[$macro_box yMax] + round(6.0 * [$block getDbUnitsPerMicron])}]
+    } else {
+      set y [expr {[$macro_box yMin] - round(6.0 * [$block getDbUnitsPerMicron]) - [$branch_master getHeight]}]
+    }
+    $buffer setLocation [$pin_box xMin] $y
+    $buffer setPlacementStatus PLACED
+    incr branches
+  }
+}
+utl::info FLW 962 "$branches macro inputs on shared nets moved to branch buffers"
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Port budgets and repair
 # ----------------------------------------------------------------------------
 
@@ -402,3 +442,4 @@ estimate_parasitics -placement
 
 report_worst_slack -max
 report_worst_slack -min
+check_macro_input_delays "clock tree"

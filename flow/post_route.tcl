@@ -36,6 +36,8 @@ repair_design -slew_margin 30 -cap_margin 20
 repair_timing -hold -hold_margin 0.05
 report_worst_slack -max
 report_worst_slack -min
+source $::env(FLOW_DIR)/macro_inputs.tcl
+check_macro_input_delays "routing"
 
 # Unchanged cells are locked while the new and resized ones are
 # legalized, so that nothing else moves under its wires.
