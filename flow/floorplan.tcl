@@ -108,22 +108,26 @@ foreach {lower_name upper_name x slot} $pairs {
 }
 
 # ----------------------------------------------------------------------------
-# Macro corners
+# Macro wells
 # ----------------------------------------------------------------------------
 
-# The macro's n-well runs along its sides and pin edge and reaches the back
-# edge within 4.5 um of each corner. The halo box leaves the corners open,
-# and cells there stood 1 um from that n-well (NW.b1). Each corner is
-# closed 5 um outwards and 8 um along the edge.
-set corner_reach [um 8.0]
+# The macro's n-well runs along its sides and pin edge and reaches its back
+# edge at many points. The halo box leaves the corners open and the 1 um
+# back halo is too shallow, so channel cells stood within the kit's 1.8 um
+# NW.b1 spacing of that n-well. The pin-edge strip is widened to the side
+# halo, and the back edge gets a strip of the side halo's depth.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set box [$inst getBBox]
-  foreach {x_low x_high} [list [expr {[$box xMin] - [um $side_halo]}] [expr {[$box xMin] + $corner_reach}] \
-                               [expr {[$box xMax] - $corner_reach}] [expr {[$box xMax] + [um $side_halo]}]] {
+  set box    [$inst getBBox]
+  set x_low  [expr {[$box xMin] - [um $side_halo]}]
+  set x_high [expr {[$box xMax] + [um $side_halo]}]
+  if {[$inst getOrient] eq "MX"} {
+    odb::dbBlockage_create $block $x_low [$box yMax] $x_high [expr {[$box yMax] + [um $pin_edge_halo]}]
     odb::dbBlockage_create $block $x_low [expr {[$box yMin] - [um $side_halo]}] $x_high [$box yMin]
+  } else {
+    odb::dbBlockage_create $block $x_low [expr {[$box yMin] - [um $pin_edge_halo]}] $x_high [$box yMin]
     odb::dbBlockage_create $block $x_low [$box yMax] $x_high [expr {[$box yMax] + [um $side_halo]}]
   }
 }
