@@ -19,6 +19,13 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set extracted $::env(RESULTS_DIR)/5_2_route_extracted.spef
 write_spef $extracted
+
+# The resizer estimates only the nets that it changes, and without an
+# estimate of its own it took them for bare pins (EST-0027). A buffer of
+# size 1 then drove 600 um, and sign-off read 1.75 ns at its loads. The
+# placement estimate is made first and the extracted wires are read over
+# it, so that new and changed nets get the estimate.
+estimate_parasitics -placement
 read_spef $extracted
 
 # ----------------------------------------------------------------------------
