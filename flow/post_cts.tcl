@@ -42,6 +42,30 @@ proc launching_clock {iterm} {
   return ""
 }
 
+# The clock gate above a clock net, found upwards through the tree's
+# buffers, or an empty string for an ungated net.
+proc gate_above {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[$driver findITerm GATE] ne "NULL"} {
+      return $driver
+    }
+    if {[$driver findITerm A] eq "NULL"} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 # Each macro clock pin gets a buffer of its own on the net that feeds the
 # leaf buffer of the registers it talks to: the capture flip-flops of a read
 # port, the register behind DIN[0] of a write port. Macro and registers then
@@ -79,23 +103,37 @@ foreach entry $::read_clock_pins {
       set leaf_driver [$iterm getInst]
     }
   }
-  if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
-    # captures driven straight from a port or a clock gate share its net
+
+  # A macro's clock is never gated in the RTL. Where the registers that it
+  # talks to sit behind a clock gate, the pin's buffer hangs on the gate's
+  # own clock input instead, one stage beside the gate.
+  set gate [gate_above $leaf]
+  if {$gate ne ""} {
+    set source [[$gate findITerm CLK] getNet]
+  } elseif {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
+    # captures driven straight from a port share its net
     $clock_pin connect $leaf
     continue
+  } else {
+    set source [[$leaf_driver findITerm A] getNet]
+  }
+  if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  } else {
+    set buffer_master [$leaf_driver getMaster]
   }
 
   set name   [string map {\\ {} [ _ ] _ . _} "[$macro getName]_${port}_clock"]
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_buffer]
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
   set net    [odb::dbNet_create $block $name]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
+  [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $net
   $clock_pin connect $net
 
   set pin_box [$clock_pin getBBox]
   set macro_box [$macro getBBox]
-  set height [[$leaf_driver getMaster] getHeight]
+  set height [$buffer_master getHeight]
   if {[$macro getOrient] eq "MX"} {
     set y [expr {[$macro_box yMax] + round(6.0 * [$block getDbUnitsPerMicron])}]
   } else {
@@ -104,9 +142,14 @@ foreach entry $::read_clock_pins {
   $buffer setLocation [$pin_box xMin] $y
   $buffer setPlacementStatus PLACED
 
+  # captures straight on a clock gate's net stay there
+  if {$leaf_driver eq "" || [$leaf_driver findITerm A] eq "NULL"} {
+    continue
+  }
+
   # The capture flip-flops of a read port span 665 um and fell on leaves
   # of different latency. They move, eight at a time in order along the
-  # port, onto new leaf buffers on the same parent net as the pin's buffer,
+  # port, onto new leaf buffers on the same parent net as their old leaf,
   # which keeps pin and captures within the 100 ps of the specification.
   set captures {}
   foreach iterm [$macro getITerms] {
@@ -160,6 +203,15 @@ foreach entry $::read_clock_pins {
       odb::dbInst_destroy $old_driver
       odb::dbNet_destroy $old_leaf
     }
+  }
+}
+
+# no macro clock pin may end up behind a clock gate
+foreach entry $::read_clock_pins {
+  lassign $entry macro port
+  set clock_net [[$macro findITerm ${port}_CLK] getNet]
+  if {$clock_net eq "NULL" || [gate_above $clock_net] ne ""} {
+    utl::error FLW 956 "[$macro getName] ${port}_CLK is not on an ungated clock net"
   }
 }
 global_connect
