@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------------
 
 # VIEWS_CORNER (slow, typ or fast), VIEWS_MODE (func or shift),
-# VIEWS_DATABASE and VIEWS_SPEF name what is loaded.
+# VIEWS_DATABASE and VIEWS_SPEF name what is loaded, and VIEWS_REVISION
+# (base or eco) picks the constraints.
 
 set corner   $::env(VIEWS_CORNER)
 set mode     $::env(VIEWS_MODE)
@@ -32,5 +33,15 @@ read_spef $::env(VIEWS_SPEF)
 # analysis, as sign-off does.
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set ::clock_tree_built 1
-read_sdc $::env(BVT_ROOT)/constraints/bvt_$mode.sdc
-utl::info FLW 961 "loaded [file tail $database] at the $corner corner in $mode mode"
+set revision base
+if {[info exists ::env(VIEWS_REVISION)]} {
+  set revision $::env(VIEWS_REVISION)
+}
+set constraints_dir $::env(BVT_ROOT)/constraints
+if {$revision eq "eco"} {
+  set constraints_dir $constraints_dir/eco
+} elseif {$revision ne "base"} {
+  utl::error FLW 966 "unknown revision $revision"
+}
+read_sdc $constraints_dir/bvt_$mode.sdc
+utl::info FLW 961 "loaded [file tail $database] at the $corner corner in $mode mode, $revision constraints"
