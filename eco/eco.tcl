@@ -1,0 +1,271 @@
+# ----------------------------------------------------------------------------
+# eco.tcl
+# Timing ECO of the routed base at the second stepping's limits
+# ----------------------------------------------------------------------------
+
+# ECO_BASE names the routed database to start from, ECO_SPEF_SLOW and
+# ECO_SPEF_FAST the sign-off parasitics extracted from it, ECO_ROUND the
+# round (1 from the base, 2 from the first round) and ECO_OUTPUT the
+# database to write (6_1_fill.odb of a flow variant, beside its .sdc).
+
+set base_database $::env(ECO_BASE)
+set round         $::env(ECO_ROUND)
+set output        $::env(ECO_OUTPUT)
+set reports       $::env(ECO_REPORTS)
+file mkdir $reports
+
+# ----------------------------------------------------------------------------
+# Libraries, database and constraints
+# ----------------------------------------------------------------------------
+
+set library_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set sram_lib    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+
+define_corners slow fast
+read_liberty -corner slow $library_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow ${sram_lib}_slow_1p08V_125C.lib
+read_liberty -corner fast $library_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast ${sram_lib}_fast_1p32V_m55C.lib
+
+read_db $base_database
+set block [ord::get_db_block]
+
+# fill goes before the estimate, whose callbacks would see every filler leave
+remove_fillers
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# The nets that the first round leaves over the transition limit are routed
+# three to four times their placement length around the macros, so the
+# placement estimate of a net that the repair changes hides them. The
+# second round estimates such nets at three times the kit's wire RC.
+if {$round > 1} {
+  set scene [sta::find_scene slow]
+  set_wire_rc -signal \
+    -resistance  [expr {3.0 * [est::wire_signal_resistance $scene] * 1e-9}] \
+    -capacitance [expr {3.0 * [est::wire_signal_capacitance $scene] * 1e6}]
+}
+set ::env(MIN_ROUTING_LAYER) Metal2
+set ::env(MAX_ROUTING_LAYER) Metal5
+source $::env(BVT_ROOT)/flow/fastroute.tcl
+
+# The timer sees the sign-off extraction of every untouched net. The
+# placement estimate is made first so that the repair re-estimates from
+# placement each net that it changes, and the extraction then replaces it
+# on all other nets.
+estimate_parasitics -placement
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+# The first round times the functional mode, whose hold is that of shift
+# mode too (run e01). Case analysis there holds the test-mode trees
+# constant, and the repair passes over constant nets, so the second round
+# leaves the test inputs free as the flow does. The port budgets take their
+# reference register from the extracted clock tree, so the constraints come
+# after the parasitics.
+if {$round > 1} {
+  set ::env(FLOW_SCAN_FREE) 1
+} else {
+  unset -nocomplain ::env(FLOW_SCAN_FREE)
+}
+set ::clock_tree_built 1
+read_sdc $::env(BVT_ROOT)/constraints/eco/bvt_func.sdc
+
+# ----------------------------------------------------------------------------
+# Frozen parts
+# ----------------------------------------------------------------------------
+
+# clock tree cells, and the clock gates that drive a clock net
+set frozen_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend frozen_cells $inst
+    }
+  }
+}
+utl::info FLW 970 "[llength $frozen_cells] clock tree cells kept as they are"
+
+# ----------------------------------------------------------------------------
+# Before
+# ----------------------------------------------------------------------------
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [$iterm getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc report_state {when} {
+  global reports
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_${when}_electrical.rpt
+  report_check_types -max_delay -min_delay -violators > $reports/eco_${when}_timing.rpt
+  utl::info FLW 971 "$when: [sta::max_slew_violation_count] pins over transition,\
+    [sta::max_capacitance_violation_count] over capacitance,\
+    [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints missing"
+}
+
+report_state before
+
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+
+# Transitions first, 20% under the limits, because a net that the repair
+# changes is timed from its global route until it is extracted again.
+repair_design -slew_margin 20 -cap_margin 20
+
+# Setup then hold. The hold margin covers the same estimate.
+repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+repair_design -slew_margin 20 -cap_margin 20
+
+report_state repaired
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Unchanged cells are locked while the new and resized ones are legalized,
+# so that no other cell moves under its wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [lindex [dict get $cells_before $name] 1] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Changed cells and nets
+# ----------------------------------------------------------------------------
+
+set added   0
+set resized 0
+set moved   0
+set touched [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {![dict exists $cells_before $name]} {
+    incr added
+  } else {
+    lassign [dict get $cells_before $name] location master
+    if {$location eq [lindex $now 0] && $master eq [lindex $now 1]} {
+      continue
+    }
+    if {$master ne [lindex $now 1]} {
+      incr resized
+    }
+    if {$location ne [lindex $now 0]} {
+      incr moved
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# a net that only lost or gained pins, as a removed buffer leaves it
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [dict exists $touched $name]} {
+    continue
+  }
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set removed 0
+dict for {name state} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+set placed [dict size $cells_before]
+set changed_pct [expr {100.0 * ($added + $moved) / $placed}]
+utl::info FLW 972 [format "%d cells added, %d resized, %d moved, %d removed of %d placed, %.2f%% added or moved" \
+  $added $resized $moved $removed $placed $changed_pct]
+if {$changed_pct > 3.0} {
+  utl::error FLW 973 [format "the ECO adds or moves %.2f%% of the cells, over 3%%" $changed_pct]
+}
+
+# ----------------------------------------------------------------------------
+# Incremental routing
+# ----------------------------------------------------------------------------
+
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 974 "[dict size $touched] nets routed again"
+
+global_route -end_incremental
+set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+
+# ----------------------------------------------------------------------------
+# Fill and write
+# ----------------------------------------------------------------------------
+
+foreach inst $frozen_cells {
+  $inst setDoNotTouch 0
+}
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+check_placement
+global_connect
+
+write_db $output
+write_sdc -no_timestamp [file rootname $output].sdc
