@@ -13,11 +13,13 @@ ECO_BASE_PARASITICS ?= $(CURDIR)/build/eco_base_parasitics/parasitics
 
 ECO_FLOW     := $(CURDIR)/build/eco
 ECO_FIRST    := $(ECO_FLOW)/results/ihp-sg13g2/bvt/eco_1
+ECO_SECOND   := $(ECO_FLOW)/results/ihp-sg13g2/bvt/eco_2
 ECO_RESULTS  := $(ECO_FLOW)/results/ihp-sg13g2/bvt/eco
 ECO_REPORTS  := $(ECO_FLOW)/reports/ihp-sg13g2/bvt
 ECO_LOGS     := $(ECO_FLOW)/logs/ihp-sg13g2/bvt
 ECO_MEASURE  := $(ECO_FLOW)/measure
-ECO_FIRST_PARASITICS = $(CURDIR)/build/eco_1_parasitics/parasitics
+ECO_FIRST_PARASITICS  = $(CURDIR)/build/eco_1_parasitics/parasitics
+ECO_SECOND_PARASITICS = $(CURDIR)/build/eco_2_parasitics/parasitics
 ECO_PARASITICS       = $(CURDIR)/build/eco_parasitics/parasitics
 
 ECO_OPENROAD = BVT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash
@@ -56,7 +58,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 # A round reads a routed database and sign-off's extraction of it, and
 # writes its variant's 6_1_fill.odb; the stock flow's last steps then write
 # the database, netlist, DEF, SPEF and GDS. The first round starts from the
-# base, the second from the first.
+# base, each other from the one before, and the third is the revision.
 ECO_ROUND_INPUTS = eco/eco.tcl constraints/eco/bvt_func.sdc constraints/eco/bvt_limits.tcl
 
 # round, database, parasitics folder, variant
@@ -80,10 +82,21 @@ $(ECO_FIRST)/6_final.gds: $(ECO_FIRST)/6_1_fill.odb
 $(addprefix $(ECO_FIRST_PARASITICS)/,$(ECO_SPEF_FILES)) &: $(ECO_FIRST)/6_final.gds
 	$(ECO_SIGNOFF) -D variant=eco_1 --only parasitics -j 4 --out build/eco_1_parasitics
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_FIRST)/6_final.gds $(ECO_ROUND_INPUTS) \
-                             $(ECO_FIRST_PARASITICS)/$(CORNER_NAME_slow).spef \
-                             $(ECO_FIRST_PARASITICS)/$(CORNER_NAME_fast).spef
-	$(call eco_round,2,$(ECO_FIRST)/6_final.odb,$(ECO_FIRST_PARASITICS),eco)
+$(ECO_SECOND)/6_1_fill.odb: $(ECO_FIRST)/6_final.gds $(ECO_ROUND_INPUTS) \
+                            $(ECO_FIRST_PARASITICS)/$(CORNER_NAME_slow).spef \
+                            $(ECO_FIRST_PARASITICS)/$(CORNER_NAME_fast).spef
+	$(call eco_round,2,$(ECO_FIRST)/6_final.odb,$(ECO_FIRST_PARASITICS),eco_2)
+
+$(ECO_SECOND)/6_final.gds: $(ECO_SECOND)/6_1_fill.odb
+	$(ECO_ORFS) FLOW_VARIANT=eco_2 do-6_report do-gds
+
+$(addprefix $(ECO_SECOND_PARASITICS)/,$(ECO_SPEF_FILES)) &: $(ECO_SECOND)/6_final.gds
+	$(ECO_SIGNOFF) -D variant=eco_2 --only parasitics -j 4 --out build/eco_2_parasitics
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_SECOND)/6_final.gds $(ECO_ROUND_INPUTS) \
+                             $(ECO_SECOND_PARASITICS)/$(CORNER_NAME_slow).spef \
+                             $(ECO_SECOND_PARASITICS)/$(CORNER_NAME_fast).spef
+	$(call eco_round,3,$(ECO_SECOND)/6_final.odb,$(ECO_SECOND_PARASITICS),eco)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) FLOW_VARIANT=eco do-6_report do-gds

@@ -5,8 +5,8 @@
 
 # ECO_BASE names the routed database to start from, ECO_SPEF_SLOW and
 # ECO_SPEF_FAST the sign-off parasitics extracted from it, ECO_ROUND the
-# round (1 from the base, 2 from the first round) and ECO_OUTPUT the
-# database to write (6_1_fill.odb of a flow variant, beside its .sdc).
+# round (1 from the base, 2 and 3 each from the one before) and ECO_OUTPUT
+# the database to write (6_1_fill.odb of a flow variant, beside its .sdc).
 
 set base_database $::env(ECO_BASE)
 set round         $::env(ECO_ROUND)
@@ -39,8 +39,10 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # The nets that the first round leaves over the transition limit are routed
 # three to four times their placement length around the macros, so the
 # placement estimate of a net that the repair changes hides them. The
-# second round estimates such nets at three times the kit's wire RC.
-if {$round > 1} {
+# second round estimates such nets at three times the kit's wire RC. That
+# hides hold misses at the fast corner in turn, so the third round goes back
+# to the kit's RC and mends what is left (run e02).
+if {$round == 2} {
   set scene [sta::find_scene slow]
   set_wire_rc -signal \
     -resistance  [expr {3.0 * [est::wire_signal_resistance $scene] * 1e-9}] \
@@ -60,8 +62,8 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 # The first round times the functional mode, whose hold is that of shift
 # mode too (run e01). Case analysis there holds the test-mode trees
-# constant, and the repair passes over constant nets, so the second round
-# leaves the test inputs free as the flow does. The port budgets take their
+# constant, and the repair passes over constant nets, so the later rounds
+# leave the test inputs free as the flow does. The port budgets take their
 # reference register from the extracted clock tree, so the constraints come
 # after the parasitics.
 if {$round > 1} {
@@ -146,7 +148,13 @@ repair_design -slew_margin 20 -cap_margin 20
 # Setup then hold. The hold margin covers the same estimate.
 repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
-repair_design -slew_margin 20 -cap_margin 20
+
+# This pass can stop with RSZ-0074 where the incremental router holds an
+# incomplete route of an untouched net. The round then goes on without it,
+# and sign-off judges what is left.
+if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
+  utl::warn FLW 975 "transition repair after hold repair left out: $message"
+}
 
 report_state repaired
 

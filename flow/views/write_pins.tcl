@@ -43,11 +43,13 @@ foreach bterm [$block getBTerms] {
 }
 
 set stream [open $::env(VIEWS_OUTPUT) w]
-puts $stream "port,edge,layer,x,y"
+puts $stream "port,edge,order,layer,x,y"
 foreach edge {south east north west} {
+  set order 0
   foreach row [lsort -integer -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
     lassign $row edge position name layer x y
-    puts $stream [format "%s,%s,%s,%.3f,%.3f" $name $edge $layer $x $y]
+    incr order
+    puts $stream [format "%s,%s,%d,%s,%.3f,%.3f" $name $edge $order $layer $x $y]
   }
 }
 close $stream
