@@ -1,0 +1,388 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst
+.. Quandary-BVT notes for chip integration
+.. ----------------------------------------------------------------------------
+
+=================================
+Quandary-BVT Integration Notes
+=================================
+
+1 Design
+========
+
+Quandary-BVT is the background vector tracker of a 1080p frame-rate
+converter, built on IHP SG13G2 at 135 MHz. It is delivered as one hard
+block named ``bvt``, with 14 two-port 256x32 SRAM macros inside and two
+asynchronous clocks. The estimator connects on the west edge, the
+interpolator on the east edge, and the memory fabric, clocks, resets and
+scan on the south edge. The ports and protocols are given in the interface
+specification, and the function in the specification.
+
+Unless stated otherwise, the figures below were measured on the final
+database of run 10 (the newest full layout) and on sign-off's extraction of
+it, one corner per timing session. The sign-off run of run 10 did not pass.
+Its gate-level runs fail, so power and static IR drop could not be measured
+on it, and its open items stand in the pending sign-off list. The IR drop is
+therefore taken from run 09.
+
+2 Outline and pins
+==================
+
+2.1 Outline
+-----------
+
+The block is a rectangle with its origin at the lower-left corner of the
+die. The boxes are listed below.
+
+========= ===================================== ==================
+Box       Corners (um)                          Size (um)
+========= ===================================== ==================
+die       (0, 0) to (2330, 1552)                2330 x 1552
+core      (20.16, 18.9) to (2309.76, 1530.9)    2289.6 x 1512
+========= ===================================== ==================
+
+The die area is 3.616 mm2 and the core area 3.462 mm2. The outline was fixed
+at RTL freeze and is the same in both revisions.
+
+2.2 Pin edges
+-------------
+
+Every signal pin is a rectangle that touches the die edge. Pins on the south
+edge are on Metal2 and measure 0.2 x 0.72 um, and pins on the west and east
+edges are on Metal3 and measure 0.72 x 0.2 um. Each pin is centred on a
+routing track of its layer (0.48 um on Metal2, 0.42 um on Metal3). The port
+groups are placed as follows in run 10.
+
+============== ===== ====== ===== ====================== ===================
+Group          Edge  Layer  Pins  Span along edge (um)   Pin pitch (um)
+============== ===== ====== ===== ====================== ===================
+me\_           west  Metal3 74    y 478.80 to 1071.00    7.98 or 8.40
+ip\_           east  Metal3 53    y 480.48 to 1069.32    10.92 or 11.34
+fab_rd\_       south Metal2 67    x 1023.36 to 1142.40   1.44 or 1.92
+clocks, resets south Metal2 4     x 1144.32 to 1149.60   1.44 or 1.92
+test and scan  south Metal2 20    x 1151.52 to 1185.60   1.44 or 1.92
+fab_wr\_       south Metal2 67    x 1187.52 to 1306.56   1.44 or 1.92
+============== ===== ====== ===== ====================== ===================
+
+Within each group the control pins come first and the bus bits follow in
+ascending order, from south to north on the west and east edges and from
+west to east on the south edge. The south edge holds, from west to east,
+fab_rd_valid, fab_rd_ready, fab_rd_last, fab_rd_data[0] to [63], rst_fab_n,
+clk_fab, clk_core, rst_core_n, test_mode, scan_en, scan_in[0] to [8],
+scan_out[0] to [8], fab_wr_valid, fab_wr_ready, fab_wr_last and
+fab_wr_data[0] to [63]. The exact position of every pin is written to the
+pin order file of the views (section 7). The north edge has no pin.
+
+3 Clocks
+========
+
+3.1 Clock pins and periods
+--------------------------
+
+The two functional clocks are asynchronous to each other, so the chip must
+not assume any phase between them. Every path between them inside the block
+runs through a synchronizer or a dual-clock FIFO. The clock pins are listed
+below.
+
+======== =========== ============== ============ =====================
+Clock    Func period Shift period   Pin centre   Layer
+======== =========== ============== ============ =====================
+clk_core 7.407 ns    40 ns (25 MHz) x 1147.68 um Metal2, south edge
+clk_fab  7.5 ns      40 ns (25 MHz) x 1146.24 um Metal2, south edge
+======== =========== ============== ============ =====================
+
+Both clocks enter under the middle region of the block, between the two
+macro columns. clk_core feeds 4,561 flip-flops and 26 macro clock pins.
+clk_fab feeds 227 flip-flops and the two clock pins of the prefetch write
+port.
+
+3.2 Insertion delay and skew
+----------------------------
+
+The insertion delay is the arrival of the clock edge at the sinks, measured
+from the clock pin of the block on the run 10 database. The table gives the
+figures for an ideal edge at the pin, without the 5% on-chip variation
+derate of the constraints, at each corner in a session of its own with
+sign-off's extraction of that corner.
+
+======== ======= ==================== ==================== ====================
+Clock    Corner  Mean at flip-flops   Flip-flops, min/max  Macro pins, min/max
+======== ======= ==================== ==================== ====================
+clk_core slow    1.935 ns             1.502 / 2.415 ns     1.696 / 2.190 ns
+clk_core typical 1.277 ns             0.989 / 1.610 ns     1.108 / 1.483 ns
+clk_core fast    0.906 ns             0.690 / 1.146 ns     0.787 / 1.085 ns
+clk_fab  slow    0.820 ns             0.787 / 0.871 ns     0.870 / 0.892 ns
+clk_fab  typical 0.534 ns             0.512 / 0.565 ns     0.573 / 0.587 ns
+clk_fab  fast    0.375 ns             0.359 / 0.402 ns     0.409 / 0.416 ns
+======== ======= ==================== ==================== ====================
+
+Sign-off drives the clock pins from sg13g2_buf_2, which puts the mean
+arrival of clk_core at 2.396, 1.533 and 1.043 ns, and that of clk_fab at
+1.168, 0.733 and 0.488 ns, at the slow, typical and fast corners. The chip
+clock tree should treat each clock pin as one sink with the mean insertion
+delay above plus the delay of its own last driver.
+
+The skew inside the block is closed by the block, and the chip needs to
+plan only for the port registers. The port budgets of section 6 are counted
+from the mean arrival at the registers, so the chip should balance its own
+clock at the far registers to that mean. The port registers lie within the
+spread listed below of each other (sign-off of run 10).
+
+======== ============== ======== ======== ========
+Clock    Port registers Slow     Typical  Fast
+======== ============== ======== ======== ========
+clk_core 226            0.340 ns 0.246 ns 0.182 ns
+clk_fab  134            0.050 ns 0.030 ns 0.026 ns
+======== ============== ======== ======== ========
+
+The clk_core sinks as a whole spread over 0.913 ns at the slow corner,
+because the registers behind clock gates sit deeper in the tree than the
+port registers. That spread is inside the block's own timing and needs no
+action at the chip.
+
+4 Resets
+========
+
+rst_core_n and rst_fab_n are active low. Each is asserted asynchronously and
+released through a two-flop synchronizer of its own clock, so the chip can
+drive them from any source without timing them to either clock. Both clocks
+must run while a reset is low, for at least 32 cycles of each. Each reset
+may be asserted alone, and its effect at the ports is listed below.
+
+============ ===============================================================
+Reset        Effect at the ports
+============ ===============================================================
+rst_core_n   me_ready falls, and a lookup sampled during reset gets no
+             response. The ip_rsp outputs take vector 0, error 127 and
+             confidence 0. On fab_wr the beat on offer is completed, and an
+             open frame is closed by a close beat with fab_wr_last.
+             fab_rd_ready falls, and the beats buffered in the block are
+             discarded. The configuration registers return to their reset
+             values.
+rst_fab_n    fab_wr_valid, fab_wr_last and fab_rd_ready fall at once, and
+             fab_wr_data is zero. Within six clk_core cycles me_ready falls
+             and lookups answer with no answer (confidence 0) until the
+             window has been filled again. The configuration registers keep
+             their values.
+both         the union of the two.
+============ ===============================================================
+
+In either case the field in progress is abandoned, and the first field
+after the reset has no previous field. The fabric must accept a short frame
+on fab_wr and is expected to discard its stored frames after rst_fab_n
+(interface specification, section 4.2). After rst_core_n rises, the third
+rising edge of clk_core is the first at which a lookup is answered, and
+me_ready rises no earlier than 480 cycles later, once the scatter memory has
+been cleared. A transfer offered in the first cycle after a reset ends is
+therefore held off by me_ready or fab_rd_ready until the block is ready.
+
+5 Test
+======
+
+5.1 Scan chains
+---------------
+
+Every flip-flop is on one of nine scan chains, stitched by location after
+placement. No chain mixes the two clocks. The chains of run 10 are listed
+below.
+
+====== ========== ========= ============= ==============
+Chain  Clock      Length    Input port    Output port
+====== ========== ========= ============= ==============
+0 to 2 clk_core   570 each  scan_in[0:2]  scan_out[0:2]
+3      clk_core   571       scan_in[3]    scan_out[3]
+4 to 7 clk_core   570 each  scan_in[4:7]  scan_out[4:7]
+8      clk_fab    227       scan_in[8]    scan_out[8]
+====== ========== ========= ============= ==============
+
+Chain n runs from scan_in[n] to scan_out[n]. The longest chain needs 571
+shift cycles, which take 22.8 us at 25 MHz.
+
+5.2 Test inputs
+---------------
+
+test_mode and scan_en are static in functional operation and must be held
+at 0 there. In shift mode both are 1. test_mode bypasses the reset
+synchronizers, so the reset pins then act directly, and scan_en opens every
+clock gate and selects the scan input of every flip-flop. The clock gates
+are sg13g2_slgcp_1 with their scan enable on scan_en.
+
+5.3 Shift mode
+--------------
+
+In shift mode both clocks run at 25 MHz (40 ns). The scan ports carry an
+external delay of 40% of the period (16 ns) on each side, with the driver
+and load of section 6. Run 10 met shift-mode setup with 3.369 ns and hold
+with 0.031 ns at the worst corner. The macros are not scanned, and their
+BIST ports are tied inactive inside the block.
+
+6 Port budgets
+==============
+
+The block was closed to the external delays listed below, counted from the
+mean clock arrival at the registers (section 3.2). Every input is driven
+from sg13g2_buf_2 and every output drives 20 fF, as the chip is expected to
+do at most. The chip must deliver inputs and take outputs within these
+budgets at every corner.
+
+============ ========= ============== =============== ======== ======
+Group        Clock     Input delay    Output delay    Driver   Load
+============ ========= ============== =============== ======== ======
+me\_         clk_core  0 to 3.0 ns    0 to 3.0 ns     buf_2    20 fF
+ip\_         clk_core  0 to 3.7 ns    0 to 3.7 ns     buf_2    20 fF
+fab\_        clk_fab   0 to 3.4 ns    0 to 3.4 ns     buf_2    20 fF
+scan_in/out  own chain 0 to 16 ns     0 to 16 ns      buf_2    20 fF
+============ ========= ============== =============== ======== ======
+
+The minimum delay of 0 ns means that the chip may change an input at the
+clock edge itself and that an output may be sampled with no hold margin
+from the chip's wire. Every port is registered inside the block. The reset
+pins carry no budget and are bounded only inside the block. clk_core,
+clk_fab, rst_core_n, rst_fab_n and test_mode are driven from sg13g2_buf_2
+in sign-off.
+
+7 Power
+=======
+
+7.1 Supply pins
+---------------
+
+VDD and VSS are vertical TopMetal1 stripes, which are the block's supply
+pins. The stripes of run 10 are listed below.
+
+===== ========= ====== ======== ===== ======================= =========================
+Net   Layer     Width  Pitch    Count Stripes (x of west side) Extent
+===== ========= ====== ======== ===== ======================= =========================
+VSS   TopMetal1 5 um   75.6 um  31    31.26 to 2299.26 um     y 18.27 to 1531.53 um
+VDD   TopMetal1 5 um   75.6 um  30    41.26 to 2233.66 um     y 18.68 to 1531.12 um
+===== ========= ====== ======== ===== ======================= =========================
+
+Each VDD stripe lies 10 um east of a VSS stripe. The chip's TopMetal2 grid
+should run horizontally over the block and connect to every TopMetal1 stripe
+of its own net by vias. The block has no ring and no supply pin on a lower
+layer. VDDARRAY! of the macros is joined to VDD inside the block.
+
+7.2 Static IR drop
+------------------
+
+The limit is 3% of the supply on each rail, 36 mV at the typical 1.2 V
+corner, and it covers the block and the chip's grid together, because their
+drops add. The block's own drop was measured by sign-off with ideal
+supplies at the TopMetal1 pins, on the workload run at the typical corner
+(91.8 mW). It is listed below with the share left for the chip. The figures
+come from run 09, because the IR check of run 10 could not run. They rest on
+the typical corner alone and are an estimate.
+
+===== ==================== ========================
+Rail  Block drop (run 09)  Left for the chip's grid
+===== ==================== ========================
+VDD   0.156% (1.87 mV)     2.84% (34.1 mV)
+VSS   0.161% (1.93 mV)     2.84% (34.1 mV)
+===== ==================== ========================
+
+The chip's grid may therefore drop up to 34 mV on each rail between its
+supply and the block's TopMetal1 pins.
+
+8 Layers and keep-outs
+======================
+
+The block routes its signals on Metal2 to Metal5. Metal1 carries the cell
+rails, and Metal5 also carries the supply stripes over the macros.
+TopMetal1 is used only by the supply stripes of section 7.1, and TopMetal2
+holds no shape of the block. The routed wire of run 10 is listed below by
+layer.
+
+========== ==============
+Layer      Signal wire
+========== ==============
+Metal2     477 mm
+Metal3     774 mm
+Metal4     399 mm
+Metal5     486 mm
+TopMetal1  none
+TopMetal2  none
+========== ==============
+
+The abstract view obstructs Metal1 to TopMetal1 over the whole block from
+(0, 0) to (2330, 1531.53). The chip must not route on these layers over the
+block. TopMetal2 is free over the whole block, apart from the vias down to
+the supply stripes. The 20.5 um strip along the north edge holds no shape of
+the block on any layer, but it is part of the outline and should be left
+free as well.
+
+9 Timing views
+==============
+
+9.1 Files
+---------
+
+``make views`` writes the hand-off views of both revisions into
+build/views/base/ and build/views/eco/. Each folder holds the files listed
+below.
+
+=================== ==================================================================
+File                Content
+=================== ==================================================================
+bvt.gds             layout
+bvt.lef             abstract with pins and obstructions
+bvt.v               netlist without fill and tap cells
+bvt_pins.csv        position, edge and layer of every signal pin
+bvt_slow.lib        timing model at 1.08 V, 125 C, functional mode
+bvt_typ.lib         timing model at 1.2 V, 25 C, functional mode
+bvt_fast.lib        timing model at 1.32 V, -40 C, functional mode
+bvt_slow.spef       parasitics at maximum RC, sign-off's extraction
+bvt_typ.spef        parasitics at nominal RC, sign-off's extraction
+bvt_fast.spef       parasitics at minimum RC, sign-off's extraction
+bvt_func.sdc        functional constraints as the timer read them
+bvt_shift.sdc       scan shift constraints as the timer read them
+=================== ==================================================================
+
+Each Liberty model is written in a session that loads only its own corner,
+with that corner's parasitics, so that no arc of another corner enters it.
+The models are written from constraints without a driving cell, so that the
+chip times the block's inputs and clock pins with its own drivers. Clock
+source latency is set to zero when a model is written, and the insertion
+delay inside the block is part of every clocked arc.
+
+9.2 Use by mode and corner
+--------------------------
+
+The views to load for each analysis are listed below.
+
+================================ =========================================== ======================
+Analysis                         Block views                                 Constraints
+================================ =========================================== ======================
+functional setup                 bvt_slow.lib, or bvt.v with bvt_slow.spef   bvt_func.sdc
+functional hold                  bvt_fast.lib, or bvt.v with bvt_fast.spef   bvt_func.sdc
+power and clock edges            bvt.v with bvt_typ.spef                     bvt_func.sdc
+scan shift, setup and hold       bvt.v with the SPEF of the corner           bvt_shift.sdc
+================================ =========================================== ======================
+
+The Liberty models hold the functional mode only. Shift mode must therefore
+be timed flat, on the netlist with the SPEF of each corner, and so must any
+chip path that needs the block's internal clock skew.
+
+10 Revisions
+============
+
+Two revisions are delivered on the same outline. The base revision tapes
+out for the first stepping, and the ECO revision is the base re-signed at
+the limits of the second stepping's fast-corner models. The differences are
+listed below.
+
+=========================== ======================== ========================
+Item                        Base                     ECO
+=========================== ======================== ========================
+Hold uncertainty            40 ps                    60 ps
+Maximum transition          1.2 ns                   0.8 ns
+Setup uncertainty           3% of each period        3% of each period
+Port budgets, driver, load  section 6                section 6
+=========================== ======================== ========================
+
+The ECO may only resize cells and add buffers, on at most 3% of the placed
+instances, with setup still met. The clock tree, the macros, the pins and
+the outline are frozen, so the pin order file and the abstract are the same
+in both revisions, and ``make views`` compares them. The two revisions
+differ in the netlist, GDS, SPEF and Liberty views, and the chip must load
+the set of the revision that it builds. The view names and the choice of
+views in section 9 are the same for both.
