@@ -250,12 +250,12 @@ in sign-off.
 VDD and VSS are vertical TopMetal1 stripes, which are the block's supply
 pins. The stripes of run 10 are listed below.
 
-===== ========= ====== ======== ===== ======================= =========================
-Net   Layer     Width  Pitch    Count Stripes (x of west side) Extent
-===== ========= ====== ======== ===== ======================= =========================
-VSS   TopMetal1 5 um   75.6 um  31    31.26 to 2299.26 um     y 18.27 to 1531.53 um
-VDD   TopMetal1 5 um   75.6 um  30    41.26 to 2233.66 um     y 18.68 to 1531.12 um
-===== ========= ====== ======== ===== ======================= =========================
+===== ========= ====== ======== ===== ======================== =========================
+Net   Layer     Width  Pitch    Count West edges of stripes    Extent
+===== ========= ====== ======== ===== ======================== =========================
+VSS   TopMetal1 5 um   75.6 um  31    x 31.26 to 2299.26 um    y 18.27 to 1531.53 um
+VDD   TopMetal1 5 um   75.6 um  30    x 41.26 to 2233.66 um    y 18.68 to 1531.12 um
+===== ========= ====== ======== ===== ======================== =========================
 
 Each VDD stripe lies 10 um east of a VSS stripe. The chip's TopMetal2 grid
 should run horizontally over the block and connect to every TopMetal1 stripe
