@@ -19,11 +19,13 @@ scan on the south edge. The ports and protocols are given in the interface
 specification, and the function in the specification.
 
 Unless stated otherwise, the figures below were measured on the final
-database of run 10 (the newest full layout) and on sign-off's extraction of
-it, one corner per timing session. The sign-off run of run 10 did not pass.
-Its gate-level runs fail, so power and static IR drop could not be measured
-on it, and its open items stand in the pending sign-off list. The IR drop is
-therefore taken from run 09.
+database of run 11 (the newest full layout) and on sign-off's extraction of
+it, one corner per timing session. The sign-off run of run 11 covered
+placement, routing, antennas, DRC, timing, clocks and the electrical limits,
+and did not pass. Power, static IR drop and the gate-level runs were not run
+on run 11, and they could not run on run 10, whose gate-level runs fail. The
+IR drop is therefore taken from run 09. The open items stand in the pending
+sign-off list.
 
 2 Outline and pins
 ==================
@@ -51,7 +53,7 @@ Every signal pin is a rectangle that touches the die edge. Pins on the south
 edge are on Metal2 and measure 0.2 x 0.72 um, and pins on the west and east
 edges are on Metal3 and measure 0.72 x 0.2 um. Each pin is centred on a
 routing track of its layer (0.48 um on Metal2, 0.42 um on Metal3). The port
-groups are placed as follows in run 10.
+groups are placed as follows in run 11.
 
 ============== ===== ====== ===== ====================== ===================
 Group          Edge  Layer  Pins  Span along edge (um)   Pin pitch (um)
@@ -100,7 +102,7 @@ port.
 ----------------------------
 
 The insertion delay is the arrival of the clock edge at the sinks, measured
-from the clock pin of the block on the run 10 database. The table gives the
+from the clock pin of the block on the run 11 database. The table gives the
 figures for an ideal edge at the pin, without the 5% on-chip variation
 derate of the constraints, at each corner in a session of its own with
 sign-off's extraction of that corner.
@@ -108,17 +110,17 @@ sign-off's extraction of that corner.
 ======== ======= ==================== ==================== ====================
 Clock    Corner  Mean at flip-flops   Flip-flops, min/max  Macro pins, min/max
 ======== ======= ==================== ==================== ====================
-clk_core slow    1.935 ns             1.502 / 2.415 ns     1.696 / 2.190 ns
-clk_core typical 1.277 ns             0.989 / 1.610 ns     1.108 / 1.483 ns
-clk_core fast    0.906 ns             0.690 / 1.146 ns     0.787 / 1.085 ns
-clk_fab  slow    0.820 ns             0.787 / 0.871 ns     0.870 / 0.892 ns
-clk_fab  typical 0.534 ns             0.512 / 0.565 ns     0.573 / 0.587 ns
-clk_fab  fast    0.375 ns             0.359 / 0.402 ns     0.409 / 0.416 ns
+clk_core slow    1.906 ns             1.545 / 2.430 ns     1.712 / 2.444 ns
+clk_core typical 1.254 ns             1.041 / 1.634 ns     1.146 / 1.641 ns
+clk_core fast    0.888 ns             0.744 / 1.182 ns     0.818 / 1.184 ns
+clk_fab  slow    0.816 ns             0.780 / 0.862 ns     0.850 / 0.870 ns
+clk_fab  typical 0.531 ns             0.508 / 0.558 ns     0.557 / 0.571 ns
+clk_fab  fast    0.373 ns             0.358 / 0.393 ns     0.396 / 0.405 ns
 ======== ======= ==================== ==================== ====================
 
 Sign-off drives the clock pins from sg13g2_buf_2, which puts the mean
-arrival of clk_core at 2.396, 1.533 and 1.043 ns, and that of clk_fab at
-1.168, 0.733 and 0.488 ns, at the slow, typical and fast corners. The chip
+arrival of clk_core at 2.365, 1.507 and 1.023 ns, and that of clk_fab at
+1.150, 0.723 and 0.482 ns, at the slow, typical and fast corners. The chip
 clock tree should treat each clock pin as one sink with the mean insertion
 delay above plus the delay of its own last driver.
 
@@ -126,16 +128,16 @@ The skew inside the block is closed by the block, and the chip needs to
 plan only for the port registers. The port budgets of section 6 are counted
 from the mean arrival at the registers, so the chip should balance its own
 clock at the far registers to that mean. The port registers lie within the
-spread listed below of each other (sign-off of run 10).
+spread listed below of each other (sign-off of run 11).
 
 ======== ============== ======== ======== ========
 Clock    Port registers Slow     Typical  Fast
 ======== ============== ======== ======== ========
-clk_core 226            0.340 ns 0.246 ns 0.182 ns
-clk_fab  134            0.050 ns 0.030 ns 0.026 ns
+clk_core 226            0.467 ns 0.347 ns 0.278 ns
+clk_fab  134            0.046 ns 0.027 ns 0.019 ns
 ======== ============== ======== ======== ========
 
-The clk_core sinks as a whole spread over 0.913 ns at the slow corner,
+The clk_core sinks as a whole spread over 0.886 ns at the slow corner,
 because the registers behind clock gates sit deeper in the tree than the
 port registers. That spread is inside the block's own timing and needs no
 action at the chip.
@@ -183,7 +185,7 @@ therefore held off by me_ready or fab_rd_ready until the block is ready.
 ---------------
 
 Every flip-flop is on one of nine scan chains, stitched by location after
-placement. No chain mixes the two clocks. The chains of run 10 are listed
+placement. No chain mixes the two clocks. The chains of run 11 are listed
 below.
 
 ====== ========== ========= ============= ==============
@@ -212,8 +214,8 @@ are sg13g2_slgcp_1 with their scan enable on scan_en.
 
 In shift mode both clocks run at 25 MHz (40 ns). The scan ports carry an
 external delay of 40% of the period (16 ns) on each side, with the driver
-and load of section 6. Run 10 met shift-mode setup with 3.369 ns and hold
-with 0.031 ns at the worst corner. The macros are not scanned, and their
+and load of section 6. Run 11 met shift-mode setup with 3.739 ns and hold
+with 0.024 ns at the worst corner. The macros are not scanned, and their
 BIST ports are tied inactive inside the block.
 
 6 Port budgets
@@ -248,7 +250,7 @@ in sign-off.
 ---------------
 
 VDD and VSS are vertical TopMetal1 stripes, which are the block's supply
-pins. The stripes of run 10 are listed below.
+pins. The stripes of run 11 are listed below.
 
 ===== ========= ====== ======== ===== ======================== =========================
 Net   Layer     Width  Pitch    Count West edges of stripes    Extent
@@ -270,8 +272,9 @@ corner, and it covers the block and the chip's grid together, because their
 drops add. The block's own drop was measured by sign-off with ideal
 supplies at the TopMetal1 pins, on the workload run at the typical corner
 (91.8 mW). It is listed below with the share left for the chip. The figures
-come from run 09, because the IR check of run 10 could not run. They rest on
-the typical corner alone and are an estimate.
+come from run 09, because the IR check was not run on run 11 and could not
+run on run 10. Run 09 had 31 VDD stripes against 30 in run 11. The figures
+rest on the typical corner alone and are an estimate.
 
 ===== ==================== ========================
 Rail  Block drop (run 09)  Left for the chip's grid
@@ -289,16 +292,16 @@ supply and the block's TopMetal1 pins.
 The block routes its signals on Metal2 to Metal5. Metal1 carries the cell
 rails, and Metal5 also carries the supply stripes over the macros.
 TopMetal1 is used only by the supply stripes of section 7.1, and TopMetal2
-holds no shape of the block. The routed wire of run 10 is listed below by
+holds no shape of the block. The routed wire of run 11 is listed below by
 layer.
 
 ========== ==============
 Layer      Signal wire
 ========== ==============
-Metal2     477 mm
-Metal3     774 mm
-Metal4     399 mm
-Metal5     486 mm
+Metal2     473 mm
+Metal3     761 mm
+Metal4     402 mm
+Metal5     489 mm
 TopMetal1  none
 TopMetal2  none
 ========== ==============
