@@ -73,7 +73,7 @@ fab_rd_valid, fab_rd_ready, fab_rd_last, fab_rd_data[0] to [63], rst_fab_n,
 clk_fab, clk_core, rst_core_n, test_mode, scan_en, scan_in[0] to [8],
 scan_out[0] to [8], fab_wr_valid, fab_wr_ready, fab_wr_last and
 fab_wr_data[0] to [63]. The exact position of every pin is written to the
-pin order file of the views (section 7). The north edge has no pin.
+pin order file of the views (section 9). The north edge has no pin.
 
 3 Clocks
 ========
@@ -127,8 +127,8 @@ delay above plus the delay of its own last driver.
 The skew inside the block is closed by the block, and the chip needs to
 plan only for the port registers. The port budgets of section 6 are counted
 from the mean arrival at the registers, so the chip should balance its own
-clock at the far registers to that mean. The port registers lie within the
-spread listed below of each other (sign-off of run 11).
+clock at the far registers to that mean. The clock arrives at every port
+register within the distance listed below of that mean (sign-off of run 11).
 
 ======== ============== ======== ======== ========
 Clock    Port registers Slow     Typical  Fast
@@ -233,7 +233,7 @@ Group        Clock     Input delay    Output delay    Driver   Load
 me\_         clk_core  0 to 3.0 ns    0 to 3.0 ns     buf_2    20 fF
 ip\_         clk_core  0 to 3.7 ns    0 to 3.7 ns     buf_2    20 fF
 fab\_        clk_fab   0 to 3.4 ns    0 to 3.4 ns     buf_2    20 fF
-scan_in/out  own chain 0 to 16 ns     0 to 16 ns      buf_2    20 fF
+scan_in/out  chain's   0 to 16 ns     0 to 16 ns      buf_2    20 fF
 ============ ========= ============== =============== ======== ======
 
 The minimum delay of 0 ns means that the chip may change an input at the
@@ -346,6 +346,9 @@ The models are written from constraints without a driving cell, so that the
 chip times the block's inputs and clock pins with its own drivers. Clock
 source latency is set to zero when a model is written, and the insertion
 delay inside the block is part of every clocked arc.
+
+The views of run 11 were not written for these notes. Every figure here was
+measured on the run 11 database or read from its sign-off run.
 
 9.2 Use by mode and corner
 --------------------------
