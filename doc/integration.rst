@@ -348,7 +348,8 @@ source latency is set to zero when a model is written, and the insertion
 delay inside the block is part of every clocked arc.
 
 The views of run 11 were not written for these notes. Every figure here was
-measured on the run 11 database or read from its sign-off run.
+measured on the run 11 database or read from its sign-off run, except the IR
+drop of section 7.2.
 
 9.2 Use by mode and corner
 --------------------------
