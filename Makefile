@@ -47,6 +47,38 @@ final:
 	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
+# Closure stage
+# ----------------------------------------------------------------------------
+
+# What routing leaves over a limit is repaired on the routed database, timed
+# on sign-off's own extraction of it, with the base constraints: the ECO
+# script's last round, written as the flow variant "closed".
+CLOSED         := $(FLOW_BUILD)/results/ihp-sg13g2/bvt/closed
+CLOSED_LOGS    := $(FLOW_BUILD)/logs/ihp-sg13g2/bvt/closed
+CLOSED_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/bvt/closed
+ROUTED_SPEF    := $(FLOW_BUILD)/routed_parasitics/parasitics
+
+.PHONY: closure
+closure: $(CLOSED)/6_final.gds
+
+$(ROUTED_SPEF)/slow_1p08V_125C.spef $(ROUTED_SPEF)/fast_1p32V_m40C.spef &: $(RESULTS)/6_final.gds
+	signoff run signoff/bvt.toml --only parasitics -D flow=$(FLOW_BUILD) -D variant=base -j 4 \
+	  --out $(FLOW_BUILD)/routed_parasitics
+
+$(CLOSED)/6_1_fill.odb: $(RESULTS)/6_final.gds eco/eco.tcl constraints/bvt_func.sdc \
+                        $(ROUTED_SPEF)/slow_1p08V_125C.spef $(ROUTED_SPEF)/fast_1p32V_m40C.spef
+	mkdir -p $(CLOSED) $(CLOSED_LOGS) $(CLOSED_REPORTS)
+	ECO_ROUND=3 ECO_BASE=$(RESULTS)/6_final.odb ECO_OUTPUT=$@ ECO_REPORTS=$(CLOSED_REPORTS) \
+	  ECO_SDC=$(CURDIR)/constraints/bvt_func.sdc \
+	  ECO_SPEF_SLOW=$(ROUTED_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ROUTED_SPEF)/fast_1p32V_m40C.spef \
+	  BVT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit eco/eco.tcl \
+	  > $(CLOSED_LOGS)/closure.log 2>&1 || (tail -20 $(CLOSED_LOGS)/closure.log; false)
+	grep 'FLW-097[12]' $(CLOSED_LOGS)/closure.log
+
+$(CLOSED)/6_final.gds: $(CLOSED)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=closed NUM_CORES=4 do-6_report do-gds
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 

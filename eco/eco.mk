@@ -8,7 +8,7 @@
 # make eco ECO_BASE_FLOW=/path/to/flow ECO_BASE_PARASITICS=/path/to/parasitics
 
 ECO_BASE_FLOW       ?= $(FLOW_BUILD)
-ECO_BASE_RESULTS     = $(ECO_BASE_FLOW)/results/ihp-sg13g2/bvt/base
+ECO_BASE_RESULTS     = $(ECO_BASE_FLOW)/results/ihp-sg13g2/bvt/closed
 ECO_BASE_PARASITICS ?= $(CURDIR)/build/eco_base_parasitics/parasitics
 
 ECO_FLOW     := $(CURDIR)/build/eco

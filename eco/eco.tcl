@@ -72,7 +72,12 @@ if {$round > 1} {
   unset -nocomplain ::env(FLOW_SCAN_FREE)
 }
 set ::clock_tree_built 1
-read_sdc $::env(BVT_ROOT)/constraints/eco/bvt_func.sdc
+# The base's closure stage runs the same repair on its own constraints.
+if {[info exists ::env(ECO_SDC)]} {
+  read_sdc $::env(ECO_SDC)
+} else {
+  read_sdc $::env(BVT_ROOT)/constraints/eco/bvt_func.sdc
+}
 
 # ----------------------------------------------------------------------------
 # Frozen parts
@@ -93,6 +98,19 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 970 "[llength $frozen_cells] clock tree cells kept as they are"
+
+# The enables of the frozen clock gates can't take a buffer at the gate, so
+# their nets are kept as they are too.
+set frozen_nets {}
+foreach inst $frozen_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend frozen_nets $net
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Before
@@ -270,6 +288,9 @@ check_antennas -report_file $reports/eco_antennas.rpt
 
 foreach inst $frozen_cells {
   $inst setDoNotTouch 0
+}
+foreach net $frozen_nets {
+  $net setDoNotTouch 0
 }
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement

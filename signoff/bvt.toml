@@ -7,16 +7,19 @@ include = "signoff/bvt.limits.toml"
 design  = "design.json"
 patience = 4
 
-# the final database of build/flow by default; another stage or build
-# folder with -D stage=4_cts or -D flow=build/other
+# The closed database of build/flow by default, which the closure stage
+# writes from the routed one. Another build folder with -D flow=build/other,
+# the flow's own final database with -D variant=base, an earlier stage with
+# -D variant=base -D stage=4_cts.
 [vars]
-flow  = "build/flow"
-stage = "6_final"
+flow    = "build/flow"
+variant = "closed"
+stage   = "6_final"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/bvt/base/1_2_yosys.v"
-odb   = "$flow/results/ihp-sg13g2/bvt/base/$stage.odb"
-gds   = "$flow/results/ihp-sg13g2/bvt/base/6_final.gds"
+odb   = "$flow/results/ihp-sg13g2/bvt/$variant/$stage.odb"
+gds   = "$flow/results/ihp-sg13g2/bvt/$variant/6_final.gds"
 
 # ============================================================================
 # Modes

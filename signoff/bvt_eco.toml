@@ -27,7 +27,7 @@ gds   = "$eco/results/ihp-sg13g2/bvt/$variant/6_final.gds"
 # Placement is left out, because the ECO may move up to 3% of the cells.
 # scripts/check_macros_frozen.tcl holds the macros to the base instead.
 [frozen]
-start  = "$base/results/ihp-sg13g2/bvt/base/6_final.odb"
+start  = "$base/results/ihp-sg13g2/bvt/closed/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 reason = "the second stepping is re-signed by a timing ECO on the routed base, which resizes cells and adds buffers only"
 
