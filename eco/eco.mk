@@ -150,7 +150,7 @@ check-macros-bad:
 	! CHECK_BASE=$(ECO_BASE_RESULTS)/6_final.odb CHECK_DATABASE=$(CHECKS)/move_macro.odb \
 	  $(CHECK_MACROS) > $(CHECKS)/move_macro.log
 	grep -v '^\[INFO' $(CHECKS)/move_macro.log
-	grep -q '^FAIL  macro u_background.gen_bank.1..u_sram.u_macro at' $(CHECKS)/move_macro.log
+	grep -q '^FAIL  macro u_background.gen_bank.*1.*u_sram.u_macro at' $(CHECKS)/move_macro.log
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both revisions
