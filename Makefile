@@ -75,7 +75,7 @@ $(CLOSED)/6_1_fill.odb: $(RESULTS)/6_final.gds eco/eco.tcl constraints/bvt_func.
 	  > $(CLOSED_LOGS)/closure.log 2>&1 || (tail -20 $(CLOSED_LOGS)/closure.log; false)
 	grep 'FLW-097[12]' $(CLOSED_LOGS)/closure.log
 
-$(CLOSED)/6_final.gds: $(CLOSED)/6_1_fill.odb
+$(CLOSED)/6_final.gds $(CLOSED)/6_final.odb &: $(CLOSED)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=closed NUM_CORES=4 do-6_report do-gds
 
 # ----------------------------------------------------------------------------
@@ -123,7 +123,7 @@ scan-sim:
 
 # the floorplan picture of the README, from the final database
 picture:
-	PICTURE_DATABASE=$(RESULTS)/6_final.odb PICTURE_BOXES=build/picture_boxes.txt \
+	PICTURE_DATABASE=$(CLOSED)/6_final.odb PICTURE_BOXES=build/picture_boxes.txt \
 	  openroad -no_init -no_splash -exit scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/picture_boxes.txt runs/layout.png
 
@@ -153,14 +153,35 @@ scan-sim-swapped:
 	  fi; \
 	done
 
-# the whole sign-off run, then the project's own checks on the final database
+# The base, its closure stage and sign-off, then the ECO revision built on
+# it and its sign-off, then the project's own checks and the views. A step
+# that fails is written to build/signoff_failed and the next steps still run,
+# so that one pass shows every result; the target fails at the end if any did.
+SIGNOFF_FAILED = $(CURDIR)/build/signoff_failed
+BASE_SIGNOFF   = $(CURDIR)/build/so_base
+BASE_SPEF      = $(BASE_SIGNOFF)/parasitics
+ECO_FROM_BASE  = ECO_BASE_PARASITICS=$(BASE_SPEF)
+
 signoff: final
-	$(SIGNOFF) -j 8
-	scripts/run_xcheck.sh
-	scripts/run_scan_sim.sh $(RESULTS)/6_final.odb
-	$(MAKE) check-floorplan
-	CHECK_DATABASE=$(RESULTS)/6_final.odb $(MAKE) check-utilization
-	CHECK_DATABASE=$(RESULTS)/6_final.odb $(MAKE) check-clocks
+	mkdir -p build
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) closure
+	$(SIGNOFF) -j 8 --out $(BASE_SIGNOFF) || echo "signoff bvt.toml" >> $(SIGNOFF_FAILED)
+	test -f $(BASE_SPEF)/slow_1p08V_125C.spef
+	$(MAKE) eco $(ECO_FROM_BASE)
+	$(MAKE) eco-signoff $(ECO_FROM_BASE) || echo "signoff bvt_eco.toml" >> $(SIGNOFF_FAILED)
+	scripts/run_xcheck.sh || echo xcheck >> $(SIGNOFF_FAILED)
+	scripts/run_scan_sim.sh $(CLOSED)/6_final.odb || echo "scan-sim base" >> $(SIGNOFF_FAILED)
+	scripts/run_scan_sim.sh $(ECO_RESULTS)/6_final.odb || echo "scan-sim eco" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
+	$(MAKE) check-macro-drivers || echo check-macro-drivers >> $(SIGNOFF_FAILED)
+	CHECK_DATABASE=$(CLOSED)/6_final.odb $(MAKE) check-utilization || echo check-utilization >> $(SIGNOFF_FAILED)
+	CHECK_DATABASE=$(CLOSED)/6_final.odb $(MAKE) check-clocks || echo "check-clocks base" >> $(SIGNOFF_FAILED)
+	CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb $(MAKE) check-clocks || echo "check-clocks eco" >> $(SIGNOFF_FAILED)
+	$(MAKE) check-macros $(ECO_FROM_BASE) || echo check-macros >> $(SIGNOFF_FAILED)
+	$(MAKE) views $(ECO_FROM_BASE) || echo views >> $(SIGNOFF_FAILED)
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:"; cat $(SIGNOFF_FAILED); false; \
+	 else echo "make signoff: every step passed"; fi
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -222,58 +243,9 @@ check-clocks-bad:
 	grep -q '^FAIL  fabric' $(CHECKS)/delay_fabric_register_clock.log
 
 # ----------------------------------------------------------------------------
-# Hand-off
+# ECO revision and the hand-off views of both revisions
 # ----------------------------------------------------------------------------
 
-VIEWS          := $(CURDIR)/build/views
-VIEWS_SCRIPTS  := $(CURDIR)/flow/views
-VIEWS_DATABASE := $(firstword $(shell ls -t $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb) 2>/dev/null))
-
-# one thread a session, so that make -j4 stays within four
-OPENROAD_VIEWS = BVT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) VIEWS_DATABASE=$(VIEWS_DATABASE) \
-                 openroad -no_init -no_splash -threads 1 -exit
-
-VIEW_FILES = $(addprefix $(VIEWS)/,bvt.lef bvt.v bvt.spef bvt_slow.lib bvt_typ.lib bvt_fast.lib \
-                                    bvt_func.sdc bvt_shift.sdc bvt_pins.csv bvt.gds)
-
-.PHONY: views
-
-views: $(VIEW_FILES)
-
-$(VIEWS):
-	test -n "$(VIEWS_DATABASE)"
-	mkdir -p $@
-
-$(VIEWS)/bvt.gds: $(wildcard $(RESULTS)/6_final.gds) | $(VIEWS)
-	test -f $(RESULTS)/6_final.gds
-	cp $(RESULTS)/6_final.gds $@
-
-$(VIEWS)/bvt.lef: $(VIEWS_DATABASE) $(VIEWS_SCRIPTS)/write_abstract.tcl | $(VIEWS)
-	VIEWS_OUTPUT=$@ $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_abstract.tcl
-
-$(VIEWS)/bvt.v: $(VIEWS_DATABASE) $(VIEWS_SCRIPTS)/write_netlist.tcl | $(VIEWS)
-	VIEWS_OUTPUT=$@ $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_netlist.tcl
-
-$(VIEWS)/bvt_pins.csv: $(VIEWS_DATABASE) $(VIEWS_SCRIPTS)/write_pins.tcl | $(VIEWS)
-	VIEWS_OUTPUT=$@ $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_pins.tcl
-
-# the flow's extraction where the block is finished
-$(VIEWS)/bvt.spef: $(VIEWS_DATABASE) $(VIEWS_SCRIPTS)/write_parasitics.tcl | $(VIEWS)
-	if [ "$(notdir $(VIEWS_DATABASE))" = 6_final.odb ] && [ -f $(RESULTS)/6_final.spef ]; then \
-	  cp $(RESULTS)/6_final.spef $@; \
-	else \
-	  VIEWS_OUTPUT=$@ $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_parasitics.tcl; \
-	fi
-
-# each corner in a session of its own, or the fast view gets slow arcs
-$(VIEWS)/bvt_%.lib: $(VIEWS)/bvt.spef $(VIEWS_SCRIPTS)/write_timing.tcl $(VIEWS_SCRIPTS)/load_design.tcl \
-                    constraints/bvt_func.sdc constraints/bvt_common.tcl
-	VIEWS_CORNER=$* VIEWS_MODE=func VIEWS_SPEF=$< VIEWS_OUTPUT=$@ \
-	  $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_timing.tcl
-
-$(VIEWS)/bvt_%.sdc: $(VIEWS)/bvt.spef $(VIEWS_SCRIPTS)/write_constraints.tcl $(VIEWS_SCRIPTS)/load_design.tcl \
-                    constraints/bvt_%.sdc constraints/bvt_common.tcl
-	VIEWS_CORNER=slow VIEWS_MODE=$* VIEWS_SPEF=$< VIEWS_OUTPUT=$@ \
-	  $(OPENROAD_VIEWS) $(VIEWS_SCRIPTS)/write_constraints.tcl
+include eco/eco.mk
 
 include scripts/rtl_reports.mk
