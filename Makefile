@@ -51,29 +51,54 @@ final:
 # ----------------------------------------------------------------------------
 
 # What routing leaves over a limit is repaired on the routed database, timed
-# on sign-off's own extraction of it, with the base constraints: the ECO
-# script's last round, written as the flow variant "closed".
+# on sign-off's own extraction of it, with the base constraints, by the ECO
+# script in two rounds. The first estimates the nets it changes at three
+# times the kit's wire RC, since the long nets into the SRAMs are routed
+# three to four times their placement length around the macros and the
+# kit's RC shows them met; the second, on the extraction of the first, goes
+# back to the kit's RC and mends the hold that the first hid (the ECO
+# record e02 showed both effects). They are the flow variants "closed_1"
+# and "closed".
+CLOSED_FIRST   := $(FLOW_BUILD)/results/ihp-sg13g2/bvt/closed_1
 CLOSED         := $(FLOW_BUILD)/results/ihp-sg13g2/bvt/closed
-CLOSED_LOGS    := $(FLOW_BUILD)/logs/ihp-sg13g2/bvt/closed
-CLOSED_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/bvt/closed
+CLOSED_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/bvt
+CLOSED_LOGS    := $(FLOW_BUILD)/logs/ihp-sg13g2/bvt
 ROUTED_SPEF    := $(FLOW_BUILD)/routed_parasitics/parasitics
+FIRST_SPEF     := $(FLOW_BUILD)/closed_1_parasitics/parasitics
+CLOSURE_INPUTS  = eco/eco.tcl constraints/bvt_func.sdc constraints/bvt_common.tcl
 
 .PHONY: closure
 closure: $(CLOSED)/6_final.gds
+
+# round, database, parasitics folder, variant
+define closure_round
+	mkdir -p $(@D) $(CLOSED_LOGS)/$(4) $(CLOSED_REPORTS)/$(4)
+	ECO_ROUND=$(1) ECO_BASE=$(2) ECO_OUTPUT=$@ ECO_REPORTS=$(CLOSED_REPORTS)/$(4) \
+	  ECO_SDC=$(CURDIR)/constraints/bvt_func.sdc \
+	  ECO_SPEF_SLOW=$(3)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(3)/fast_1p32V_m40C.spef \
+	  BVT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit eco/eco.tcl \
+	  > $(CLOSED_LOGS)/$(4)/closure.log 2>&1 || (tail -20 $(CLOSED_LOGS)/$(4)/closure.log; false)
+	grep 'FLW-097[12]' $(CLOSED_LOGS)/$(4)/closure.log
+endef
 
 $(ROUTED_SPEF)/slow_1p08V_125C.spef $(ROUTED_SPEF)/fast_1p32V_m40C.spef &: $(RESULTS)/6_final.gds
 	signoff run signoff/bvt.toml --only parasitics -D flow=$(FLOW_BUILD) -D variant=base -j 4 \
 	  --out $(FLOW_BUILD)/routed_parasitics
 
-$(CLOSED)/6_1_fill.odb: $(RESULTS)/6_final.gds eco/eco.tcl constraints/bvt_func.sdc \
-                        $(ROUTED_SPEF)/slow_1p08V_125C.spef $(ROUTED_SPEF)/fast_1p32V_m40C.spef
-	mkdir -p $(CLOSED) $(CLOSED_LOGS) $(CLOSED_REPORTS)
-	ECO_ROUND=3 ECO_BASE=$(RESULTS)/6_final.odb ECO_OUTPUT=$@ ECO_REPORTS=$(CLOSED_REPORTS) \
-	  ECO_SDC=$(CURDIR)/constraints/bvt_func.sdc \
-	  ECO_SPEF_SLOW=$(ROUTED_SPEF)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(ROUTED_SPEF)/fast_1p32V_m40C.spef \
-	  BVT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit eco/eco.tcl \
-	  > $(CLOSED_LOGS)/closure.log 2>&1 || (tail -20 $(CLOSED_LOGS)/closure.log; false)
-	grep 'FLW-097[12]' $(CLOSED_LOGS)/closure.log
+$(CLOSED_FIRST)/6_1_fill.odb: $(RESULTS)/6_final.gds $(CLOSURE_INPUTS) \
+                              $(ROUTED_SPEF)/slow_1p08V_125C.spef $(ROUTED_SPEF)/fast_1p32V_m40C.spef
+	$(call closure_round,2,$(RESULTS)/6_final.odb,$(ROUTED_SPEF),closed_1)
+
+$(CLOSED_FIRST)/6_final.gds $(CLOSED_FIRST)/6_final.odb &: $(CLOSED_FIRST)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=closed_1 NUM_CORES=4 do-6_report do-gds
+
+$(FIRST_SPEF)/slow_1p08V_125C.spef $(FIRST_SPEF)/fast_1p32V_m40C.spef &: $(CLOSED_FIRST)/6_final.gds
+	signoff run signoff/bvt.toml --only parasitics -D flow=$(FLOW_BUILD) -D variant=closed_1 -j 4 \
+	  --out $(FLOW_BUILD)/closed_1_parasitics
+
+$(CLOSED)/6_1_fill.odb: $(CLOSED_FIRST)/6_final.gds $(CLOSURE_INPUTS) \
+                        $(FIRST_SPEF)/slow_1p08V_125C.spef $(FIRST_SPEF)/fast_1p32V_m40C.spef
+	$(call closure_round,3,$(CLOSED_FIRST)/6_final.odb,$(FIRST_SPEF),closed)
 
 $(CLOSED)/6_final.gds $(CLOSED)/6_final.odb &: $(CLOSED)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=closed NUM_CORES=4 do-6_report do-gds
@@ -154,32 +179,31 @@ scan-sim-swapped:
 	done
 
 # The base, its closure stage and sign-off, then the ECO revision built on
-# it and its sign-off, then the project's own checks and the views. A step
-# that fails is written to build/signoff_failed and the next steps still run,
-# so that one pass shows every result; the target fails at the end if any did.
+# it and its sign-off, then the project's own checks and the views. The
+# base's sign-off runs beside the ECO build (8 and 4 cores). A step that
+# fails is written to build/signoff_failed and the next steps still run, so
+# that one pass shows every result; the target fails at the end if any did.
 SIGNOFF_FAILED = $(CURDIR)/build/signoff_failed
-BASE_SIGNOFF   = $(CURDIR)/build/so_base
-BASE_SPEF      = $(BASE_SIGNOFF)/parasitics
-ECO_FROM_BASE  = ECO_BASE_PARASITICS=$(BASE_SPEF)
 
 signoff: final
 	mkdir -p build
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) closure
-	$(SIGNOFF) -j 8 --out $(BASE_SIGNOFF) || echo "signoff bvt.toml" >> $(SIGNOFF_FAILED)
-	test -f $(BASE_SPEF)/slow_1p08V_125C.spef
-	$(MAKE) eco $(ECO_FROM_BASE)
-	$(MAKE) eco-signoff $(ECO_FROM_BASE) || echo "signoff bvt_eco.toml" >> $(SIGNOFF_FAILED)
+	( $(SIGNOFF) -j 8 --out build/so_base || echo "signoff bvt.toml" >> $(SIGNOFF_FAILED) ) & \
+	  base=$$!; \
+	  $(MAKE) eco || echo "eco build" >> $(SIGNOFF_FAILED); \
+	  wait $$base
+	$(MAKE) eco-signoff || echo "signoff bvt_eco.toml" >> $(SIGNOFF_FAILED)
 	scripts/run_xcheck.sh || echo xcheck >> $(SIGNOFF_FAILED)
 	scripts/run_scan_sim.sh $(CLOSED)/6_final.odb || echo "scan-sim base" >> $(SIGNOFF_FAILED)
-	scripts/run_scan_sim.sh $(ECO_RESULTS)/6_final.odb || echo "scan-sim eco" >> $(SIGNOFF_FAILED)
+	SCAN_BUILD=build/scan/eco scripts/run_scan_sim.sh $(ECO_RESULTS)/6_final.odb || echo "scan-sim eco" >> $(SIGNOFF_FAILED)
 	$(MAKE) check-floorplan || echo check-floorplan >> $(SIGNOFF_FAILED)
 	$(MAKE) check-macro-drivers || echo check-macro-drivers >> $(SIGNOFF_FAILED)
 	CHECK_DATABASE=$(CLOSED)/6_final.odb $(MAKE) check-utilization || echo check-utilization >> $(SIGNOFF_FAILED)
 	CHECK_DATABASE=$(CLOSED)/6_final.odb $(MAKE) check-clocks || echo "check-clocks base" >> $(SIGNOFF_FAILED)
 	CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb $(MAKE) check-clocks || echo "check-clocks eco" >> $(SIGNOFF_FAILED)
-	$(MAKE) check-macros $(ECO_FROM_BASE) || echo check-macros >> $(SIGNOFF_FAILED)
-	$(MAKE) views $(ECO_FROM_BASE) || echo views >> $(SIGNOFF_FAILED)
+	$(MAKE) check-macros || echo check-macros >> $(SIGNOFF_FAILED)
+	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:"; cat $(SIGNOFF_FAILED); false; \
 	 else echo "make signoff: every step passed"; fi
 
