@@ -11,15 +11,15 @@ Run 11 took the flow files of commit 645b37e: the branch buffers on shared
 macro inputs, the NW.b1 keep-outs along the macros' back edges and the
 placement estimate under the extracted wires after routing. It was judged
 by sign-off checks run one group at a time (DRC, clocks, slack,
-electrical); the run was still built with the macro clock hook of run 10,
-so the function group was not run on it.
+electrical); the function group was not run on it, and it still had the
+macro clock hook of run 10.
 
 ========================== =============== ===============
 Item                       Run 10          Run 11
 ========================== =============== ===============
 DRC, kit deck, main rules  128 NW.b1       no marker
-Clock pin slew and skew    pass            pass
-Setup and hold (slack)     pass            pass
+Clock pin slew and skew    see run 10      pass
+Setup and hold (slack)     see run 10      pass
 Pins over capacitance      1 (358 fF)      0
 Pins over transition       63              18
 ========================== =============== ===============
