@@ -18,8 +18,8 @@ macro clock hook of run 10.
 Item                       Run 10          Run 11
 ========================== =============== ===============
 DRC, kit deck, main rules  128 NW.b1       no marker
-Clock pin slew and skew    see run 10      pass
-Setup and hold (slack)     see run 10      pass
+Clock pin slew and skew    not recorded    pass
+Setup and hold (slack)     not recorded    pass
 Pins over capacitance      1 (358 fF)      0
 Pins over transition       63              18
 ========================== =============== ===============
