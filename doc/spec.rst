@@ -629,25 +629,32 @@ stand in the RTL with scan_out tied low, and the flow stitches the chains.
 10.1 Floorplan
 --------------
 
-The floorplan follows the data flow from west to east. The die is 2340 x
-1560 um with the core 20 um inside it. The macros stay in R0 (pins down) or
-MX (pins up), because their supply pins run vertically on Metal4 and are
-crossed only by horizontal Metal5. Every macro pair faces its pins across an
-80 um channel, and back-to-back macros are 20 um apart. The halo is 6 um on
-the pin edge, 1 um on the back edge and 5 um on the two side edges, which
-keeps the cells' n-wells clear of the macros' wells. The gaps between
-back-to-back macros, and between a column and the core edge, are closed to
-placement, because a cell there can reach its fanout only across a macro.
+The floorplan follows the data flow from west to east. The die is 2330 x
+1552 um and the core, on the row and site grid, runs from (20.16, 18.90) to
+(2309.76, 1530.90) um. The macros stay in R0 (pins down) or MX (pins up),
+because their supply pins run vertically on Metal4 and are crossed only by
+horizontal Metal5. Every macro pair faces its pins across an 80 um channel,
+and back-to-back macros are 20 um apart. The halo is 6 um on the pin edge,
+1 um on the back edge and 5 um on the two side edges, which keeps the
+cells' n-wells clear of the macros' wells. The gaps between back-to-back
+macros, and between a column and the core edge, are closed to placement,
+because a cell there can reach its fanout only across a macro; channel
+cells are also kept off the corners and back edges where they would stand
+within the n-well spacing of a macro (DRC rule NW.b1).
 
-=========== ============= ===========================================================
-Region      x (um)        Contents
-=========== ============= ===========================================================
-west strip  20 to 330     estimator pins, ingress
-column P    330 to 1033   scatter, four pairs (one bank each), y 42 to 1518
-middle      1033 to 1310  update, project, drain, egress, clock entry, fabric pins
-column Q    1310 to 2013  background, two pairs, y 790 to 1518; prefetch pair, y 42 to 396
-east strip  2013 to 2320  lookup, interpolator pins
-=========== ============= ===========================================================
+The flow derives the macro positions from the core box and the macro size
+by query, not from constants. The positions below are those of the
+floorplan database of the release run (run 13).
+
+=========== =================== ===========================================================
+Region      x (um)              Contents
+=========== =================== ===========================================================
+west strip  20.2 to 314.8       estimator pins, ingress
+column P    314.8 to 1017.6     scatter, four pairs (one bank each), y 37.0 to 1512.8
+middle      1017.6 to 1312.3    update, project, drain, egress, clock entry, fabric pins
+column Q    1312.3 to 2015.1    background, two pairs, y 784.9 to 1512.8; prefetch pair, y 37.0 to 391.0
+east strip  2015.1 to 2309.8    lookup, interpolator pins
+=========== =================== ===========================================================
 
 A pair is 2 x 136.97 + 80 = 353.94 um high, so four pairs with three 20 um
 gaps fill 1475.8 um of column P. Fabric, clock, reset and scan pins sit on the
