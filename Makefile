@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 
-.PHONY: synth synth-cells floorplan place cts route final \
+.PHONY: drc-extra-rules synth synth-cells floorplan place cts route final \
         check-floorplan check-floorplan-bad ci-flow ci clean-flow \
         bench mutants xcheck early signoff scan-sim scan-sim-bad picture
 
@@ -206,6 +206,17 @@ signoff: final
 	$(MAKE) views || echo views >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "make signoff: failed:"; cat $(SIGNOFF_FAILED); false; \
 	 else echo "make signoff: every step passed"; fi
+
+# The kit's extra DRC rules, once on the closed base's GDS. They take about
+# an hour, so sign-off leaves them out as at a release; this target runs
+# sign-off's drc check alone from a copy of the configuration with them on.
+EXTRA_RULES_CONFIG = build/bvt_extra_rules.toml
+
+drc-extra-rules:
+	mkdir -p build
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/bvt.toml > $(EXTRA_RULES_CONFIG)
+	grep -q '^extra_rules = true$$' $(EXTRA_RULES_CONFIG)
+	signoff run $(EXTRA_RULES_CONFIG) --only drc -D flow=$(FLOW_BUILD) -j 4 --out build/so_drc_extra
 
 # ----------------------------------------------------------------------------
 # Continuous integration
