@@ -787,7 +787,10 @@ remove four scatter macros and the second list position, moving the design
 further from the 30,000 instances and 14 macros then estimated, so
 CANDIDATES is 2, the top of its range.
 After the timing fixes of run 02 synthesis gives 23,653 cells and 4,398
-flip-flops.
+flip-flops. With the changes of section 12 it gives 22,248 cells (20,446
+without buffers and ties) and 4,796 flip-flops, and the closed base layout
+of run 13 holds 34,765 placed cells with the taps, clock tree, repair and
+hold buffers, beside the 14 macros.
 
 12 Change notes
 ===============
@@ -818,12 +821,15 @@ delay cells on the shared net, and the path missed setup by 0.525 ns with
 driver check then listed 115 registers of the lookup, update, drain and
 project units that drive macros 454 to 1,202 um apart. After change 1 and 2
 every such register drives one bank, so hold repair lands on each branch
-alone. The check passed on a trial placement of the changed RTL, which is
-not a numbered run, and is to be repeated on the next full run.
+alone. The check passed on a trial placement of the changed RTL and on the
+placed database of run 13.
 
 The interpolator's request registers sat behind the lookup's clock gate and
 spread over 408 ps against 148 ps at the port registers in run 09. After
-change 3 they are on the ungated branch with the other port registers.
+change 3 they are on the ungated branch with the other port registers. In
+run 13 the interface's 121 port registers, the per-bank request copies
+included, still spread over 325 ps at the slow corner, because the copies
+stand beside their banks along the east strip; this stays open.
 
 In run 09 the clock took 35.7 mW of the 91.8 mW of the workload, and only
 the egress and lookup registers were behind clock gates. The share of
@@ -855,5 +861,6 @@ gated groups save about 8.0 mW at the flip-flops and up to 11.7 mW in the
 clock buffers. The second figure is an upper bound, because the buffers
 above each gate keep running. The 30 new gates draw about 0.2 mW. The bank
 copies added by changes 1 and 2, which run 09 did not have, are counted at
-the update unit's mean figures. The measured power comes from the next full
-run.
+the update unit's mean figures. Sign-off measured 80.1 mW on the same
+workload in run 13, of which 29.7 mW in the clock network, against 91.8 and
+35.7 mW in run 09.
