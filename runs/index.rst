@@ -24,15 +24,26 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 07   9eeaac3  final            -0.763              -1.60         +0.040   0        none  not measured
 08   24a21e7  final, sign-off  -0.817              -1.69         +0.039   0        10    0.590 mm2, 55.6%
 09   71c7a1d  final, sign-off  -0.525              -0.90         +0.039   0        10    0.591 mm2, 55.6%
+10   ac36988  final, sign-off  not recorded        not recorded  n.r.     n.r.     128   not recorded
+11   645b37e  final, groups    met                 0             met      n.r.     none  not recorded
+12   9ac62b9  final, sign-off  +0.683              0             -0.023   n.r.     none  0.631 mm2
+13   5c5817a  closed, release  +0.656              0             +0.021   0        none  0.632 mm2, 57.2%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
 placement parasitics. From run 04 on, the figures come from sign-off's
 timing on extracted parasitics, worst over both modes and the slow, typical
 and fast corners; TNS is the sum over the missing endpoints. DRC is the
-kit's deck in a whole sign-off run. Run 09 is the handed-over base.
+kit's deck in a whole sign-off run. Run 09 was the handed-over base until
+run 13. Run 10's timing figures were not
+recorded, run 11 was judged by groups of checks, and n.r. marks a figure
+that was not recorded. Run 13 is the release run, built by `make signoff`
+from a clean checkout: its base figures are those of the closure stage's
+database, and its SIGNOFF PASS is recorded in runs/signoff.csv.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,
 r03_global_route.rst, r04_first_signoff.rst, r05_macro_clocks.rst,
 r06_post_route_repair.rst, r07_side_halo.rst, r08_final.rst,
-r09_hold_after_slew.rst.
+r09_hold_after_slew.rst, r10_changed_rtl.rst, r11_flow_fixes.rst,
+r12_gated_macro_clocks.rst, r13_release.rst. The ECO revision's runs are in
+e01_eco_measure.rst, e02_eco_rounds.rst and e03_release_eco.rst.
