@@ -39,7 +39,7 @@ Pins over transition        22 slow, 6 typ, 3    0; worst SRAM input
 Clock pin slew, typical     within 150 ps        52.8 ps
 Port skew from the mean     within 0.5 ns        0.385 ns clk_core
 DRC, LVS, antennas          clean                clean
-Static IR drop              not run              0.195% VDD, 0.158% VSS
+Static IR drop              within 3%            0.195% VDD, 0.158% VSS
 Power, workload             80.1 mW              80.1 mW
 Cell area, utilization      631,240 um2          632,235 um2, 57.2%
 Verdict                     SIGNOFF FAIL         SIGNOFF PASS
