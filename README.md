@@ -32,28 +32,28 @@ configurations.
 
 | Target | Base limit | Base, run 13 | ECO limit | ECO revision, run 13 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | SIGNOFF PASS | @ECO_VERDICT |
-| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.656 ns | WNS >= 0 | @ECO_SETUP |
-| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.072 / +0.035 / +0.021 ns | WNS >= 0 at 60 ps | @ECO_HOLD |
-| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over; worst SRAM input 0.466 ns | 0.8 ns, SRAM inputs 0.595 ns | @ECO_SLEW |
-| Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | @ECO_CAP |
-| Clock pin slew, typical corner | 150 ps | 52.8 ps | 150 ps | @ECO_CLKSLEW |
-| Port skew from the mean (sign-off) | 0.5 ns | 0.385 ns clk_core, 0.048 ns clk_fab | 0.5 ns | @ECO_PORTSKEW |
-| Port-register spread (own check) | 2% of the period | estimator 75 ps, fabric 76 ps, **interpolator 325 ps (open)** | same | @ECO_OWNSKEW |
-| Macro clock pin to its capture flip-flops (own check) | 100 ps | 18 to 59 ps | same | @ECO_MACROSKEW |
-| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | @ECO_CHANGED |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | SIGNOFF PASS | **SIGNOFF FAIL** (30 checks pass; transition and record fail) |
+| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.656 ns | WNS >= 0 | +0.598 ns |
+| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.072 / +0.035 / +0.021 ns | WNS >= 0 at 60 ps | +0.111 / +0.053 / +0.019 ns |
+| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over; worst SRAM input 0.466 ns | 0.8 ns, SRAM inputs 0.595 ns | **8 pins over, worst 0.9915 ns (open)** |
+| Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | 0 pins over |
+| Clock pin slew, typical corner | 150 ps | 52.8 ps | 150 ps | 54.7 ps |
+| Port skew from the mean (sign-off) | 0.5 ns | 0.385 ns clk_core, 0.048 ns clk_fab | 0.5 ns | 0.364 ns clk_core, 0.048 ns clk_fab |
+| Port-register spread (own check) | 2% of the period | estimator 75 ps, fabric 76 ps, **interpolator 325 ps (open)** | same | interpolator 313 ps (open) |
+| Macro clock pin to its capture flip-flops (own check) | 100 ps | 18 to 59 ps | same | pass |
+| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 1.32% (300 added, 163 moved, 322 resized) |
 | Throughput, lookups, lookup latency | 2 cycles a block, 1 a cycle, 6 cycles | 2, 1, 6 | same | same RTL |
 | Die area | 3,616,160 um2 | 2330 x 1552 um | frozen | same outline |
-| Utilization, cells and macros over the core (own check) | 56% (53 to 59) | 57.2% | not a target | @ECO_UTIL |
-| Hold buffers, share of cell area (own check) | under 10% | 5.09% (1,972 cells) | not a target | @ECO_HOLDBUF |
-| Static IR drop, each rail | 3% (36 mV) | VDD 0.195% (2.33 mV), VSS 0.158% (1.90 mV) | 3% | @ECO_IR |
-| Power, workload, typical corner | not a limit | 80.1 mW (clock 29.7, macros 22.3) | not a limit | @ECO_POWER |
-| DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | @ECO_DRC |
-| DRC, the kit's extra rules | clean | @DRC_EXTRA | not run | not run |
+| Utilization, cells and macros over the core (own check) | 56% (53 to 59) | 57.2% | not a target | 57.4% |
+| Hold buffers, share of cell area (own check) | under 10% | 5.09% (1,972 cells) | not a target | not measured |
+| Static IR drop, each rail | 3% (36 mV) | VDD 0.195% (2.33 mV), VSS 0.158% (1.90 mV) | 3% | VDD 0.191%, VSS 0.158% |
+| Power, workload, typical corner | not a limit | 80.1 mW (clock 29.7, macros 22.3) | not a limit | 80.4 mW |
+| DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
+| DRC, the kit's extra rules | clean | no marker (`make drc-extra-rules`, run 13, 6,109 s) | not run | not run |
 | Bench (10 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines, 99.2% branches | same | same RTL |
 | Mutants caught, all and control | 70% each | 29 of 30 and 18 of 20 | same | same RTL |
-| Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | @ECO_FUNC |
-| Scan shift test, four-state reset check (own) | pass | @SCAN_BASE | pass | @SCAN_ECO |
+| Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged |
+| Scan shift test, four-state reset check (own) | pass | pass, 9 chains (570 to 571, and 227) | pass | scan pass; frozen macros pass |
 
 The specification planned about 30,000 instances. The closed base holds
 34,765 placed cells (taps, clock tree, repair and hold buffers included) and
@@ -63,7 +63,7 @@ The specification planned about 30,000 instances. The closed base holds
 
 The base revision is signed off: its sign-off run gave SIGNOFF PASS, and
 every own check passes except the port-register spread of the interpolator
-interface, listed in signoff/pending. @ECO_SIGNED
+interface, listed in signoff/pending. The ECO revision is **not signed off**: its sign-off run failed on 8 pins over the 0.8 ns transition limit and on the missing record, so release 1.0 has not been made and no v1.0 tag exists.
 
 Open items, each in signoff/pending with its figure:
 
@@ -76,7 +76,17 @@ Open items, each in signoff/pending with its figure:
   to each other. Two attempts missed it: the request registers behind the
   lookup's gate (run 09, 408 ps) and on the ungated branch (run 13).
 
-@ECO_OPEN
+- ECO revision: 8 pins over 0.8 ns at the slow corner, worst 0.9915 ns at
+  the GATE pin of the lookup's stage-2 clock gate. They sit on enable nets
+  of clock gates, which eco/eco.tcl keeps untouched with every other input
+  net of a clock-tree cell; the closure stage needed that only on the
+  gates' scan-enable nets. The fix (keep only the scan-enable nets) has not
+  been run (ECO record e03).
+- ECO revision: no record in runs/signoff.csv, since it is written from the
+  first passing ECO sign-off run.
+- Release 1.0: `signoff run --release` gave SIGNOFF PASS on the base
+  (31 checks, the record included) and was not run on the ECO revision,
+  which fails. No release commit or tag exists.
 
 ## Runs
 
