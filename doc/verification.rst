@@ -76,6 +76,8 @@ test=limits         2,632     1
 The figures below come from ``signoff run signoff/bvt.toml --only
 mutants,coverage -j 4 --out build/so_mut`` at commit b0eb895, the RTL with a
 register set of its own for every macro bank and the added clock gates.
+The whole sign-off runs of run 13 on the same RTL gave the same figures and
+the same three survivors.
 
 =================== ======== ==================================================
 Draw                Caught   Other
@@ -127,25 +129,24 @@ pattern does not reach its own scan_out after exactly its traced length,
 when an output of the held domain moves, or when a scan flip-flop lies on no
 chain.
 
-The results on the database of run 09 are listed below. The test has not
-been run on a database built from the RTL of commit b0eb895, because no flow
-run of that RTL exists yet.
+The results on the closed base database of run 13 are listed below. The
+ECO revision of run 13 passed the same test with the same lengths.
 
 =========================================== ==============================================
 Case                                        Result
 =========================================== ==============================================
-run 09 as built                             pass, lengths 521 to 522 and 227
-link opened halfway along chain 3           fail, chain 3 traced to 262 flip-flops
+run 13 as built                             pass, lengths 570 to 571 and 227
+link opened halfway along chain 3           fail, chain 3 traced to 286 flip-flops
 last links of chains 7 and 8 swapped        fail, both traces open, own patterns lost
 last links of chains 2 and 5 swapped        fail, each output carries the other's pattern
-chains 7 and 8 swapped at both ends         fail on both, where the earlier test passed
-                                            chain 7
+chains 7 and 8 swapped at both ends         fail on both, own patterns never reach their
+                                            outputs
 =========================================== ==============================================
 
-The first case is ``make scan-sim``, the second ``make scan-sim-bad``, and
-the three swaps, made by tests/cases/scan_swapped_tails.tcl in copies of
-the database, are ``make scan-sim-swapped``, each with
-SCAN_DATABASE naming the database of run 09.
+The first case is part of ``make signoff``, the second ``make
+scan-sim-bad``, and the three swaps, made by tests/cases/scan_swapped_tails.tcl
+in copies of the database, are ``make scan-sim-swapped``, each with
+SCAN_DATABASE naming the closed base database.
 
 3.2 Other checks
 ----------------

@@ -26,9 +26,9 @@ clean checkout of commit 5c5817a, which built the base, its closure stage,
 the ECO revision and both sign-off runs. The base's sign-off figures are
 those of `signoff run signoff/bvt.toml --record` on that database
 (runs/signoff.csv), the ECO's those of `signoff run signoff/bvt_eco.toml`.
-Commit 5c5817a and the release commit v1.0 differ only in records and
-documents, not in RTL, constraints, flow, ECO scripts or sign-off
-configurations.
+The commits after 5c5817a change only records, documents, the pending
+list and a make target for the kit's extra DRC rules, not the RTL,
+constraints, flow, ECO scripts or sign-off configurations.
 
 | Target | Base limit | Base, run 13 | ECO limit | ECO revision, run 13 |
 |---|---|---|---|---|
@@ -40,7 +40,7 @@ configurations.
 | Clock pin slew, typical corner | 150 ps | 52.8 ps | 150 ps | 54.7 ps |
 | Port skew from the mean (sign-off) | 0.5 ns | 0.385 ns clk_core, 0.048 ns clk_fab | 0.5 ns | 0.364 ns clk_core, 0.048 ns clk_fab |
 | Port-register spread (own check) | 2% of the period | estimator 75 ps, fabric 76 ps, **interpolator 325 ps (open)** | same | interpolator 313 ps (open) |
-| Macro clock pin to its capture flip-flops (own check) | 100 ps | 18 to 59 ps | same | pass |
+| Macro clock pin to its capture flip-flops (own check) | 100 ps | 18 to 59 ps | same | 17 to 59 ps |
 | Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 1.32% (300 added, 163 moved, 322 resized) |
 | Throughput, lookups, lookup latency | 2 cycles a block, 1 a cycle, 6 cycles | 2, 1, 6 | same | same RTL |
 | Die area | 3,616,160 um2 | 2330 x 1552 um | frozen | same outline |
@@ -51,7 +51,7 @@ configurations.
 | DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
 | DRC, the kit's extra rules | clean | no marker (`make drc-extra-rules`, run 13, 6,109 s) | not run | not run |
 | Bench (10 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines, 99.2% branches | same | same RTL |
-| Mutants caught, all and control | 70% each | 29 of 30 and 18 of 20 | same | same RTL |
+| Mutants caught, all and control | 70% each | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
 | Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged |
 | Scan shift test, four-state reset check (own) | pass | pass, 9 chains (570 to 571, and 227) | pass | scan pass; frozen macros pass |
 
