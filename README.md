@@ -32,7 +32,7 @@ constraints, flow, ECO scripts or sign-off configurations.
 
 | Target | Base limit | Base, run 13 | ECO limit | ECO revision, run 13 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (30 checks) | SIGNOFF PASS | **SIGNOFF FAIL** (30 checks pass; transition and record fail) |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (30 checks; `--release`: 31) | SIGNOFF PASS | **SIGNOFF FAIL** (30 checks pass; transition and record fail) |
 | Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.656 ns | WNS >= 0 | +0.598 ns |
 | Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.072 / +0.035 / +0.021 ns | WNS >= 0 at 60 ps | +0.111 / +0.053 / +0.019 ns |
 | Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over; worst SRAM input 0.466 ns | 0.8 ns, SRAM inputs 0.595 ns | **8 pins over, worst 0.9915 ns (open)** |
@@ -53,7 +53,7 @@ constraints, flow, ECO scripts or sign-off configurations.
 | Bench (10 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines, 99.2% branches | same | same RTL |
 | Mutants caught, all and control | 70% each | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
 | Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged |
-| Scan shift test, four-state reset check (own) | pass | pass, 9 chains (570 to 571, and 227) | pass | scan pass; frozen macros pass |
+| Scan shift test, four-state reset check (own) | pass | pass, 9 chains (570 to 571, and 227); four-state pass | pass | scan pass; frozen macros pass |
 
 The specification planned about 30,000 instances. The closed base holds
 34,765 placed cells (taps, clock tree, repair and hold buffers included) and
@@ -61,9 +61,17 @@ The specification planned about 30,000 instances. The closed base holds
 
 ## What is signed off
 
-The base revision is signed off: its sign-off run gave SIGNOFF PASS, and
-every own check passes except the port-register spread of the interpolator
-interface, listed in signoff/pending. The ECO revision is **not signed off**: its sign-off run failed on 8 pins over the 0.8 ns transition limit and on the missing record, so release 1.0 has not been made and no v1.0 tag exists.
+The base revision gives SIGNOFF PASS: the whole run with `--record` passed
+30 checks, and `signoff run signoff/bvt.toml --release` on the same
+database passed 31, the record included. Every own check passes on it
+except the project's clock check, whose interpolator port-register spread
+is listed in signoff/pending, so by the project's own rule (sign-off and
+own scripts passing) the base is not fully closed.
+
+The ECO revision is **not signed off**: its sign-off run failed on 8 pins
+over the 0.8 ns transition limit and on its missing record. The `--release`
+run was therefore not made on it, release 1.0 has not been made and no
+v1.0 tag exists.
 
 Open items, each in signoff/pending with its figure:
 
