@@ -18,14 +18,16 @@ interpolator on the east edge, and the memory fabric, clocks, resets and
 scan on the south edge. The ports and protocols are given in the interface
 specification, and the function in the specification.
 
-Unless stated otherwise, the figures below were measured on the final
-database of run 11 (the newest full layout) and on sign-off's extraction of
-it, one corner per timing session. The sign-off run of run 11 covered
-placement, routing, antennas, DRC, timing, clocks and the electrical limits,
-and did not pass. Power, static IR drop and the gate-level runs were not run
-on run 11, and they could not run on run 10, whose gate-level runs fail. The
-IR drop is therefore taken from run 09. The open items stand in the pending
-sign-off list.
+Unless stated otherwise, the figures below come from run 13, the release
+run, built by ``make signoff`` from a clean checkout. They were measured on
+the base revision, which is the database of the closure stage (flow variant
+``closed``), and on sign-off's extraction of it, one corner per timing
+session. Figures quoted from sign-off come from the sign-off run of that
+database in the same build. It ran every check of the configuration,
+including the gate-level runs, power and static IR drop, and every check
+passed except the record check, which still held the figures of run 09. A
+release run of sign-off on the same database passed once the record had
+been updated. The open items stand in the pending sign-off list.
 
 2 Outline and pins
 ==================
@@ -44,7 +46,9 @@ core      (20.16, 18.9) to (2309.76, 1530.9)    2289.6 x 1512
 ========= ===================================== ==================
 
 The die area is 3.616 mm2 and the core area 3.462 mm2. The outline was fixed
-at RTL freeze and is the same in both revisions.
+at RTL freeze and is the same in both revisions. In run 13 the core holds
+the 14 macros and 34,765 placed standard cells (fill not counted), with
+0.632 mm2 of standard-cell area and a utilization of 57.2% (sign-off).
 
 2.2 Pin edges
 -------------
@@ -53,7 +57,7 @@ Every signal pin is a rectangle that touches the die edge. Pins on the south
 edge are on Metal2 and measure 0.2 x 0.72 um, and pins on the west and east
 edges are on Metal3 and measure 0.72 x 0.2 um. Each pin is centred on a
 routing track of its layer (0.48 um on Metal2, 0.42 um on Metal3). The port
-groups are placed as follows in run 11.
+groups are placed as follows in run 13.
 
 ============== ===== ====== ===== ====================== ===================
 Group          Edge  Layer  Pins  Span along edge (um)   Pin pitch (um)
@@ -102,7 +106,7 @@ port.
 ----------------------------
 
 The insertion delay is the arrival of the clock edge at the sinks, measured
-from the clock pin of the block on the run 11 database. The table gives the
+from the clock pin of the block on the run 13 database. The table gives the
 figures for an ideal edge at the pin, without the 5% on-chip variation
 derate of the constraints, at each corner in a session of its own with
 sign-off's extraction of that corner.
@@ -110,37 +114,48 @@ sign-off's extraction of that corner.
 ======== ======= ==================== ==================== ====================
 Clock    Corner  Mean at flip-flops   Flip-flops, min/max  Macro pins, min/max
 ======== ======= ==================== ==================== ====================
-clk_core slow    1.906 ns             1.545 / 2.430 ns     1.712 / 2.444 ns
-clk_core typical 1.254 ns             1.041 / 1.634 ns     1.146 / 1.641 ns
-clk_core fast    0.888 ns             0.744 / 1.182 ns     0.818 / 1.184 ns
-clk_fab  slow    0.816 ns             0.780 / 0.862 ns     0.850 / 0.870 ns
-clk_fab  typical 0.531 ns             0.508 / 0.558 ns     0.557 / 0.571 ns
-clk_fab  fast    0.373 ns             0.358 / 0.393 ns     0.396 / 0.405 ns
+clk_core slow    1.894 ns             1.534 / 2.446 ns     1.087 / 2.459 ns
+clk_core typical 1.247 ns             1.035 / 1.663 ns     0.736 / 1.669 ns
+clk_core fast    0.884 ns             0.742 / 1.211 ns     0.535 / 1.215 ns
+clk_fab  slow    0.816 ns             0.779 / 0.865 ns     0.853 / 0.870 ns
+clk_fab  typical 0.531 ns             0.507 / 0.559 ns     0.558 / 0.571 ns
+clk_fab  fast    0.374 ns             0.358 / 0.394 ns     0.397 / 0.405 ns
 ======== ======= ==================== ==================== ====================
 
-Sign-off drives the clock pins from sg13g2_buf_2, which puts the mean
-arrival of clk_core at 2.365, 1.507 and 1.023 ns, and that of clk_fab at
-1.150, 0.723 and 0.482 ns, at the slow, typical and fast corners. The chip
-clock tree should treat each clock pin as one sink with the mean insertion
-delay above plus the delay of its own last driver.
+The earliest macro clock pins are the write clocks (B_CLK) of the four
+background memories, which sit six or seven stages from the pin against 14
+to 16 for the other macro clock pins. Sign-off drives the clock pins from
+sg13g2_buf_2, which puts the mean arrival of clk_core at 2.345, 1.494 and
+1.015 ns, and that of clk_fab at 1.149, 0.723 and 0.482 ns, at the slow,
+typical and fast corners. The chip clock tree should treat each clock pin as
+one sink with the mean insertion delay above plus the delay of its own last
+driver.
 
 The skew inside the block is closed by the block, and the chip needs to
 plan only for the port registers. The port budgets of section 6 are counted
 from the mean arrival at the registers, so the chip should balance its own
 clock at the far registers to that mean. The clock arrives at every port
-register within the distance listed below of that mean (sign-off of run 11).
+register within the distance listed below of that mean (sign-off of run 13).
 
 ======== ============== ======== ======== ========
 Clock    Port registers Slow     Typical  Fast
 ======== ============== ======== ======== ========
-clk_core 226            0.467 ns 0.347 ns 0.278 ns
-clk_fab  134            0.046 ns 0.027 ns 0.019 ns
+clk_core 226            0.385 ns 0.285 ns 0.228 ns
+clk_fab  134            0.048 ns 0.028 ns 0.020 ns
 ======== ============== ======== ======== ========
 
-The clk_core sinks as a whole spread over 0.886 ns at the slow corner,
-because the registers behind clock gates sit deeper in the tree than the
-port registers. That spread is inside the block's own timing and needs no
-action at the chip.
+The project's own clock check of run 13 compares the port registers of each
+interface among themselves, at the slow corner with the derate of the
+constraints. The 121 port registers of the interpolator spread over
+0.325 ns, above the check's limit of 0.148 ns, against 0.075 ns for the
+estimator and 0.076 ns for the fabric. The block was timed against the
+budgets of section 6 with this spread included.
+
+The clk_core flip-flops as a whole spread over 0.913 ns at the slow corner
+(sign-off). The gated row-sum registers of the lookup are the earliest, and
+the read registers of the scatter memories of bank 0 are the latest,
+together with the read clocks of those macros. That spread is inside the
+block's own timing and needs no action at the chip.
 
 4 Resets
 ========
@@ -185,7 +200,7 @@ therefore held off by me_ready or fab_rd_ready until the block is ready.
 ---------------
 
 Every flip-flop is on one of nine scan chains, stitched by location after
-placement. No chain mixes the two clocks. The chains of run 11 are listed
+placement. No chain mixes the two clocks. The chains of run 13 are listed
 below.
 
 ====== ========== ========= ============= ==============
@@ -214,9 +229,9 @@ are sg13g2_slgcp_1 with their scan enable on scan_en.
 
 In shift mode both clocks run at 25 MHz (40 ns). The scan ports carry an
 external delay of 40% of the period (16 ns) on each side, with the driver
-and load of section 6. Run 11 met shift-mode setup with 3.739 ns and hold
-with 0.024 ns at the worst corner. The macros are not scanned, and their
-BIST ports are tied inactive inside the block.
+and load of section 6. Run 13 met shift-mode setup with 3.670 ns (slow
+corner) and hold with 0.021 ns (fast corner) in sign-off. The macros are not
+scanned, and their BIST ports are tied inactive inside the block.
 
 6 Port budgets
 ==============
@@ -250,7 +265,7 @@ in sign-off.
 ---------------
 
 VDD and VSS are vertical TopMetal1 stripes, which are the block's supply
-pins. The stripes of run 11 are listed below.
+pins. The stripes of run 13 are listed below.
 
 ===== ========= ====== ======== ===== ======================== =========================
 Net   Layer     Width  Pitch    Count West edges of stripes    Extent
@@ -269,22 +284,22 @@ layer. VDDARRAY! of the macros is joined to VDD inside the block.
 
 The limit is 3% of the supply on each rail, 36 mV at the typical 1.2 V
 corner, and it covers the block and the chip's grid together, because their
-drops add. The block's own drop was measured by sign-off with ideal
-supplies at the TopMetal1 pins, on the workload run at the typical corner
-(91.8 mW). It is listed below with the share left for the chip. The figures
-come from run 09, because the IR check was not run on run 11 and could not
-run on run 10. Run 09 had 31 VDD stripes against 30 in run 11. The figures
-rest on the typical corner alone and are an estimate.
+drops add. The block's own drop was measured by the sign-off run of run 13
+with ideal supplies at the TopMetal1 pins (30 VDD and 31 VSS stripes), on
+the workload run at the typical corner (80.1 mW). It is listed below with
+the share left for the chip, rounded down. The figures rest on the typical
+corner alone and are an estimate.
 
 ===== ==================== ========================
-Rail  Block drop (run 09)  Left for the chip's grid
+Rail  Block drop (run 13)  Left for the chip's grid
 ===== ==================== ========================
-VDD   0.156% (1.87 mV)     2.84% (34.1 mV)
-VSS   0.161% (1.93 mV)     2.84% (34.1 mV)
+VDD   0.195% (2.33 mV)     2.80% (33.6 mV)
+VSS   0.158% (1.90 mV)     2.84% (34.1 mV)
 ===== ==================== ========================
 
-The chip's grid may therefore drop up to 34 mV on each rail between its
-supply and the block's TopMetal1 pins.
+The largest drops lie at (2026.8, 1035.2) um on VDD and (1026.2, 895.6) um
+on VSS. The chip's grid may therefore drop up to 33.6 mV on VDD and
+34.1 mV on VSS between its supply and the block's TopMetal1 pins.
 
 8 Layers and keep-outs
 ======================
@@ -292,16 +307,16 @@ supply and the block's TopMetal1 pins.
 The block routes its signals on Metal2 to Metal5. Metal1 carries the cell
 rails, and Metal5 also carries the supply stripes over the macros.
 TopMetal1 is used only by the supply stripes of section 7.1, and TopMetal2
-holds no shape of the block. The routed wire of run 11 is listed below by
-layer.
+holds no shape of the block. The routed signal wire of run 13, as sign-off
+counted it, is listed below by layer.
 
 ========== ==============
 Layer      Signal wire
 ========== ==============
-Metal2     473 mm
-Metal3     761 mm
-Metal4     402 mm
-Metal5     489 mm
+Metal2     476 mm
+Metal3     785 mm
+Metal4     397 mm
+Metal5     465 mm
 TopMetal1  none
 TopMetal2  none
 ========== ==============
@@ -347,9 +362,9 @@ chip times the block's inputs and clock pins with its own drivers. Clock
 source latency is set to zero when a model is written, and the insertion
 delay inside the block is part of every clocked arc.
 
-The views of run 11 were not written for these notes. Every figure here was
-measured on the run 11 database or read from its sign-off run, except the IR
-drop of section 7.2.
+``make signoff`` wrote the views of run 13. The abstract and the pin order
+file of the base revision were read for these notes and agree with the
+database, and the Liberty models were not read.
 
 9.2 Use by mode and corner
 --------------------------
