@@ -408,3 +408,10 @@ in both revisions, and ``make views`` compares them. The two revisions
 differ in the netlist, GDS, SPEF and Liberty views, and the chip must load
 the set of the revision that it builds. The view names and the choice of
 views in section 9 are the same for both.
+
+In run 13 the ECO revision changed 1.32% of the placed cells (300 added,
+163 moved, 322 resized), kept setup at +0.598 ns and hold at +0.019 ns at
+60 ps, and its pin order file and abstract matched the base. It is not yet
+signed off: 8 pins on clock-gate enable nets stay over 0.8 ns, worst
+0.9915 ns, so its views are for planning only until a passing revision
+replaces them.
