@@ -83,8 +83,24 @@ if {[info exists ::env(ECO_SDC)]} {
 # Frozen parts
 # ----------------------------------------------------------------------------
 
-# clock tree cells, and the clock gates that drive a clock net
+# Clock tree cells, and the clock gates that drive a clock net. The base's
+# closure stage keeps the gates and every input net of theirs as they are,
+# since its hold repair stopped on the gates' scan-enable nets (RSZ-3006).
+# The ECO revision's 0.8 ns transition limit is missed on the gates' enable
+# nets when they are kept (8 pins, ECO of run 13), so the ECO leaves the
+# gates free to the repair: the only clock gate cell, sg13g2_slgcp_1, is
+# kept from resizing by the dont-use list, its clock pins sit on clock nets
+# that the repair passes over, and sign-off's frozen clock tree check sees
+# any change to it. Should a repair step stop on a gate all the same, the
+# gates are kept again and the step is run once more.
+set closure_stage [info exists ::env(ECO_SDC)]
+
+proc is_clock_gate {inst} {
+  return [string match "sg13g2_*lgcp_*" [[$inst getMaster] getName]]
+}
+
 set frozen_cells {}
+set free_gates {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -92,24 +108,55 @@ foreach net [$block getNets] {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && ![$inst isDoNotTouch]} {
+      if {!$closure_stage && [is_clock_gate $inst]} {
+        if {[lsearch -exact $free_gates $inst] < 0} {
+          lappend free_gates $inst
+        }
+        continue
+      }
       $inst setDoNotTouch 1
       lappend frozen_cells $inst
     }
   }
 }
-utl::info FLW 970 "[llength $frozen_cells] clock tree cells kept as they are"
+utl::info FLW 970 "[llength $frozen_cells] clock tree cells kept as they are,\
+  [llength $free_gates] clock gates left free"
 
-# The enables of the frozen clock gates can't take a buffer at the gate, so
-# their nets are kept as they are too.
-set frozen_nets {}
-foreach inst $frozen_cells {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
-      $net setDoNotTouch 1
-      lappend frozen_nets $net
+# The input nets of kept cells can't take a buffer at the cell, so they are
+# kept as they are too.
+proc freeze_inputs {cells} {
+  global frozen_nets
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        lappend frozen_nets $net
+      }
     }
   }
+}
+set frozen_nets {}
+freeze_inputs $frozen_cells
+
+# a repair step, run again with the clock gates kept if it stops on them
+proc repair_step {args} {
+  global free_gates frozen_cells
+  if {![catch {uplevel 1 $args} message]} {
+    return
+  }
+  if {[llength $free_gates] == 0} {
+    error $message
+  }
+  utl::warn FLW 976 "[lindex $args 0] stopped with the clock gates free ($message);\
+    the gates and their input nets are kept and the step runs again"
+  foreach inst $free_gates {
+    $inst setDoNotTouch 1
+    lappend frozen_cells $inst
+  }
+  freeze_inputs $free_gates
+  set free_gates {}
+  uplevel 1 $args
 }
 
 # ----------------------------------------------------------------------------
@@ -161,11 +208,11 @@ global_route -start_incremental
 
 # Transitions first, 20% under the limits, because a net that the repair
 # changes is timed from its global route until it is extracted again.
-repair_design -slew_margin 20 -cap_margin 20
+repair_step repair_design -slew_margin 20 -cap_margin 20
 
 # Setup then hold. The hold margin covers the same estimate.
-repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+repair_step repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
+repair_step repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
 
 # This pass can stop with RSZ-0074 where the incremental router holds an
 # incomplete route of an untouched net. The round then goes on without it,
