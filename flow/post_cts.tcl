@@ -438,6 +438,20 @@ foreach entry $::read_clock_pins {
 # the resizer's parasitics are rebuilt after the swaps
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Port register clocks
+# ----------------------------------------------------------------------------
+
+# The interpolator's port registers spread over 325 ps in run 13 against
+# the 148 ps of the specification, on leaves of the register tree; they move
+# to a subtree of their own (port_clocks.tcl). The estimator and fabric
+# interfaces met the limit (75 and 76 ps) and keep their leaves.
+source $::env(FLOW_DIR)/port_clocks.tcl
+build_port_clock_tree interpolator ip_*
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Setup first. Hold repair then follows a transition repair and is followed
 # by another, because in run 08 hold repair answered a slow edge at the
 # macro address pins with five delay cells, whose own weak output slowed the
