@@ -704,7 +704,14 @@ under the middle region. Clock gates sit at unit level.
 The port registers of one interface must lie within 2% of the period of
 each other in clock arrival. The interpolator's request and response
 registers are therefore clocked from the ungated branch and load through an
-enable, and only the internal lookup stages L1 to L5 are gated. The
+enable, and only the internal lookup stages L1 to L5 are gated. After the
+tree is built, the clock tree hook moves the interpolator's port registers,
+the per-bank request copies included, onto a subtree of their own: leaves
+of at most eight registers grouped by position, four leaves to a branch
+buffer and one root buffer over the branches, each buffer at the middle of
+what it drives. The root hangs on the tree node that keeps the registers'
+mean arrival nearest their median on the register tree, and the branch and
+leaf buffers take the sizes that bring each group nearest that median. The
 estimator and fabric read ports have no gated register. The fabric write
 data and last registers sit behind the egress port gate, which met the
 limit with 85 ps in run 09.
