@@ -18,16 +18,17 @@ interpolator on the east edge, and the memory fabric, clocks, resets and
 scan on the south edge. The ports and protocols are given in the interface
 specification, and the function in the specification.
 
-Unless stated otherwise, the figures below come from run 13, the release
-run, built by ``make signoff`` from a clean checkout. They were measured on
-the base revision, which is the database of the closure stage (flow variant
-``closed``), and on sign-off's extraction of it, one corner per timing
-session. Figures quoted from sign-off come from the sign-off run of that
-database in the same build. It ran every check of the configuration,
-including the gate-level runs, power and static IR drop, and every check
-passed except the record check, which still held the figures of run 09. A
-release run of sign-off on the same database passed once the record had
-been updated. The open items stand in the pending sign-off list.
+Unless stated otherwise, the figures below come from run 15, the release
+candidate, built by ``make signoff`` from a clean checkout. They were
+measured on the base revision, which is the database of the closure stage
+(flow variant ``closed``), and on sign-off's extraction of it, one corner
+per timing session. Figures quoted from sign-off come from the sign-off
+runs of that database in the same build. The run inside ``make signoff``
+ran every check of the configuration, including the gate-level runs, power
+and static IR drop, and every check passed except the record check, which
+still held the figures of run 13. A run of sign-off with ``--record`` on
+the same database then gave SIGNOFF PASS with 30 checks passed and wrote
+the record. The open items stand in the pending sign-off list.
 
 2 Outline and pins
 ==================
@@ -46,9 +47,9 @@ core      (20.16, 18.9) to (2309.76, 1530.9)    2289.6 x 1512
 ========= ===================================== ==================
 
 The die area is 3.616 mm2 and the core area 3.462 mm2. The outline was fixed
-at RTL freeze and is the same in both revisions. In run 13 the core holds
-the 14 macros and 34,765 placed standard cells (fill not counted), with
-0.632 mm2 of standard-cell area and a utilization of 57.2% (sign-off).
+at RTL freeze and is the same in both revisions. In run 15 the core holds
+the 14 macros and 34,867 placed standard cells (fill not counted), with
+0.634 mm2 of standard-cell area and a utilization of 57.2% (sign-off).
 
 2.2 Pin edges
 -------------
@@ -57,7 +58,7 @@ Every signal pin is a rectangle that touches the die edge. Pins on the south
 edge are on Metal2 and measure 0.2 x 0.72 um, and pins on the west and east
 edges are on Metal3 and measure 0.72 x 0.2 um. Each pin is centred on a
 routing track of its layer (0.48 um on Metal2, 0.42 um on Metal3). The port
-groups are placed as follows in run 13.
+groups are placed as follows in run 15.
 
 ============== ===== ====== ===== ====================== ===================
 Group          Edge  Layer  Pins  Span along edge (um)   Pin pitch (um)
@@ -106,7 +107,7 @@ port.
 ----------------------------
 
 The insertion delay is the arrival of the clock edge at the sinks, measured
-from the clock pin of the block on the run 13 database. The table gives the
+from the clock pin of the block on the run 15 database. The table gives the
 figures for an ideal edge at the pin, without the 5% on-chip variation
 derate of the constraints, at each corner in a session of its own with
 sign-off's extraction of that corner.
@@ -114,19 +115,19 @@ sign-off's extraction of that corner.
 ======== ======= ==================== ==================== ====================
 Clock    Corner  Mean at flip-flops   Flip-flops, min/max  Macro pins, min/max
 ======== ======= ==================== ==================== ====================
-clk_core slow    1.894 ns             1.534 / 2.446 ns     1.087 / 2.459 ns
-clk_core typical 1.247 ns             1.035 / 1.663 ns     0.736 / 1.669 ns
-clk_core fast    0.884 ns             0.742 / 1.211 ns     0.535 / 1.215 ns
-clk_fab  slow    0.816 ns             0.779 / 0.865 ns     0.853 / 0.870 ns
-clk_fab  typical 0.531 ns             0.507 / 0.559 ns     0.558 / 0.571 ns
-clk_fab  fast    0.374 ns             0.358 / 0.394 ns     0.397 / 0.405 ns
+clk_core slow    1.913 ns             1.558 / 2.504 ns     1.098 / 2.511 ns
+clk_core typical 1.261 ns             1.050 / 1.693 ns     0.754 / 1.697 ns
+clk_core fast    0.894 ns             0.747 / 1.228 ns     0.556 / 1.230 ns
+clk_fab  slow    0.816 ns             0.781 / 0.862 ns     0.849 / 0.867 ns
+clk_fab  typical 0.531 ns             0.509 / 0.557 ns     0.555 / 0.569 ns
+clk_fab  fast    0.374 ns             0.356 / 0.392 ns     0.395 / 0.404 ns
 ======== ======= ==================== ==================== ====================
 
 The earliest macro clock pins are the write clocks (B_CLK) of the four
 background memories, which sit six or seven stages from the pin against 14
 to 16 for the other macro clock pins. Sign-off drives the clock pins from
-sg13g2_buf_2, which puts the mean arrival of clk_core at 2.345, 1.494 and
-1.015 ns, and that of clk_fab at 1.149, 0.723 and 0.482 ns, at the slow,
+sg13g2_buf_2, which puts the mean arrival of clk_core at 2.364, 1.508 and
+1.026 ns, and that of clk_fab at 1.150, 0.724 and 0.483 ns, at the slow,
 typical and fast corners. The chip clock tree should treat each clock pin as
 one sink with the mean insertion delay above plus the delay of its own last
 driver.
@@ -135,27 +136,28 @@ The skew inside the block is closed by the block, and the chip needs to
 plan only for the port registers. The port budgets of section 6 are counted
 from the mean arrival at the registers, so the chip should balance its own
 clock at the far registers to that mean. The clock arrives at every port
-register within the distance listed below of that mean (sign-off of run 13).
+register within the distance listed below of that mean (sign-off of run 15).
 
 ======== ============== ======== ======== ========
 Clock    Port registers Slow     Typical  Fast
 ======== ============== ======== ======== ========
-clk_core 226            0.385 ns 0.285 ns 0.228 ns
-clk_fab  134            0.048 ns 0.028 ns 0.020 ns
+clk_core 226            0.338 ns 0.264 ns 0.218 ns
+clk_fab  134            0.045 ns 0.026 ns 0.018 ns
 ======== ============== ======== ======== ========
 
-The project's own clock check of run 13 compares the port registers of each
+The project's own clock check of run 15 compares the port registers of each
 interface among themselves, at the slow corner with the derate of the
 constraints. The 121 port registers of the interpolator spread over
-0.325 ns, above the check's limit of 0.148 ns, against 0.075 ns for the
-estimator and 0.076 ns for the fabric. The block was timed against the
-budgets of section 6 with this spread included.
+0.065 ns, the 44 of the estimator over 0.061 ns and the 132 of the fabric
+over 0.074 ns, within the check's limits of 0.148 ns on clk_core and
+0.150 ns on clk_fab. The block was timed against the budgets of section 6
+with these spreads included.
 
-The clk_core flip-flops as a whole spread over 0.913 ns at the slow corner
-(sign-off). The gated row-sum registers of the lookup are the earliest, and
-the read registers of the scatter memories of bank 0 are the latest,
-together with the read clocks of those macros. That spread is inside the
-block's own timing and needs no action at the chip.
+The clk_core flip-flops as a whole spread over 0.947 ns at the slow corner
+(sign-off). The gated neighbour registers of the lookup's third stage are
+the earliest, and the read registers of the background memories of banks 2
+and 3 are the latest, together with the read clocks of those macros. That
+spread is inside the block's own timing and needs no action at the chip.
 
 4 Resets
 ========
@@ -200,7 +202,7 @@ therefore held off by me_ready or fab_rd_ready until the block is ready.
 ---------------
 
 Every flip-flop is on one of nine scan chains, stitched by location after
-placement. No chain mixes the two clocks. The chains of run 13 are listed
+placement. No chain mixes the two clocks. The chains of run 15 are listed
 below.
 
 ====== ========== ========= ============= ==============
@@ -229,8 +231,8 @@ are sg13g2_slgcp_1 with their scan enable on scan_en.
 
 In shift mode both clocks run at 25 MHz (40 ns). The scan ports carry an
 external delay of 40% of the period (16 ns) on each side, with the driver
-and load of section 6. Run 13 met shift-mode setup with 3.670 ns (slow
-corner) and hold with 0.021 ns (fast corner) in sign-off. The macros are not
+and load of section 6. Run 15 met shift-mode setup with 3.719 ns (slow
+corner) and hold with 0.007 ns (slow corner) in sign-off. The macros are not
 scanned, and their BIST ports are tied inactive inside the block.
 
 6 Port budgets
@@ -265,7 +267,7 @@ in sign-off.
 ---------------
 
 VDD and VSS are vertical TopMetal1 stripes, which are the block's supply
-pins. The stripes of run 13 are listed below.
+pins. The stripes of run 15 are listed below.
 
 ===== ========= ====== ======== ===== ======================== =========================
 Net   Layer     Width  Pitch    Count West edges of stripes    Extent
@@ -284,21 +286,21 @@ layer. VDDARRAY! of the macros is joined to VDD inside the block.
 
 The limit is 3% of the supply on each rail, 36 mV at the typical 1.2 V
 corner, and it covers the block and the chip's grid together, because their
-drops add. The block's own drop was measured by the sign-off run of run 13
+drops add. The block's own drop was measured by the sign-off run of run 15
 with ideal supplies at the TopMetal1 pins (30 VDD and 31 VSS stripes), on
-the workload run at the typical corner (80.1 mW). It is listed below with
+the workload run at the typical corner (80.4 mW). It is listed below with
 the share left for the chip, rounded down. The figures rest on the typical
 corner alone and are an estimate.
 
 ===== ==================== ========================
-Rail  Block drop (run 13)  Left for the chip's grid
+Rail  Block drop (run 15)  Left for the chip's grid
 ===== ==================== ========================
-VDD   0.195% (2.33 mV)     2.80% (33.6 mV)
-VSS   0.158% (1.90 mV)     2.84% (34.1 mV)
+VDD   0.180% (2.16 mV)     2.81% (33.8 mV)
+VSS   0.151% (1.81 mV)     2.84% (34.1 mV)
 ===== ==================== ========================
 
 The largest drops lie at (2026.8, 1035.2) um on VDD and (1026.2, 895.6) um
-on VSS. The chip's grid may therefore drop up to 33.6 mV on VDD and
+on VSS. The chip's grid may therefore drop up to 33.8 mV on VDD and
 34.1 mV on VSS between its supply and the block's TopMetal1 pins.
 
 8 Layers and keep-outs
@@ -307,16 +309,16 @@ on VSS. The chip's grid may therefore drop up to 33.6 mV on VDD and
 The block routes its signals on Metal2 to Metal5. Metal1 carries the cell
 rails, and Metal5 also carries the supply stripes over the macros.
 TopMetal1 is used only by the supply stripes of section 7.1, and TopMetal2
-holds no shape of the block. The routed signal wire of run 13, as sign-off
+holds no shape of the block. The routed signal wire of run 15, as sign-off
 counted it, is listed below by layer.
 
 ========== ==============
 Layer      Signal wire
 ========== ==============
-Metal2     476 mm
-Metal3     785 mm
+Metal2     479 mm
+Metal3     781 mm
 Metal4     397 mm
-Metal5     465 mm
+Metal5     471 mm
 TopMetal1  none
 TopMetal2  none
 ========== ==============
@@ -362,9 +364,10 @@ chip times the block's inputs and clock pins with its own drivers. Clock
 source latency is set to zero when a model is written, and the insertion
 delay inside the block is part of every clocked arc.
 
-``make signoff`` wrote the views of run 13. The abstract and the pin order
-file of the base revision were read for these notes and agree with the
-database, and the Liberty models were not read.
+``make signoff`` writes the views of run 15 after the ECO revision, and
+they had not been written when these notes were updated, so none of them
+was read. The obstruction of section 8 was read from an abstract written
+the same way from the base database of run 15.
 
 9.2 Use by mode and corner
 --------------------------
