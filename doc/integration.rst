@@ -412,9 +412,10 @@ differ in the netlist, GDS, SPEF and Liberty views, and the chip must load
 the set of the revision that it builds. The view names and the choice of
 views in section 9 are the same for both.
 
-In run 13 the ECO revision changed 1.32% of the placed cells (300 added,
-163 moved, 322 resized), kept setup at +0.598 ns and hold at +0.019 ns at
-60 ps, and its pin order file and abstract matched the base. It is not yet
-signed off: 8 pins on clock-gate enable nets stay over 0.8 ns, worst
-0.9915 ns, so its views are for planning only until a passing revision
-replaces them.
+In run 14 the ECO revision, built on a base equal to run 13's, changed
+1.37% of the placed cells (316 added, 166 moved, 332 resized), kept setup
+at +0.599 ns and hold at +0.019 ns at 60 ps, and its pin order file and
+abstract matched the base. It is not yet signed off: 5 pins on one net
+stay over 0.8 ns at the slow corner, worst 1.352 ns, so its views are for
+planning only until a passing revision replaces them. The ECO revision of
+run 15's base had not been signed off when these notes were updated.

@@ -644,7 +644,7 @@ within the n-well spacing of a macro (DRC rule NW.b1).
 
 The flow derives the macro positions from the core box and the macro size
 by query, not from constants. The positions below are those of the
-floorplan database of the release run (run 13).
+floorplan database of run 13. Run 15 places them the same way.
 
 =========== =================== ===========================================================
 Region      x (um)              Contents
@@ -796,7 +796,7 @@ CANDIDATES is 2, the top of its range.
 After the timing fixes of run 02 synthesis gives 23,653 cells and 4,398
 flip-flops. With the changes of section 12 it gives 22,248 cells (20,446
 without buffers and ties) and 4,796 flip-flops, and the closed base layout
-of run 13 holds 34,765 placed cells with the taps, clock tree, repair and
+of run 15 holds 34,867 placed cells with the taps, clock tree, repair and
 hold buffers, beside the 14 macros.
 
 12 Change notes
@@ -835,8 +835,10 @@ The interpolator's request registers sat behind the lookup's clock gate and
 spread over 408 ps against 148 ps at the port registers in run 09. After
 change 3 they are on the ungated branch with the other port registers. In
 run 13 the interface's 121 port registers, the per-bank request copies
-included, still spread over 325 ps at the slow corner, because the copies
-stand beside their banks along the east strip; this stays open.
+included, still spread over 325 ps at the slow corner, on 22 leaves of the
+register tree. The clock tree hook now gives them a subtree of their own
+(section 10.4), a layout change with no change to the RTL, and in run 15
+they spread over 65 ps.
 
 In run 09 the clock took 35.7 mW of the 91.8 mW of the workload, and only
 the egress and lookup registers were behind clock gates. The share of

@@ -130,7 +130,9 @@ when an output of the held domain moves, or when a scan flip-flop lies on no
 chain.
 
 The results on the closed base database of run 13 are listed below. The
-ECO revision of run 13 passed the same test with the same lengths.
+ECO revisions of runs 13 and 14 and the closed base of run 15 passed the
+same test with the same lengths. The planted faults were not run again on
+run 15.
 
 =========================================== ==============================================
 Case                                        Result

@@ -28,6 +28,8 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 11   645b37e  final, groups    met                 0             met      n.r.     none  not recorded
 12   9ac62b9  final, sign-off  +0.683              0             -0.023   n.r.     none  0.631 mm2
 13   5c5817a  closed, release  +0.656              0             +0.021   0        none  0.632 mm2, 57.2%
+14   4e67ce9  closed, ECO      +0.656              0             +0.021   0        none  0.632 mm2, 57.2%
+15   dc2e7bc  closed, ECO      +0.023              0             +0.007   0        none  0.634 mm2, 57.2%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
@@ -39,11 +41,16 @@ run 13. Run 10's timing figures were not
 recorded, run 11 was judged by groups of checks, and n.r. marks a figure
 that was not recorded. Run 13 is the release run, built by `make signoff`
 from a clean checkout: its base figures are those of the closure stage's
-database, and its SIGNOFF PASS is recorded in runs/signoff.csv.
+database. Runs 14 and 15 are `make signoff` from clean checkouts too. Run
+14 rebuilt run 13's base exactly and changed the ECO script, and run 15
+added the interpolator's port-register subtree. Run 15's SIGNOFF PASS is
+recorded in runs/signoff.csv.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,
 r03_global_route.rst, r04_first_signoff.rst, r05_macro_clocks.rst,
 r06_post_route_repair.rst, r07_side_halo.rst, r08_final.rst,
 r09_hold_after_slew.rst, r10_changed_rtl.rst, r11_flow_fixes.rst,
-r12_gated_macro_clocks.rst, r13_release.rst. The ECO revision's runs are in
-e01_eco_measure.rst, e02_eco_rounds.rst and e03_release_eco.rst.
+r12_gated_macro_clocks.rst, r13_release.rst, r14_gates_free.rst,
+r15_port_clocks.rst. The ECO revision's runs are in e01_eco_measure.rst,
+e02_eco_rounds.rst, e03_release_eco.rst, e04_gates_free.rst and
+e05_last_round.rst.

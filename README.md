@@ -16,85 +16,83 @@ maximum transition, with the clock tree, macros, pins and outline frozen.
 
 ![Layout of the closed base revision: macros hatched, registers coloured by unit](runs/layout.png)
 
-The picture is drawn from the closed base database of run 13 by
+The picture is drawn from the closed base database of run 15 by
 scripts/layout_picture.py (`make picture`).
 
 ## Targets and results
 
-Every figure below comes from run 13, the release run: `make signoff` from a
-clean checkout of commit 5c5817a, which built the base, its closure stage,
-the ECO revision and both sign-off runs. The base's sign-off figures are
-those of `signoff run signoff/bvt.toml --record` on that database
-(runs/signoff.csv), the ECO's those of `signoff run signoff/bvt_eco.toml`.
-The commits after 5c5817a change only records, documents, the pending
-list and a make target for the kit's extra DRC rules, not the RTL,
-constraints, flow, ECO scripts or sign-off configurations.
+The base figures below come from run 15: `make signoff` from a clean
+checkout of commit dc2e7bc, which built the base, its closure stage and
+the ECO revision. The base's sign-off figures are those of
+`signoff run signoff/bvt.toml --record` on that database
+(runs/signoff.csv). The ECO column comes from run 14, `make signoff` from a
+clean checkout of commit 4e67ce9, whose base equalled run 13's in every
+sign-off figure. Run 15 differs from run 14 only in the clock tree hook of
+the base; its ECO revision had not been signed off when these figures were
+written (ECO record e05). The commits after dc2e7bc change records,
+documents, the pending list and the ECO script's third round (tried once,
+ECO record e05), not the RTL, constraints, base flow or sign-off
+configurations.
 
-| Target | Base limit | Base, run 13 | ECO limit | ECO revision, run 13 |
+| Target | Base limit | Base, run 15 | ECO limit | ECO revision, run 14 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (30 checks; `--release`: 31) | SIGNOFF PASS | **SIGNOFF FAIL** (30 checks pass; transition and record fail) |
-| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.656 ns | WNS >= 0 | +0.598 ns |
-| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.072 / +0.035 / +0.021 ns | WNS >= 0 at 60 ps | +0.111 / +0.053 / +0.019 ns |
-| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over; worst SRAM input 0.466 ns | 0.8 ns, SRAM inputs 0.595 ns | **8 pins over, worst 0.9915 ns (open)** |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (30 checks; `--release`: 31) | SIGNOFF PASS | **SIGNOFF OPEN** (30 checks pass; transition and record open) |
+| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.023 ns | WNS >= 0 | +0.599 ns |
+| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.007 / +0.086 / +0.015 ns | WNS >= 0 at 60 ps | +0.118 / +0.058 / +0.019 ns |
+| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over; worst SRAM input 0.474 ns | 0.8 ns, SRAM inputs 0.595 ns | **5 pins over, worst 1.352 ns (open)** |
 | Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | 0 pins over |
-| Clock pin slew, typical corner | 150 ps | 52.8 ps | 150 ps | 54.7 ps |
-| Port skew from the mean (sign-off) | 0.5 ns | 0.385 ns clk_core, 0.048 ns clk_fab | 0.5 ns | 0.364 ns clk_core, 0.048 ns clk_fab |
-| Port-register spread (own check) | 2% of the period | estimator 75 ps, fabric 76 ps, **interpolator 325 ps (open)** | same | interpolator 313 ps (open) |
-| Macro clock pin to its capture flip-flops (own check) | 100 ps | 18 to 59 ps | same | 17 to 59 ps |
-| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 1.32% (300 added, 163 moved, 322 resized) |
+| Clock pin slew, typical corner | 150 ps | 51.3 ps | 150 ps | 55.2 ps |
+| Port skew from the mean (sign-off) | 0.5 ns | 0.338 ns clk_core, 0.045 ns clk_fab | 0.5 ns | 0.360 ns clk_core |
+| Port-register spread (own check) | 2% of the period | interpolator 65 ps, estimator 61 ps, fabric 74 ps | same | interpolator 298 ps (run 13's tree) |
+| Macro clock pin to its capture flip-flops (own check) | 100 ps | 17 to 62 ps | same | 19 to 52 ps |
+| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 1.37% (316 added, 166 moved, 332 resized) |
 | Throughput, lookups, lookup latency | 2 cycles a block, 1 a cycle, 6 cycles | 2, 1, 6 | same | same RTL |
 | Die area | 3,616,160 um2 | 2330 x 1552 um | frozen | same outline |
-| Utilization, cells and macros over the core (own check) | 56% (53 to 59) | 57.2% | not a target | 57.4% |
-| Hold buffers, share of cell area (own check) | under 10% | 5.09% (1,972 cells) | not a target | not measured |
-| Static IR drop, each rail | 3% (36 mV) | VDD 0.195% (2.33 mV), VSS 0.158% (1.90 mV) | 3% | VDD 0.191%, VSS 0.158% |
-| Power, workload, typical corner | not a limit | 80.1 mW (clock 29.7, macros 22.3) | not a limit | 80.4 mW |
+| Utilization, cells and macros over the core (own check) | 56% (53 to 59) | 57.25% | not a target | 57.4% |
+| Hold buffers, share of cell area (own check) | under 10% | 5.31% (2,063 cells) | not a target | not measured |
+| Static IR drop, each rail | 3% (36 mV) | VDD 0.180% (2.16 mV), VSS 0.151% (1.81 mV) | 3% | VDD 0.191% |
+| Power, workload, typical corner | not a limit | 80.4 mW (clock 30.0, macros 22.3) | not a limit | 80.4 mW |
 | DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
-| DRC, the kit's extra rules | clean | no marker (`make drc-extra-rules`, run 13, 6,109 s) | not run | not run |
+| DRC, the kit's extra rules | clean | no marker on run 13's GDS (`make drc-extra-rules`, 6,109 s); not run on run 15 | not run | not run |
 | Bench (10 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines, 99.2% branches | same | same RTL |
 | Mutants caught, all and control | 70% each | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
 | Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged |
-| Scan shift test, four-state reset check (own) | pass | pass, 9 chains (570 to 571, and 227); four-state pass | pass | scan pass; frozen macros pass |
+| Scan shift test, four-state reset check (own) | pass | pass, 9 chains (570 to 571, and 227); four-state pass (run 14) | pass | scan pass (run 14); frozen macros pass |
 
-The specification planned about 30,000 instances. The closed base holds
-34,765 placed cells (taps, clock tree, repair and hold buffers included) and
-14 macros; synthesis gives 22,248 cells, 20,446 without buffers and ties.
+The specification planned about 30,000 instances. The closed base of run
+15 holds 34,867 placed cells (taps, clock tree, repair and hold buffers
+included) and 14 macros; synthesis gives 22,248 cells, 20,446 without
+buffers and ties.
 
 ## What is signed off
 
-The base revision gives SIGNOFF PASS: the whole run with `--record` passed
-30 checks, and `signoff run signoff/bvt.toml --release` on the same
-database passed 31, the record included. Every own check passes on it
-except the project's clock check, whose interpolator port-register spread
-is listed in signoff/pending, so by the project's own rule (sign-off and
-own scripts passing) the base is not fully closed.
+The base revision gives SIGNOFF PASS in run 15: the whole run with
+`--record` passed 30 checks, and `signoff run signoff/bvt.toml --release`
+on the same database passed 31, the record included. Every own check
+passes on it: floorplan, macro drivers, utilization, clocks (the
+interpolator's port registers now spread over 65 ps) and the scan shift
+test. Its setup margin is small (+0.023 ns, a per-bank request copy on the
+new port subtree into background bank 1's A_MEN pin, record r15).
 
-The ECO revision is **not signed off**: its sign-off run failed on 8 pins
-over the 0.8 ns transition limit and on its missing record. The `--release`
-run was therefore not made on it, release 1.0 has not been made and no
-v1.0 tag exists.
+The ECO revision is **not signed off**. With the clock gates free to the
+repair (run 14), the 8 gate-enable pins of run 13 meet the 0.8 ns limit,
+but 5 pins on one net that the third round buffered stay over it (worst
+1.352 ns), and the revision has no record yet. Release 1.0 has therefore
+not been made and no v1.0 tag exists.
 
 Open items, each in signoff/pending with its figure:
 
-- The interpolator's 121 port registers spread over 325 ps in clock
-  arrival at the slow corner, against the 2% of the period (148 ps) that
-  the project's own clock check asks. Sign-off's port skew, counted from
-  the mean arrival, is 0.385 ns against 0.5 ns and passes. The per-bank
-  request copies are port registers too, placed beside their banks along
-  the east strip, and the tree balances them to the whole tree rather than
-  to each other. Two attempts missed it: the request registers behind the
-  lookup's gate (run 09, 408 ps) and on the ungated branch (run 13).
-
-- ECO revision: 8 pins over 0.8 ns at the slow corner, worst 0.9915 ns at
-  the GATE pin of the lookup's stage-2 clock gate. They sit on enable nets
-  of clock gates, which eco/eco.tcl keeps untouched with every other input
-  net of a clock-tree cell; the closure stage needed that only on the
-  gates' scan-enable nets. The fix (keep only the scan-enable nets) has not
-  been run (ECO record e03).
+- ECO revision: 5 pins over 0.8 ns at the slow corner on net16399, which
+  the third round's transition repair split with two sg13g2_buf_1 on the
+  kit's wire RC and the router took around a macro (ECO record e04). The
+  third round now estimates the nets that its transition repairs change
+  at three times the kit's RC; ECO record e05 gives the result of that
+  round rerun on run 14's second round.
 - ECO revision: no record in runs/signoff.csv, since it is written from the
   first passing ECO sign-off run.
-- Release 1.0: `signoff run --release` gave SIGNOFF PASS on the base
-  (31 checks, the record included) and was not run on the ECO revision,
-  which fails. No release commit or tag exists.
+- Release 1.0: `signoff run --release` gave SIGNOFF PASS on the base of
+  run 15 and was not run on the ECO revision. No release commit or tag
+  exists.
 
 ## Runs
 
@@ -102,7 +100,8 @@ The run table and a record of every run that decided something are in
 [runs/index.rst](runs/index.rst). The base was closed by a closure stage on
 the routed database (`make closure`): the ECO script's repair with the base
 constraints, on sign-off's extraction, in two rounds (run 12 and 13
-records). The ECO revision's rounds are in the ECO records e01 to e03.
+records). The interpolator's port-register subtree is in the run 15
+record. The ECO revision's rounds are in the ECO records e01 to e05.
 
 ## Hand-off
 
