@@ -42,11 +42,17 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 # second round estimates such nets at three times the kit's wire RC. That
 # hides hold misses at the fast corner in turn, so the third round goes back
 # to the kit's RC and mends what is left (run e02).
-if {$round == 2} {
-  set scene [sta::find_scene slow]
+set scene [sta::find_scene slow]
+set kit_resistance  [est::wire_signal_resistance $scene]
+set kit_capacitance [est::wire_signal_capacitance $scene]
+proc scale_wire_rc {factor} {
+  global kit_resistance kit_capacitance
   set_wire_rc -signal \
-    -resistance  [expr {3.0 * [est::wire_signal_resistance $scene] * 1e-9}] \
-    -capacitance [expr {3.0 * [est::wire_signal_capacitance $scene] * 1e6}]
+    -resistance  [expr {$factor * $kit_resistance * 1e-9}] \
+    -capacitance [expr {$factor * $kit_capacitance * 1e6}]
+}
+if {$round == 2} {
+  scale_wire_rc 3.0
 }
 set ::env(MIN_ROUTING_LAYER) Metal2
 set ::env(MAX_ROUTING_LAYER) Metal5
@@ -208,7 +214,20 @@ global_route -start_incremental
 
 # Transitions first, 20% under the limits, because a net that the repair
 # changes is timed from its global route until it is extracted again.
+# No round follows the ECO's third, so a net that its transition repair
+# changes is estimated at three times the kit's wire RC there too. In run 14 its
+# last transition repair put a sg13g2_buf_1 on a 340 um net that was routed
+# around a macro, and sign-off found 1.352 ns at its far end. Timing repair
+# in between goes back to the kit's RC. The base's closure stage keeps its
+# own estimate.
+set last_eco_round [expr {$round == 3 && ![info exists ::env(ECO_SDC)]}]
+if {$last_eco_round} {
+  scale_wire_rc 3.0
+}
 repair_step repair_design -slew_margin 20 -cap_margin 20
+if {$last_eco_round} {
+  scale_wire_rc 1.0
+}
 
 # Setup then hold. The hold margin covers the same estimate.
 repair_step repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
@@ -217,6 +236,9 @@ repair_step repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
 # This pass can stop with RSZ-0074 where the incremental router holds an
 # incomplete route of an untouched net. The round then goes on without it,
 # and sign-off judges what is left.
+if {$last_eco_round} {
+  scale_wire_rc 3.0
+}
 if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
   utl::warn FLW 975 "transition repair after hold repair left out: $message"
 }

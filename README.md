@@ -86,8 +86,11 @@ Open items, each in signoff/pending with its figure:
   the third round's transition repair split with two sg13g2_buf_1 on the
   kit's wire RC and the router took around a macro (ECO record e04). The
   third round now estimates the nets that its transition repairs change
-  at three times the kit's RC; ECO record e05 gives the result of that
-  round rerun on run 14's second round.
+  at three times the kit's RC. Run by hand on run 14's second round, that
+  round met every pin, and a whole sign-off run of the result passed 31
+  checks and failed only the missing record (ECO record e05). The ECO
+  revision of `make signoff` at this commit has not been built, and the
+  ECO of run 15 had not finished its sign-off.
 - ECO revision: no record in runs/signoff.csv, since it is written from the
   first passing ECO sign-off run.
 - Release 1.0: `signoff run --release` gave SIGNOFF PASS on the base of
