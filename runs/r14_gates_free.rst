@@ -24,6 +24,13 @@ PASS with 31 checks passed, the record check included, because every
 figure equalled the record of run 13 (setup +0.656 ns, hold +0.021 ns at
 the fast corner, 34,765 placed cells, 632,235 um2 of cell area, 80.1 mW).
 
+`make signoff` of run 14 took 253 minutes and failed only the project's
+clock check on both revisions (interpolator 325 ps on the base, 298 ps on
+the ECO revision, against 148 ps). The four-state check, the scan shift
+test on both revisions, the floorplan, macro driver, utilization and macro
+freeze checks passed, and both revisions' views were written and compared
+(285 pins in one order, abstracts of 2330 x 1552 um with 287 pins alike).
+
 The run was the fallback beside run 15, which was started 55 minutes
 later from the same commit with the interpolator's port-register subtree
 added. Its ECO revision is described in ECO record e04.
