@@ -214,33 +214,39 @@ global_route -start_incremental
 
 # Transitions first, 20% under the limits, because a net that the repair
 # changes is timed from its global route until it is extracted again.
-# No round follows the ECO's third, so a net that its transition repair
-# changes is estimated at three times the kit's wire RC there too. In run 14 its
-# last transition repair put a sg13g2_buf_1 on a 340 um net that was routed
-# around a macro, and sign-off found 1.352 ns at its far end. Timing repair
-# in between goes back to the kit's RC. The base's closure stage keeps its
-# own estimate.
+# The third round keeps the kit's wire RC throughout. Its transition repair
+# at three times that RC (ECO record e05), run on run 15's second round,
+# upsized the input buffer and gate of an input-port path, and sign-off then
+# found that path 0.070 ns short of hold at the fast corner although the
+# round's own hold repair had met 0.06 ns: the nets that the transition
+# repair had estimated at three times the RC evidently kept that estimate
+# through the hold repair (ECO record e06).
 set last_eco_round [expr {$round == 3 && ![info exists ::env(ECO_SDC)]}]
-if {$last_eco_round} {
-  scale_wire_rc 3.0
-}
 repair_step repair_design -slew_margin 20 -cap_margin 20
-if {$last_eco_round} {
-  scale_wire_rc 1.0
-}
 
-# Setup then hold. The hold margin covers the same estimate.
+# Setup then hold. The hold margin covers the same estimate. In run 15's ECO
+# the third round left no endpoint under 0.02 ns on that estimate, and
+# sign-off's extraction of its layout found endpoints up to 0.017 ns short,
+# so the last round repairs hold to 0.06 ns.
+if {$last_eco_round} {
+  set hold_margin 0.06
+} else {
+  set hold_margin 0.02
+}
 repair_step repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
-repair_step repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+repair_step repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 
 # This pass can stop with RSZ-0074 where the incremental router holds an
 # incomplete route of an untouched net. The round then goes on without it,
 # and sign-off judges what is left.
-if {$last_eco_round} {
-  scale_wire_rc 3.0
-}
 if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
   utl::warn FLW 975 "transition repair after hold repair left out: $message"
+}
+
+# That transition repair can resize or buffer a path after its hold repair,
+# and no round follows the last one, so it repairs hold once more.
+if {$last_eco_round} {
+  repair_step repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
 }
 
 report_state repaired
