@@ -30,6 +30,7 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 13   5c5817a  closed, release  +0.656              0             +0.021   0        none  0.632 mm2, 57.2%
 14   4e67ce9  closed, ECO      +0.656              0             +0.021   0        none  0.632 mm2, 57.2%
 15   dc2e7bc  closed, ECO      +0.023              0             +0.007   0        none  0.634 mm2, 57.2%
+16   747219a  closed, ECO      +0.102              0             +0.008   0        none  0.634 mm2, 57.2%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
@@ -41,16 +42,20 @@ run 13. Run 10's timing figures were not
 recorded, run 11 was judged by groups of checks, and n.r. marks a figure
 that was not recorded. Run 13 is the release run, built by `make signoff`
 from a clean checkout: its base figures are those of the closure stage's
-database. Runs 14 and 15 are `make signoff` from clean checkouts too. Run
+database. Runs 14 to 16 are `make signoff` from clean checkouts too. Run
 14 rebuilt run 13's base exactly and changed the ECO script, and run 15
-added the interpolator's port-register subtree. Run 15's SIGNOFF PASS is
-recorded in runs/signoff.csv.
+added the interpolator's port-register subtree. Run 16 changed only the
+ECO script's third round; its base repeated run 15's up to the clock tree
+and differs from detailed routing on. Run 16's base SIGNOFF PASS is
+recorded in runs/signoff.csv, and its ECO revision failed sign-off (ECO
+record e07). The table gives the base's figures.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,
 r03_global_route.rst, r04_first_signoff.rst, r05_macro_clocks.rst,
 r06_post_route_repair.rst, r07_side_halo.rst, r08_final.rst,
 r09_hold_after_slew.rst, r10_changed_rtl.rst, r11_flow_fixes.rst,
 r12_gated_macro_clocks.rst, r13_release.rst, r14_gates_free.rst,
-r15_port_clocks.rst. The ECO revision's runs are in e01_eco_measure.rst,
-e02_eco_rounds.rst, e03_release_eco.rst, e04_gates_free.rst and
-e05_last_round.rst.
+r15_port_clocks.rst, r16_release.rst. The ECO revision's runs are in
+e01_eco_measure.rst, e02_eco_rounds.rst, e03_release_eco.rst,
+e04_gates_free.rst, e05_last_round.rst, e06_hold_margin.rst and
+e07_release_eco.rst.

@@ -16,95 +16,99 @@ maximum transition, with the clock tree, macros, pins and outline frozen.
 
 ![Layout of the closed base revision: macros hatched, registers coloured by unit](runs/layout.png)
 
-The picture is drawn from the closed base database of run 15 by
+The picture is drawn from the closed base database of run 16 by
 scripts/layout_picture.py (`make picture`).
 
 ## Targets and results
 
-The base figures below come from run 15: `make signoff` from a clean
-checkout of commit dc2e7bc, which built the base, its closure stage and
-the ECO revision. The base's sign-off figures are those of
-`signoff run signoff/bvt.toml --record` on that database
-(runs/signoff.csv). The ECO column comes from run 14, `make signoff` from a
-clean checkout of commit 4e67ce9, whose base equalled run 13's in every
-sign-off figure. Run 15 differs from run 14 only in the clock tree hook of
-the base; its ECO revision had not been signed off when these figures were
-written (ECO record e05). The commits after dc2e7bc change records,
-documents, the pending list and the ECO script's third round (tried once,
-ECO record e05), not the RTL, constraints, base flow or sign-off
-configurations.
+Every figure below comes from run 16, `make signoff` from a clean checkout
+of commit 747219a, which built the base, its closure stage and the ECO
+revision, ran both sign-off configurations, the project's own checks and
+the views. The base column is timed at the base limits and the ECO column
+at the ECO limits. The base's sign-off figures are those recorded in
+runs/signoff.csv from run 16's closed database. The commits after 747219a
+change records, documents and the pending list only.
 
-| Target | Base limit | Base, run 15 | ECO limit | ECO revision, run 14 |
+| Target | Base limit | Base, run 16 | ECO limit | ECO revision, run 16 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (30 checks; `--release`: 31) | SIGNOFF PASS | **SIGNOFF OPEN** (30 checks pass; transition and record open) |
-| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.023 ns | WNS >= 0 | +0.599 ns |
-| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.007 / +0.086 / +0.015 ns | WNS >= 0 at 60 ps | +0.118 / +0.058 / +0.019 ns |
-| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over; worst SRAM input 0.474 ns | 0.8 ns, SRAM inputs 0.595 ns | **5 pins over, worst 1.352 ns (open)** |
-| Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | 0 pins over |
-| Clock pin slew, typical corner | 150 ps | 51.3 ps | 150 ps | 55.2 ps |
-| Port skew from the mean (sign-off) | 0.5 ns | 0.338 ns clk_core, 0.045 ns clk_fab | 0.5 ns | 0.360 ns clk_core |
-| Port-register spread (own check) | 2% of the period | interpolator 65 ps, estimator 61 ps, fabric 74 ps | same | interpolator 298 ps (run 13's tree) |
-| Macro clock pin to its capture flip-flops (own check) | 100 ps | 17 to 62 ps | same | 19 to 52 ps |
-| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 1.37% (316 added, 166 moved, 332 resized) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | **SIGNOFF PASS** (`--release`: 31 checks) | SIGNOFF PASS | **SIGNOFF FAIL** (inside `make signoff`: electrical, clocks and slack fail, the record is open) |
+| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.102 ns | WNS >= 0 | **-0.027 ns** (1 endpoint, func) |
+| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.008 / +0.086 / +0.016 ns | WNS >= 0 at 60 ps | +0.172 / +0.102 / +0.053 ns |
+| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over; worst 1.082 ns | 0.8 ns, SRAM inputs 0.595 ns | **26 pins over at slow, worst 1.637 ns; 15 at typical** |
+| Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | **1 pin over, 209.7 fF at an SRAM data output** |
+| Clock pin slew, typical corner | 150 ps | 52.7 ps | 150 ps | **168.8 ps** (1 pin) |
+| Port skew from the mean (sign-off) | 0.5 ns | 0.342 ns clk_core, 0.047 ns clk_fab | 0.5 ns | 0.345 ns clk_core |
+| Port-register spread (own check) | 2% of the period | interpolator 57 ps, estimator 66 ps, fabric 75 ps | same | interpolator 57 ps, estimator 75 ps, fabric 75 ps |
+| Macro clock pin to its capture flip-flops (own check) | 100 ps | 17 to 61 ps | same | **16 to 103 ps; 103 ps at scatter bank 1 candidate 0 (fail)** |
+| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 1.93% (515 added, 169 moved, 330 resized) |
 | Throughput, lookups, lookup latency | 2 cycles a block, 1 a cycle, 6 cycles | 2, 1, 6 | same | same RTL |
-| Die area | 3,616,160 um2 | 2330 x 1552 um | frozen | same outline |
-| Utilization, cells and macros over the core (own check) | 56% (53 to 59) | 57.25% | not a target | 57.4% |
-| Hold buffers, share of cell area (own check) | under 10% | 5.31% (2,063 cells) | not a target | not measured |
-| Static IR drop, each rail | 3% (36 mV) | VDD 0.180% (2.16 mV), VSS 0.151% (1.81 mV) | 3% | VDD 0.191% |
-| Power, workload, typical corner | not a limit | 80.4 mW (clock 30.0, macros 22.3) | not a limit | 80.4 mW |
+| Die area | 3,616,160 um2 | 2330 x 1552 um | frozen | same outline (frozen check) |
+| Utilization, cells and macros over the core (own check) | 56% (53 to 59) | 57.24% | not a target | not measured |
+| Hold buffers, share of cell area (own check) | under 10% | 5.24% (2,037 cells) | not a target | not measured |
+| Static IR drop, each rail | 3% (36 mV) | VDD 0.185% (2.22 mV), VSS 0.152% (1.83 mV) | 3% | VDD 0.178% (2.13 mV) |
+| Power, workload, typical corner | not a limit | 80.4 mW (clock 30.0, macros 22.3) | not a limit | 80.8 mW |
 | DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
-| DRC, the kit's extra rules | clean | no marker on run 13's GDS (`make drc-extra-rules`, 6,109 s); not run on run 15 | not run | not run |
+| DRC, the kit's extra rules | clean | no marker on run 15's base GDS (`make drc-extra-rules`, 5,906 s); not run on run 16's | not run | not run |
 | Bench (10 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines, 99.2% branches | same | same RTL |
 | Mutants caught, all and control | 70% each | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
-| Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged |
-| Scan shift test, four-state reset check (own) | pass | pass, 9 chains (570 to 571, and 227); four-state pass (run 14) | pass | scan pass (run 14); frozen macros pass |
+| Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged, macros in place |
+| Scan shift test, four-state reset check (own) | pass | not finished when this was written (run 15: pass, 9 chains of 570 to 571 and 227) | pass | not finished when this was written |
 
 The specification planned about 30,000 instances. The closed base of run
-15 holds 34,867 placed cells (taps, clock tree, repair and hold buffers
+16 holds 34,854 placed cells (taps, clock tree, repair and hold buffers
 included) and 14 macros; synthesis gives 22,248 cells, 20,446 without
 buffers and ties.
 
 ## What is signed off
 
-The base revision gives SIGNOFF PASS in run 15: the whole run with
-`--record` passed 30 checks, and `signoff run signoff/bvt.toml --release`
-on the same database passed 31, the record included. Every own check
-passes on it: floorplan, macro drivers, utilization, clocks (the
-interpolator's port registers now spread over 65 ps) and the scan shift
-test. Its setup margin is small (+0.023 ns, a per-bank request copy on the
-new port subtree into background bank 1's A_MEN pin, record r15).
+The base revision gives SIGNOFF PASS in run 16. The sign-off run inside
+`make signoff` passed 31 checks, the record against run 15's included.
+`signoff run signoff/bvt.toml --record` on the same database wrote run
+16's figures into runs/signoff.csv (30 checks), and `--release` on it then
+passed 31. The project's utilization and clock checks pass on the closed
+base: utilization 57.24% with 5.24% hold buffers, port-register spreads of
+57 to 75 ps and macro clocks within 61 ps of their captures. The scan shift
+test, the four-state check and the other own checks of run 16 had not
+finished when these figures were written.
 
-The ECO revision is **not signed off**. With the clock gates free to the
-repair (run 14), the 8 gate-enable pins of run 13 meet the 0.8 ns limit,
-but 5 pins on one net that the third round buffered stay over it (worst
-1.352 ns), and the revision has no record yet. Release 1.0 has therefore
-not been made and no v1.0 tag exists.
+The ECO revision is **not signed off**. Run 16's ECO failed sign-off at
+its limits (ECO record e07). Its third round resized one read register of
+scatter bank 1 (rdata_a[14]) to sg13g2_sdfrbpq_2, and legalization moved
+it 325 um from its SRAM, so that register's clock, scan and data nets
+broke the transition, capacitance and clock-slew limits. Four more pins sit
+on one net whose route runs far longer than its pins' distance, which the
+transition repair leaves alone, and setup missed by 0.027 ns on one
+endpoint after the third round's hold repair to 0.06 ns. Release 1.0 has
+therefore not been made, and no v1.0 tag exists. Only the base revision of
+run 16 (commit 747219a) is signed off.
 
-Open items, each in signoff/pending with its figure:
+Open items:
 
-- ECO revision: 5 pins over 0.8 ns at the slow corner on net16399, which
-  the third round's transition repair split with two sg13g2_buf_1 on the
-  kit's wire RC and the router took around a macro (ECO record e04). The
-  third round now estimates the nets that its transition repairs change
-  at three times the kit's RC. Run by hand on run 14's second round, that
-  round met every pin, and a whole sign-off run of the result passed 31
-  checks and failed only the missing record (ECO record e05). The ECO
-  revision of `make signoff` at this commit has not been built, and the
-  ECO of run 15 had not finished its sign-off.
+- ECO revision, run 16: transition (26 pins at the slow corner, worst
+  1.637 ns), capacitance (1 pin, 209.7 fF), clock pin slew (168.8 ps) and
+  setup (-0.027 ns), each in signoff/pending with its cause (ECO record
+  e07). The third round must keep a resized cell at its place or leave
+  flip-flops unsized, reroute or buffer a net that stays over the limit on
+  the extraction, and keep the setup it spends on hold margin.
+- ECO revision, run 16: the own clock check fails at scatter bank 1
+  candidate 0, whose read clock is 103 ps from its captures against 100 ps,
+  because of the same displaced register.
 - ECO revision: no record in runs/signoff.csv, since it is written from the
   first passing ECO sign-off run.
-- Release 1.0: `signoff run --release` gave SIGNOFF PASS on the base of
-  run 15 and was not run on the ECO revision. No release commit or tag
-  exists.
+- Release 1.0: `signoff run --release` gave SIGNOFF PASS on the base of run
+  16 and was not run on the ECO revision. No release commit or tag exists.
+- The kit's extra DRC rules ran on run 15's base GDS (no marker) and not on
+  run 16's.
 
 ## Runs
 
 The run table and a record of every run that decided something are in
-[runs/index.rst](runs/index.rst). The base was closed by a closure stage on
-the routed database (`make closure`): the ECO script's repair with the base
-constraints, on sign-off's extraction, in two rounds (run 12 and 13
-records). The interpolator's port-register subtree is in the run 15
-record. The ECO revision's rounds are in the ECO records e01 to e05.
+[runs/index.rst](runs/index.rst), run 16 in runs/r16_release.rst. The base
+was closed by a closure stage on the routed database (`make closure`): the
+ECO script's repair with the base constraints, on sign-off's extraction,
+in two rounds (run 12 and 13 records). The interpolator's port-register
+subtree is in the run 15 record. The ECO revision's rounds are in the ECO
+records e01 to e07, run 16's in e07.
 
 ## Hand-off
 
