@@ -361,9 +361,11 @@ chip times the block's inputs and clock pins with its own drivers. Clock
 source latency is set to zero when a model is written, and the insertion
 delay inside the block is part of every clocked arc.
 
-``make signoff`` of run 16 writes the views of both revisions after the
-ECO revision. The obstruction of section 8 was read from an abstract
-written the same way from the base database of run 16. The views of the
+``make signoff`` of run 16 wrote the views of both revisions, and their
+comparison found the pin order files and the abstracts alike (285 pins in
+the pin order file, 287 in the abstract, 2330 x 1552 um). The obstruction
+of section 8 was read from an abstract written the same way from the base
+database of run 16. The views of the
 ECO revision of run 16 belong to a revision that failed sign-off (section
 10) and are for planning only.
 

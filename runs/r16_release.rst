@@ -55,10 +55,16 @@ hold delay cells, now met by 0.102 ns. The base run inside `make signoff`
 passed its record check against run 15's record, since every recorded
 figure lay within the check's tolerance (slack within 2% of the period). `signoff run signoff/bvt.toml --record` on the same
 database then wrote run 16's figures into runs/signoff.csv (SIGNOFF PASS,
-30 checks), and `--release` on it gave SIGNOFF PASS with 31 checks. The project's
-utilization and clock checks, run on the closed database from a checkout
-of the same commit, passed. The scan shift test, the four-state check and
-the views of run 16 had not finished when this record was written.
+30 checks), and `--release` on it gave SIGNOFF PASS with 31 checks. The project's own
+checks inside `make signoff` passed on the base: four-state reset check
+(1,153 core and 1,139 fabric cycles), scan shift test (9 chains, 570 to
+571 and 227), floorplan, macro drivers, utilization and clocks. On the ECO
+revision the scan shift test and the frozen-macro check passed and the
+clock check failed (ECO record e07). `make views` wrote the views of both
+revisions, and their comparison found the pin order files alike (285
+pins) and the abstracts equal in size (2330 by 1552 um) and pins (287).
+`make signoff` ended with exit status 2, listing the ECO sign-off and the
+ECO clock check as failed.
 
 The ECO revision of run 16 failed sign-off at its limits (28 checks passed;
 transition, capacitance, clock pin slew and setup failed, the record

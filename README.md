@@ -52,7 +52,7 @@ change records, documents and the pending list only.
 | Bench (10 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines, 99.2% branches | same | same RTL |
 | Mutants caught, all and control | 70% each | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
 | Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged, macros in place |
-| Scan shift test, four-state reset check (own) | pass | not finished when this was written (run 15: pass, 9 chains of 570 to 571 and 227) | pass | not finished when this was written |
+| Scan shift test, four-state reset check (own) | pass | pass, 9 chains (570 to 571, and 227); four-state pass | pass | scan pass, 9 chains; frozen macros pass |
 
 The specification planned about 30,000 instances. The closed base of run
 16 holds 34,854 placed cells (taps, clock tree, repair and hold buffers
@@ -65,11 +65,13 @@ The base revision gives SIGNOFF PASS in run 16. The sign-off run inside
 `make signoff` passed 31 checks, the record against run 15's included.
 `signoff run signoff/bvt.toml --record` on the same database wrote run
 16's figures into runs/signoff.csv (30 checks), and `--release` on it then
-passed 31. The project's utilization and clock checks pass on the closed
-base: utilization 57.24% with 5.24% hold buffers, port-register spreads of
-57 to 75 ps and macro clocks within 61 ps of their captures. The scan shift
-test, the four-state check and the other own checks of run 16 had not
-finished when these figures were written.
+passed 31. Every own check of run 16 passes on the closed base: floorplan,
+macro drivers, utilization (57.24%, 5.24% hold buffers), clocks
+(port-register spreads of 57 to 75 ps, macro clocks within 61 ps of their
+captures), the scan shift test of all nine chains and the four-state reset
+check. Run 16 wrote the views of both revisions, and `make views-compare`
+found the pin order files alike (285 pins) and the abstracts equal in size
+and pins (287).
 
 The ECO revision is **not signed off**. Run 16's ECO failed sign-off at
 its limits (ECO record e07). Its third round resized one read register of
