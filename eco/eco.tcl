@@ -222,7 +222,86 @@ global_route -start_incremental
 # repair had estimated at three times the RC evidently kept that estimate
 # through the hold repair (ECO record e06).
 set last_eco_round [expr {$round == 3 && ![info exists ::env(ECO_SDC)]}]
+
+# In run 16's ECO the third round upsized a scan flip-flop whose output net
+# was over the limit, and legalization, with every unchanged cell locked,
+# found room for the larger cell only 325 um away; its nets then missed the
+# transition, capacitance and clock slew limits at sign-off (ECO record e07).
+# No round follows the last one to mend such a move, so the last round
+# leaves every flip-flop at its size and buffers its nets instead.
+if {$last_eco_round} {
+  set_dont_use [get_lib_cells {sg13g2_*df*}]
+}
 repair_step repair_design -slew_margin 20 -cap_margin 20
+
+# A net that the extraction shows over the limit is re-estimated from
+# placement when the repair changes it, and that estimate can show it met
+# while it is not (req_addr[29] of run 16's ECO: 240 fF of routed wire, kept
+# at 0.84 ns). The last round puts a strong buffer next to the driver of
+# each net still over the limit, so that the routed wire hangs on the buffer.
+set driver_buffers 0
+proc buffer_slow_nets {when} {
+  global block reports driver_buffers
+  set report $reports/eco_${when}_slow_nets.rpt
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  set expected [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {[llength $pins] != $expected} {
+    utl::warn FLW 977 "$when: [llength $pins] pins read from the report, $expected over a limit"
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set done [dict create]
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    if {$pin eq ""} {
+      utl::warn FLW 978 "$when: pin $name not found"
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set net [sta::sta_to_db_net $net]
+    if {[dict exists $done [$net getName]] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set done [$net getName] 1
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    incr driver_buffers
+    set buffer [odb::dbInst_create $block $master eco_driver_buffer_$driver_buffers]
+    set input [odb::dbNet_create $block eco_driver_net_$driver_buffers]
+    $driver disconnect
+    $driver connect $input
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $net
+    lassign [$driver getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 979 "$when: [$net getName] buffered at its driver [$driver getName]"
+  }
+}
+if {$last_eco_round} {
+  buffer_slow_nets first
+}
 
 # Setup then hold. The hold margin covers the same estimate. In run 15's ECO
 # the third round left no endpoint under 0.02 ns on that estimate, and
@@ -234,7 +313,15 @@ if {$last_eco_round} {
   set hold_margin 0.02
 }
 repair_step repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
-repair_step repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+# The last round keeps 0.05 ns of setup slack through the hold repair: its
+# 0.06 ns hold margin left a macro enable path 0.027 ns short of setup at
+# sign-off in run 16's ECO (ECO record e07).
+if {$last_eco_round} {
+  set hold_args [list -hold_margin $hold_margin -setup_margin 0.05]
+} else {
+  set hold_args [list -hold_margin $hold_margin]
+}
+repair_step repair_timing -hold {*}$hold_args -skip_buffer_removal
 
 # This pass can stop with RSZ-0074 where the incremental router holds an
 # incomplete route of an untouched net. The round then goes on without it,
@@ -246,7 +333,8 @@ if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
 # That transition repair can resize or buffer a path after its hold repair,
 # and no round follows the last one, so it repairs hold once more.
 if {$last_eco_round} {
-  repair_step repair_timing -hold -hold_margin $hold_margin -skip_buffer_removal
+  repair_step repair_timing -hold {*}$hold_args -skip_buffer_removal
+  buffer_slow_nets last
 }
 
 report_state repaired
@@ -267,7 +355,45 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set unlocked [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set unlocked [$inst getName] [$inst getLocation]
+  }
+}
 detailed_placement
+
+# A resized cell that legalization took more than 20 um from its place goes
+# back to its size and place in the last round, and the others are legalized
+# again around it; a new cell taken that far is reported.
+if {$last_eco_round} {
+  set limit [expr {20 * [$block getDbUnitsPerMicron]}]
+  set reverted 0
+  dict for {name location} $unlocked {
+    set inst [$block findInst $name]
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    set moved_um [expr {$distance / double([$block getDbUnitsPerMicron])}]
+    if {[dict exists $cells_before $name]} {
+      lassign [dict get $cells_before $name] original master
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setLocation {*}$original
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+      incr reverted
+      utl::warn FLW 980 [format "%s moved %.1f um by legalization, back to %s at its place" $name $moved_um $master]
+    } else {
+      utl::warn FLW 981 [format "new cell %s moved %.1f um by legalization" $name $moved_um]
+    }
+  }
+  if {$reverted > 0} {
+    detailed_placement
+  }
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
