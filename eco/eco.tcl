@@ -257,8 +257,8 @@ proc buffer_slow_nets {when} {
   if {[llength $pins] != $expected} {
     utl::warn FLW 977 "$when: [llength $pins] pins read from the report, $expected over a limit"
   }
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
-  set done [dict create]
+  # the nets first, since a buffer moves the driver's pin to a new net
+  set nets [dict create]
   foreach name $pins {
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
@@ -273,10 +273,12 @@ proc buffer_slow_nets {when} {
       continue
     }
     set net [sta::sta_to_db_net $net]
-    if {[dict exists $done [$net getName]] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} {
-      continue
+    if {![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
     }
-    dict set done [$net getName] 1
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  foreach net [dict values $nets] {
     set driver NULL
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
