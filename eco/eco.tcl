@@ -475,6 +475,18 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 974 "[dict size $touched] nets routed again"
 
+# The repair is over, so the kept cells and nets are released before the
+# antenna repair, which adds diodes to signal nets: in run 17 it stopped
+# with ODB-0373 on a kept scan-enable net of three clock gates (net15896)
+# in the base's first closure round. A diode changes no cell of the clock
+# tree and no logic.
+foreach inst $frozen_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $frozen_nets {
+  $net setDoNotTouch 0
+}
+
 global_route -end_incremental
 set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
@@ -489,12 +501,6 @@ check_antennas -report_file $reports/eco_antennas.rpt
 # Fill and write
 # ----------------------------------------------------------------------------
 
-foreach inst $frozen_cells {
-  $inst setDoNotTouch 0
-}
-foreach net $frozen_nets {
-  $net setDoNotTouch 0
-}
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
 global_connect
