@@ -18,14 +18,14 @@ interpolator on the east edge, and the memory fabric, clocks, resets and
 scan on the south edge. The ports and protocols are given in the interface
 specification, and the function in the specification.
 
-Unless stated otherwise, the figures below come from run 16, the release
-run, built by ``make signoff`` from a clean checkout of commit 747219a. They
-were measured on the base revision, which is the database of the closure
-stage (flow variant ``closed``), and on sign-off's extraction of it, one
-corner per timing session. Figures quoted from sign-off come from the
-sign-off run of that database inside ``make signoff``, which gave SIGNOFF
-PASS with 31 checks passed, the record check included. The open items stand
-in the pending sign-off list.
+Unless stated otherwise, the figures below come from run 17, the release
+run, made from the files of commit cf38196 (its history is given in the run
+record "Run 17: release run of both revisions"). They were measured on the
+base revision, which is the database of the closure stage (flow variant
+``closed``), and on sign-off's extraction of it, one corner per timing
+session. Figures quoted from sign-off come from the sign-off run of the base
+inside ``make signoff``. The sign-off verdicts are given in the README, and
+the open items stand in the pending sign-off list.
 
 2 Outline and pins
 ==================
@@ -44,9 +44,9 @@ core      (20.16, 18.9) to (2309.76, 1530.9)    2289.6 x 1512
 ========= ===================================== ==================
 
 The die area is 3.616 mm2 and the core area 3.462 mm2. The outline was fixed
-at RTL freeze and is the same in both revisions. In run 16 the core holds
-the 14 macros and 34,854 placed standard cells (fill not counted), with
-0.634 mm2 of standard-cell area and a utilization of 57.2% (sign-off).
+at RTL freeze and is the same in both revisions. In run 17 the core holds
+the 14 macros and 34,883 placed standard cells (fill not counted), with
+0.634 mm2 of standard-cell area and a utilization of 57.26% (sign-off).
 
 2.2 Pin edges
 -------------
@@ -55,7 +55,7 @@ Every signal pin is a rectangle that touches the die edge. Pins on the south
 edge are on Metal2 and measure 0.2 x 0.72 um, and pins on the west and east
 edges are on Metal3 and measure 0.72 x 0.2 um. Each pin is centred on a
 routing track of its layer (0.48 um on Metal2, 0.42 um on Metal3). The port
-groups are placed as follows in run 16.
+groups are placed as follows in run 17.
 
 ============== ===== ====== ===== ====================== ===================
 Group          Edge  Layer  Pins  Span along edge (um)   Pin pitch (um)
@@ -104,7 +104,7 @@ port.
 ----------------------------
 
 The insertion delay is the arrival of the clock edge at the sinks, measured
-from the clock pin of the block on the run 16 database. The table gives the
+from the clock pin of the block on the run 17 database. The table gives the
 figures for an ideal edge at the pin, without the 5% on-chip variation
 derate of the constraints, at each corner in a session of its own with
 sign-off's extraction of that corner.
@@ -112,19 +112,19 @@ sign-off's extraction of that corner.
 ======== ======= ==================== ==================== ====================
 Clock    Corner  Mean at flip-flops   Flip-flops, min/max  Macro pins, min/max
 ======== ======= ==================== ==================== ====================
-clk_core slow    1.913 ns             1.560 / 2.492 ns     1.101 / 2.498 ns
-clk_core typical 1.262 ns             1.053 / 1.683 ns     0.757 / 1.686 ns
-clk_core fast    0.895 ns             0.750 / 1.219 ns     0.559 / 1.222 ns
-clk_fab  slow    0.816 ns             0.780 / 0.863 ns     0.850 / 0.868 ns
-clk_fab  typical 0.531 ns             0.507 / 0.558 ns     0.556 / 0.570 ns
+clk_core slow    1.915 ns             1.561 / 2.507 ns     1.102 / 2.515 ns
+clk_core typical 1.262 ns             1.053 / 1.694 ns     0.757 / 1.698 ns
+clk_core fast    0.895 ns             0.748 / 1.228 ns     0.558 / 1.231 ns
+clk_fab  slow    0.816 ns             0.780 / 0.863 ns     0.851 / 0.869 ns
+clk_fab  typical 0.531 ns             0.508 / 0.558 ns     0.557 / 0.570 ns
 clk_fab  fast    0.374 ns             0.356 / 0.393 ns     0.396 / 0.405 ns
 ======== ======= ==================== ==================== ====================
 
 The earliest clk_core macro clock pins are the write clocks (B_CLK) of the
 four background memories, which sit six or seven stages from the pin
 against 14 to 16 for the other 22. Sign-off drives the clock pins from
-sg13g2_buf_2, which puts the mean arrival of clk_core at 2.375, 1.515 and
-1.029 ns, and that of clk_fab at 1.149, 0.723 and 0.482 ns, at the slow,
+sg13g2_buf_2, which puts the mean arrival of clk_core at 2.368, 1.511 and
+1.027 ns, and that of clk_fab at 1.151, 0.724 and 0.483 ns, at the slow,
 typical and fast corners. The chip clock tree should treat each clock pin as
 one sink with the mean insertion delay above plus the delay of its own last
 driver.
@@ -133,24 +133,24 @@ The skew inside the block is closed by the block, and the chip needs to
 plan only for the port registers. The port budgets of section 6 are counted
 from the mean arrival at the registers, so the chip should balance its own
 clock at the far registers to that mean. The clock arrives at every port
-register within the distance listed below of that mean (sign-off of run 16).
+register within the distance listed below of that mean (sign-off of run 17).
 
 ======== ============== ======== ======== ========
 Clock    Port registers Slow     Typical  Fast
 ======== ============== ======== ======== ========
-clk_core 226            0.342 ns 0.233 ns 0.193 ns
+clk_core 226            0.337 ns 0.251 ns 0.208 ns
 clk_fab  134            0.047 ns 0.027 ns 0.019 ns
 ======== ============== ======== ======== ========
 
-The project's own clock check of run 16 compares the port registers of each
+The project's own clock check of run 17 compares the port registers of each
 interface among themselves, at the slow corner with the derate of the
 constraints. The 121 port registers of the interpolator spread over
-0.057 ns, the 44 of the estimator over 0.066 ns and the 132 of the fabric
+0.057 ns, the 44 of the estimator over 0.065 ns and the 132 of the fabric
 over 0.075 ns, within the check's limits of 0.148 ns on clk_core and
 0.150 ns on clk_fab. The block was timed against the budgets of section 6
 with these spreads included.
 
-The clk_core flip-flops as a whole spread over 0.933 ns at the slow corner
+The clk_core flip-flops as a whole spread over 0.947 ns at the slow corner
 (sign-off). The gated neighbour registers of the lookup's third stage are
 the earliest, and the read registers of the background memories of banks 2
 and 3 are the latest, together with the read clocks of those macros. That
@@ -199,8 +199,8 @@ therefore held off by me_ready or fab_rd_ready until the block is ready.
 ---------------
 
 Every flip-flop is on one of nine scan chains, stitched by location after
-placement. No chain mixes the two clocks. The chains of run 16 are listed
-below.
+placement. No chain mixes the two clocks. The chains of run 17 are listed
+below, from its scan shift test on both revisions.
 
 ====== ========== ========= ============= ==============
 Chain  Clock      Length    Input port    Output port
@@ -228,8 +228,8 @@ are sg13g2_slgcp_1 with their scan enable on scan_en.
 
 In shift mode both clocks run at 25 MHz (40 ns). The scan ports carry an
 external delay of 40% of the period (16 ns) on each side, with the driver
-and load of section 6. Run 16 met shift-mode setup with 3.702 ns (slow
-corner) and hold with 0.008 ns (slow corner) in sign-off. The macros are not
+and load of section 6. Run 17 met shift-mode setup with 3.714 ns (slow
+corner) and hold with 0.007 ns (slow corner) in sign-off. The macros are not
 scanned, and their BIST ports are tied inactive inside the block.
 
 6 Port budgets
@@ -264,7 +264,7 @@ in sign-off.
 ---------------
 
 VDD and VSS are vertical TopMetal1 stripes, which are the block's supply
-pins. The stripes of run 16 are listed below.
+pins. The stripes of run 17 are listed below.
 
 ===== ========= ====== ======== ===== ======================== =========================
 Net   Layer     Width  Pitch    Count West edges of stripes    Extent
@@ -283,21 +283,21 @@ layer. VDDARRAY! of the macros is joined to VDD inside the block.
 
 The limit is 3% of the supply on each rail, 36 mV at the typical 1.2 V
 corner, and it covers the block and the chip's grid together, because their
-drops add. The block's own drop was measured by the sign-off run of run 16
+drops add. The block's own drop was measured by the sign-off run of run 17
 with ideal supplies at the TopMetal1 pins (30 VDD and 31 VSS stripes), on
-the workload run at the typical corner (80.4 mW). It is listed below with
+the workload run at the typical corner (80.5 mW). It is listed below with
 the share left for the chip, rounded down. The figures rest on the typical
 corner alone and are an estimate.
 
 ===== ==================== ========================
-Rail  Block drop (run 16)  Left for the chip's grid
+Rail  Block drop (run 17)  Left for the chip's grid
 ===== ==================== ========================
-VDD   0.185% (2.22 mV)     2.81% (33.7 mV)
-VSS   0.152% (1.83 mV)     2.84% (34.1 mV)
+VDD   0.180% (2.16 mV)     2.81% (33.8 mV)
+VSS   0.151% (1.81 mV)     2.84% (34.1 mV)
 ===== ==================== ========================
 
 The largest drops lie at (2026.8, 1035.2) um on VDD and (1026.2, 895.6) um
-on VSS. The chip's grid may therefore drop up to 33.7 mV on VDD and
+on VSS. The chip's grid may therefore drop up to 33.8 mV on VDD and
 34.1 mV on VSS between its supply and the block's TopMetal1 pins.
 
 8 Layers and keep-outs
@@ -306,16 +306,16 @@ on VSS. The chip's grid may therefore drop up to 33.7 mV on VDD and
 The block routes its signals on Metal2 to Metal5. Metal1 carries the cell
 rails, and Metal5 also carries the supply stripes over the macros.
 TopMetal1 is used only by the supply stripes of section 7.1, and TopMetal2
-holds no shape of the block. The routed signal wire of run 16, as sign-off
+holds no shape of the block. The routed signal wire of run 17, as sign-off
 counted it, is listed below by layer.
 
 ========== ==============
 Layer      Signal wire
 ========== ==============
-Metal2     480 mm
+Metal2     479 mm
 Metal3     784 mm
-Metal4     395 mm
-Metal5     467 mm
+Metal4     396 mm
+Metal5     469 mm
 TopMetal1  none
 TopMetal2  none
 ========== ==============
@@ -361,13 +361,11 @@ chip times the block's inputs and clock pins with its own drivers. Clock
 source latency is set to zero when a model is written, and the insertion
 delay inside the block is part of every clocked arc.
 
-``make signoff`` of run 16 wrote the views of both revisions, and their
+``make signoff`` of run 17 wrote the views of both revisions, and their
 comparison found the pin order files and the abstracts alike (285 pins in
-the pin order file, 287 in the abstract, 2330 x 1552 um). The obstruction
-of section 8 was read from an abstract written the same way from the base
-database of run 16. The views of the
-ECO revision of run 16 belong to a revision that failed sign-off (section
-10) and are for planning only.
+the pin order file, 287 in the abstract, 2330 x 1552 um). The pins of
+section 2.2 and the obstruction of section 8 were read from a pin order
+file and an abstract written the same way from the base database of run 17.
 
 9.2 Use by mode and corner
 --------------------------
@@ -412,10 +410,24 @@ differ in the netlist, GDS, SPEF and Liberty views, and the chip must load
 the set of the revision that it builds. The view names and the choice of
 views in section 9 are the same for both.
 
-The ECO revision of run 16 is not signed off. Its last repair round
-resized one read register of scatter bank 1 and moved it 325 um from its
-SRAM, so that register's clock, scan and data nets broke the 0.8 ns
-transition limit (worst 1.637 ns), the capacitance limit of the SRAM's
-data output (209.7 fF) and the clock pin slew limit (168.8 ps). Setup
-missed by 0.027 ns on one endpoint. The chip should plan with the base
-revision's views until a signed-off ECO revision replaces them.
+The ECO revision of run 17 added 476 cells and moved 176 (1.84% of the
+placed cells) and resized 333. Its timing at its own limits is listed below
+(sign-off of run 17), beside the base at the base limits.
+
+=========================== ======================== ========================
+Item                        Base                     ECO
+=========================== ======================== ========================
+Setup WNS, slow             +0.048 ns                +0.061 ns
+Hold WNS, slow / typ / fast +0.007 / +0.087 /        +0.161 / +0.095 /
+                            +0.013 ns                +0.049 ns
+Worst transition            under 1.2 ns             0.773 ns
+Clock pin slew, typical     57.2 ps                  52.6 ps
+Port skew, clk_core, slow   0.337 ns                 0.342 ns
+Mean clock arrival, slow    2.368 ns clk_core,       2.342 ns clk_core,
+(sg13g2_buf_2 at the pin)   1.151 ns clk_fab         1.155 ns clk_fab
+Power, workload             80.5 mW                  80.8 mW
+=========================== ======================== ========================
+
+The insertion delays of section 3.2 were measured on the base. With the
+clock tree unchanged, sign-off puts the mean clk_core arrival at the slow
+corner 26 ps earlier in the ECO revision than in the base.

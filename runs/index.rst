@@ -31,6 +31,7 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 14   4e67ce9  closed, ECO      +0.656              0             +0.021   0        none  0.632 mm2, 57.2%
 15   dc2e7bc  closed, ECO      +0.023              0             +0.007   0        none  0.634 mm2, 57.2%
 16   747219a  closed, ECO      +0.102              0             +0.008   0        none  0.634 mm2, 57.2%
+17   cf38196  closed, ECO      +0.048              0             +0.007   0        none  0.634 mm2, 57.3%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
@@ -48,14 +49,21 @@ added the interpolator's port-register subtree. Run 16 changed only the
 ECO script's third round; its base repeated run 15's up to the clock tree
 and differs from detailed routing on. Run 16's base SIGNOFF PASS is
 recorded in runs/signoff.csv, and its ECO revision failed sign-off (ECO
-record e07). The table gives the base's figures.
+record e07). Run 17 is the release run: `make signoff` in a clean checkout
+with an empty build folder, resumed once within that folder, with all
+results made from the files of cf38196 (run record r17). It changed the
+ECO script's last round (ECO records e08 and e09) and the release of kept
+nets before routing; both revisions give SIGNOFF PASS with `--release`,
+and runs/signoff.csv holds run 17's figures of both. The table gives the
+base's figures.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,
 r03_global_route.rst, r04_first_signoff.rst, r05_macro_clocks.rst,
 r06_post_route_repair.rst, r07_side_halo.rst, r08_final.rst,
 r09_hold_after_slew.rst, r10_changed_rtl.rst, r11_flow_fixes.rst,
 r12_gated_macro_clocks.rst, r13_release.rst, r14_gates_free.rst,
-r15_port_clocks.rst, r16_release.rst. The ECO revision's runs are in
+r15_port_clocks.rst, r16_release.rst, r17_release.rst. The ECO
+revision's runs are in
 e01_eco_measure.rst, e02_eco_rounds.rst, e03_release_eco.rst,
-e04_gates_free.rst, e05_last_round.rst, e06_hold_margin.rst and
-e07_release_eco.rst.
+e04_gates_free.rst, e05_last_round.rst, e06_hold_margin.rst,
+e07_release_eco.rst, e08_last_round_guards.rst and e09_release_eco.rst.

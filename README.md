@@ -16,101 +16,109 @@ maximum transition, with the clock tree, macros, pins and outline frozen.
 
 ![Layout of the closed base revision: macros hatched, registers coloured by unit](runs/layout.png)
 
-The picture is drawn from the closed base database of run 16 by
+The picture is drawn from the closed base database of run 17 by
 scripts/layout_picture.py (`make picture`).
 
 ## Targets and results
 
-Every figure below comes from run 16, `make signoff` from a clean checkout
-of commit 747219a, which built the base, its closure stage and the ECO
-revision, ran both sign-off configurations, the project's own checks and
-the views. The base column is timed at the base limits and the ECO column
-at the ECO limits. The base's sign-off figures are those recorded in
-runs/signoff.csv from run 16's closed database. The commits after 747219a
-change records, documents and the pending list only.
+Every figure below comes from run 17, `make signoff` in a clean checkout
+with an empty build folder, which built the base, its closure stage and
+the ECO revision, ran both sign-off configurations, the project's own
+checks and the views. Its results were all made from the files of commit
+cf38196; the run began at e6ca6d3 and was resumed at cf38196 after the
+closure stage stopped on an antenna repair, as runs/r17_release.rst
+describes. The base column is timed at the base limits and the ECO column
+at the ECO limits. The sign-off figures of both revisions are those that
+`signoff run --record` wrote into runs/signoff.csv from run 17's
+databases, and the verdicts are those of `signoff run --release` on them.
+Release 1.0 is the commit tagged v1.0, which adds that record
+and these documents to cf38196; the commits after it change documents
+only.
 
-| Target | Base limit | Base, run 16 | ECO limit | ECO revision, run 16 |
+| Target | Base limit | Base, run 17 | ECO limit | ECO revision, run 17 |
 |---|---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | **SIGNOFF PASS** (`--release`: 31 checks) | SIGNOFF PASS | **SIGNOFF FAIL** (inside `make signoff`: electrical, clocks and slack fail, the record is open) |
-| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.102 ns | WNS >= 0 | **-0.027 ns** (1 endpoint, func) |
-| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.008 / +0.086 / +0.016 ns | WNS >= 0 at 60 ps | +0.172 / +0.102 / +0.053 ns |
-| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over; worst 1.082 ns | 0.8 ns, SRAM inputs 0.595 ns | **26 pins over at slow, worst 1.637 ns; 15 at typical** |
-| Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | **1 pin over, 209.7 fF at an SRAM data output** |
-| Clock pin slew, typical corner | 150 ps | 52.7 ps | 150 ps | **168.8 ps** (1 pin) |
-| Port skew from the mean (sign-off) | 0.5 ns | 0.342 ns clk_core, 0.047 ns clk_fab | 0.5 ns | 0.345 ns clk_core |
-| Port-register spread (own check) | 2% of the period | interpolator 57 ps, estimator 66 ps, fabric 75 ps | same | interpolator 57 ps, estimator 75 ps, fabric 75 ps |
-| Macro clock pin to its capture flip-flops (own check) | 100 ps | 17 to 61 ps | same | **16 to 103 ps; 103 ps at scatter bank 1 candidate 0 (fail)** |
-| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 1.93% (515 added, 169 moved, 330 resized) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | **SIGNOFF PASS** (`--release`: 31 checks) | SIGNOFF PASS | **SIGNOFF PASS** (`--release`: 32 checks) |
+| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.048 ns | WNS >= 0 | +0.061 ns |
+| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.007 / +0.087 / +0.013 ns | WNS >= 0 at 60 ps | +0.161 / +0.095 / +0.049 ns |
+| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over | 0.8 ns, SRAM inputs 0.595 ns | 0 pins over; worst 0.773 ns |
+| Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | 0 pins over |
+| Clock pin slew, typical corner | 150 ps | 57.2 ps | 150 ps | 52.6 ps |
+| Port skew from the mean (sign-off) | 0.5 ns | 0.337 ns clk_core, 0.047 ns clk_fab | 0.5 ns | 0.342 ns clk_core, 0.047 ns clk_fab |
+| Port-register spread (own check) | 2% of the period | interpolator 57 ps, estimator 65 ps, fabric 75 ps | same | interpolator 58 ps, estimator 85 ps, fabric 75 ps |
+| Macro clock pin to its capture flip-flops (own check) | 100 ps | 17 to 63 ps | same | 15 to 63 ps |
+| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 1.84% (476 added, 176 moved, 333 resized) |
 | Throughput, lookups, lookup latency | 2 cycles a block, 1 a cycle, 6 cycles | 2, 1, 6 | same | same RTL |
 | Die area | 3,616,160 um2 | 2330 x 1552 um | frozen | same outline (frozen check) |
-| Utilization, cells and macros over the core (own check) | 56% (53 to 59) | 57.24% | not a target | not measured |
-| Hold buffers, share of cell area (own check) | under 10% | 5.24% (2,037 cells) | not a target | not measured |
-| Static IR drop, each rail | 3% (36 mV) | VDD 0.185% (2.22 mV), VSS 0.152% (1.83 mV) | 3% | VDD 0.178% (2.13 mV) |
-| Power, workload, typical corner | not a limit | 80.4 mW (clock 30.0, macros 22.3) | not a limit | 80.8 mW |
+| Utilization, cells and macros over the core (own check) | 56% (53 to 59) | 57.26% | not a target | not measured |
+| Hold buffers, share of cell area (own check) | under 10% | 5.31% (2,064 cells) | not a target | not measured |
+| Static IR drop, each rail | 3% (36 mV) | VDD 0.180% (2.16 mV), VSS 0.151% (1.81 mV) | 3% | VDD 0.181% (2.17 mV), VSS 0.139% (1.67 mV) |
+| Power, workload, typical corner | not a limit | 80.5 mW (clock 30.0, macros 22.3) | not a limit | 80.8 mW |
 | DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
-| DRC, the kit's extra rules | clean | no marker on run 15's base GDS (`make drc-extra-rules`, 5,906 s); not run on run 16's | not run | not run |
+| DRC, the kit's extra rules | clean | no marker on run 15's base GDS (`make drc-extra-rules`, 5,906 s); not completed on run 17's | not run | not run |
 | Bench (10 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines, 99.2% branches | same | same RTL |
 | Mutants caught, all and control | 70% each | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
-| Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged, macros in place |
-| Scan shift test, four-state reset check (own) | pass | pass, 9 chains (570 to 571, and 227); four-state pass | pass | scan pass, 9 chains; frozen macros pass |
+| Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged, macros in place (own check) |
+| Scan shift test, four-state reset check (own) | pass | pass, 9 chains (570 to 571, and 227); four-state pass | pass | scan pass, 9 chains, same lengths |
 
 The specification planned about 30,000 instances. The closed base of run
-16 holds 34,854 placed cells (taps, clock tree, repair and hold buffers
+17 holds 34,883 placed cells (taps, clock tree, repair and hold buffers
 included) and 14 macros; synthesis gives 22,248 cells, 20,446 without
 buffers and ties.
 
 ## What is signed off
 
-The base revision gives SIGNOFF PASS in run 16. The sign-off run inside
-`make signoff` passed 31 checks, the record against run 15's included.
-`signoff run signoff/bvt.toml --record` on the same database wrote run
-16's figures into runs/signoff.csv (30 checks), and `--release` on it then
-passed 31. Every own check of run 16 passes on the closed base: floorplan,
-macro drivers, utilization (57.24%, 5.24% hold buffers), clocks
-(port-register spreads of 57 to 75 ps, macro clocks within 61 ps of their
-captures), the scan shift test of all nine chains and the four-state reset
-check. Run 16 wrote the views of both revisions, and `make views-compare`
-found the pin order files alike (285 pins) and the abstracts equal in size
-and pins (287).
+Both revisions are signed off in run 17. The base's sign-off inside
+`make signoff` passed 30 checks and failed only its record, which still
+held run 16's figures (the count of endpoints under a timing exception was
+4,968 against 4,970). `signoff run signoff/bvt.toml --record` on run 17's
+closed database then passed 30 checks and wrote its figures into
+runs/signoff.csv, and `--release` on it passed 31. The ECO revision's
+sign-off inside `make signoff` gave SIGNOFF OPEN, 31 checks passed with
+only its record open, so `make signoff` ended with exit status 2, naming
+only the base's sign-off. `signoff run signoff/bvt_eco.toml --record` passed
+31 checks and wrote the revision's figures, and `--release` gave
+SIGNOFF PASS with 32 checks. signoff/pending is empty.
 
-The ECO revision is **not signed off**. Run 16's ECO failed sign-off at
-its limits (ECO record e07). Its third round resized one read register of
-scatter bank 1 (rdata_a[14]) to sg13g2_sdfrbpq_2, and legalization moved
-it 325 um from its SRAM, so that register's clock, scan and data nets
-broke the transition, capacitance and clock-slew limits. Four more pins sit
-on one net whose route runs far longer than its pins' distance, which the
-transition repair leaves alone, and setup missed by 0.027 ns on one
-endpoint after the third round's hold repair to 0.06 ns. Release 1.0 has
-therefore not been made, and no v1.0 tag exists. Only the base revision of
-run 16 (commit 747219a) is signed off.
+Every own check of run 17 passed: floorplan, macro drivers, utilization
+(57.26%, 5.31% hold buffers), clocks on both revisions, the frozen-macro
+check, the scan shift test of all nine chains on both revisions and the
+four-state reset check. Run 17 wrote the views of both revisions, and
+`make views-compare` found the pin order files alike (285 pins) and the
+abstracts equal in size and pins (287).
+
+Release 1.0 is the commit tagged v1.0. It holds the files of cf38196,
+from which run 17 made every result, and the record of both revisions that
+the record runs wrote.
 
 Open items:
 
-- ECO revision, run 16: transition (26 pins at the slow corner, worst
-  1.637 ns), capacitance (1 pin, 209.7 fF), clock pin slew (168.8 ps) and
-  setup (-0.027 ns), each in signoff/pending with its cause (ECO record
-  e07). The third round must keep a resized cell at its place or leave
-  flip-flops unsized, reroute or buffer a net that stays over the limit on
-  the extraction, and keep the setup it spends on hold margin.
-- ECO revision, run 16: the own clock check fails at scatter bank 1
-  candidate 0, whose read clock is 103 ps from its captures against 100 ps,
-  because of the same displaced register.
-- ECO revision: no record in runs/signoff.csv, since it is written from the
-  first passing ECO sign-off run.
-- Release 1.0: `signoff run --release` gave SIGNOFF PASS on the base of run
-  16 and was not run on the ECO revision. No release commit or tag exists.
-- The kit's extra DRC rules ran on run 15's base GDS (no marker) and not on
-  run 16's.
+- The kit's extra DRC rules ran on run 15's base GDS (no marker,
+  `make drc-extra-rules`). Their run on run 17's base GDS was started and
+  stopped unfinished to give the machine to the ECO rounds, so run 17's
+  GDS has not been checked against them.
+- In the ECO's last round, legalization moves some new cells more than
+  20 um from where the repair put them (29 cells, up to 99 um, in run 17,
+  ECO record e09). The round reports them and corrects only
+  resized cells that move that far, so a repair buffer moved far can miss
+  what it was placed for; sign-off of the revision is what judges it.
+- The base's record check holds the count of endpoints under a timing
+  exception exactly, and that count was 4,970 in run 16 and 4,968 in run
+  17, whose bases differ from detailed routing on. A rebuild whose routing
+  differs can therefore fail the record until it is recorded again. The
+  cause of the difference was not looked into.
+- Detailed routing does not repeat from run to run (runs 15, 16 and 17),
+  so a rebuild gives a base and an ECO revision of their own, close to
+  but not equal to those recorded.
 
 ## Runs
 
 The run table and a record of every run that decided something are in
-[runs/index.rst](runs/index.rst), run 16 in runs/r16_release.rst. The base
+[runs/index.rst](runs/index.rst), run 17 in runs/r17_release.rst. The base
 was closed by a closure stage on the routed database (`make closure`): the
 ECO script's repair with the base constraints, on sign-off's extraction,
 in two rounds (run 12 and 13 records). The interpolator's port-register
 subtree is in the run 15 record. The ECO revision's rounds are in the ECO
-records e01 to e07, run 16's in e07.
+records e01 to e09, run 17's in e09 and the last round's guards in e08.
 
 ## Hand-off
 
