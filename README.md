@@ -31,7 +31,7 @@ describes. The base column is timed at the base limits and the ECO column
 at the ECO limits. The sign-off figures of both revisions are those that
 `signoff run --record` wrote into runs/signoff.csv from run 17's
 databases, and the verdicts are those of `signoff run --release` on them.
-Release 1.0 is the commit tagged v1.0, which adds that record
+Release 1.0 is commit d778123, tagged v1.0, which adds that record
 and these documents to cf38196; the commits after it change documents
 only.
 
@@ -86,7 +86,7 @@ four-state reset check. Run 17 wrote the views of both revisions, and
 `make views-compare` found the pin order files alike (285 pins) and the
 abstracts equal in size and pins (287).
 
-Release 1.0 is the commit tagged v1.0. It holds the files of cf38196,
+Release 1.0 is commit d778123, tagged v1.0. It holds the files of cf38196,
 from which run 17 made every result, and the record of both revisions that
 the record runs wrote.
 
