@@ -213,7 +213,8 @@ views-compare: $(addprefix $(REVISION_VIEWS)/,base/bvt.lef base/bvt_pins.csv eco
 
 views: views-base views-eco views-compare
 
-# one port moved along its edge must fail the comparison
+# one port moved along its edge must fail the comparison, and so must an
+# abstract that lost one pin's antenna areas
 views-compare-bad: $(addprefix $(REVISION_VIEWS)/,base/bvt.lef base/bvt_pins.csv)
 	mkdir -p $(CHECKS)/move_pin
 	FAULT_INPUT=$(ECO_RESULTS)/6_final.odb FAULT_OUTPUT=$(CHECKS)/move_pin.odb \
@@ -226,3 +227,10 @@ views-compare-bad: $(addprefix $(REVISION_VIEWS)/,base/bvt.lef base/bvt_pins.csv
 	cat $(CHECKS)/move_pin.log
 	grep -q '^FAIL  pin order: base .me_valid,' $(CHECKS)/move_pin.log
 	grep -q '^FAIL  abstract pin me_valid differs' $(CHECKS)/move_pin.log
+	mkdir -p $(CHECKS)/no_antenna
+	cp $(REVISION_VIEWS)/base/bvt_pins.csv $(CHECKS)/no_antenna/
+	awk '/^ *PIN me_valid$$/ { pin = 1 } /^ *END me_valid$$/ { pin = 0 } !(pin && /ANTENNA/)' \
+	  $(REVISION_VIEWS)/base/bvt.lef > $(CHECKS)/no_antenna/bvt.lef
+	! tclsh scripts/compare_views.tcl $(REVISION_VIEWS)/base $(CHECKS)/no_antenna > $(CHECKS)/no_antenna.log
+	cat $(CHECKS)/no_antenna.log
+	grep -q '^FAIL  antenna areas: 1 pins have them in one revision only: me_valid$$' $(CHECKS)/no_antenna.log

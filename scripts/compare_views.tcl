@@ -54,10 +54,13 @@ if {$differing > 0} {
 # Abstract size and pins
 # ----------------------------------------------------------------------------
 
-# SIZE, and each PIN block with its whitespace folded, by pin name
+# SIZE, each PIN block with its whitespace folded, by pin name, and each
+# pin's antenna lines apart: the ECO may resize a cell on a pin's net, which
+# changes the pin's antenna areas but not the pin.
 proc abstract {path} {
   set size ""
   set pins [dict create]
+  set antennas [dict create]
   set name ""
   foreach line [split [read_text $path] \n] {
     set line [string trim [regsub -all {\s+} $line " "]]
@@ -68,16 +71,18 @@ proc abstract {path} {
     } elseif {$name ne ""} {
       if {$line eq "END $name"} {
         set name ""
+      } elseif {[regexp {^ANTENNA} $line]} {
+        dict lappend antennas $name $line
       } else {
         dict lappend pins $name $line
       }
     }
   }
-  return [list $size $pins]
+  return [list $size $pins $antennas]
 }
 
-lassign [abstract $base_dir/bvt.lef] base_size base_lef_pins
-lassign [abstract $eco_dir/bvt.lef]  eco_size  eco_lef_pins
+lassign [abstract $base_dir/bvt.lef] base_size base_lef_pins base_antennas
+lassign [abstract $eco_dir/bvt.lef]  eco_size  eco_lef_pins  eco_antennas
 if {$base_size eq "" || $base_size ne $eco_size} {
   puts "FAIL  abstract size: base '$base_size', eco '$eco_size'"
   incr failures
@@ -103,6 +108,36 @@ if {[dict size $base_lef_pins] == 0} {
   incr failures
 } else {
   puts "PASS  abstract pins: [dict size $base_lef_pins] alike"
+}
+
+# ----------------------------------------------------------------------------
+# Antenna areas
+# ----------------------------------------------------------------------------
+
+# Both abstracts must give antenna areas, on the same pins; the areas
+# themselves may differ where the ECO resized a cell.
+set base_antenna_pins [lsort [dict keys $base_antennas]]
+set eco_antenna_pins  [lsort [dict keys $eco_antennas]]
+if {[llength $base_antenna_pins] == 0 || [llength $eco_antenna_pins] == 0} {
+  puts "FAIL  antenna areas: base gives them on [llength $base_antenna_pins] pins, eco on [llength $eco_antenna_pins]"
+  incr failures
+} elseif {$base_antenna_pins ne $eco_antenna_pins} {
+  set only {}
+  foreach name [lsort -unique [concat $base_antenna_pins $eco_antenna_pins]] {
+    if {[lsearch -exact $base_antenna_pins $name] < 0 || [lsearch -exact $eco_antenna_pins $name] < 0} {
+      lappend only $name
+    }
+  }
+  puts "FAIL  antenna areas: [llength $only] pins have them in one revision only: [lrange $only 0 9]"
+  incr failures
+} else {
+  set changed 0
+  foreach name $base_antenna_pins {
+    if {[dict get $base_antennas $name] ne [dict get $eco_antennas $name]} {
+      incr changed
+    }
+  }
+  puts "PASS  antenna areas: on the same [llength $base_antenna_pins] pins, with other values on $changed"
 }
 
 exit [expr {$failures > 0}]
