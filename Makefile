@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 
-.PHONY: drc-extra-rules synth synth-cells floorplan place cts route final \
+.PHONY: drc-extra-rules antenna-strict synth synth-cells floorplan place cts route final \
         check-floorplan check-floorplan-bad ci-flow ci clean-flow \
         bench mutants xcheck early signoff scan-sim scan-sim-bad picture
 
@@ -217,6 +217,34 @@ drc-extra-rules:
 	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/bvt.toml > $(EXTRA_RULES_CONFIG)
 	grep -q '^extra_rules = true$$' $(EXTRA_RULES_CONFIG)
 	signoff run $(EXTRA_RULES_CONFIG) --only drc -D flow=$(FLOW_BUILD) -j 4 --out build/so_drc_extra
+
+# A stricter copy of the kit's antenna deck, on both revisions' GDS. The
+# kit's deck counts a gate as protected when any diffusion reaches its net,
+# even through a metal above the one it judges; the copy, made here from the
+# kit's deck by sed and never committed, counts only antenna diodes. It
+# takes about 15 minutes a revision. The report lists each gate over the
+# ratio; it judges nothing, and the run record gives the figures.
+ANTENNA_DECKS  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_STRICT = $(CURDIR)/build/antenna_strict
+
+antenna-strict:
+	mkdir -p $(ANTENNA_STRICT)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/' \
+	    -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	    $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT)/strict.drc
+	grep -q "put('has_diode', 0)" $(ANTENNA_STRICT)/strict.drc
+	grep -q '"d" => diode, var =>' $(ANTENNA_STRICT)/strict.drc
+	grep -q 'area(d) > 0.16 ? 0 : area(' $(ANTENNA_STRICT)/strict.drc
+	grep -q "^script_dir = '$(ANTENNA_DECKS)'$$" $(ANTENNA_STRICT)/strict.drc
+	rm -f $(ANTENNA_STRICT)/base.lyrdb $(ANTENNA_STRICT)/eco.lyrdb
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(CLOSED)/6_final.gds -rd topcell=bvt \
+	  -rd report=$(ANTENNA_STRICT)/base.lyrdb > $(ANTENNA_STRICT)/base.log 2>&1
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(ECO_RESULTS)/6_final.gds -rd topcell=bvt \
+	  -rd report=$(ANTENNA_STRICT)/eco.lyrdb > $(ANTENNA_STRICT)/eco.log 2>&1
+	python3 scripts/report_antenna_strict.py $(ANTENNA_STRICT)/base.lyrdb > $(ANTENNA_STRICT)/base.txt
+	python3 scripts/report_antenna_strict.py $(ANTENNA_STRICT)/eco.lyrdb > $(ANTENNA_STRICT)/eco.txt
+	cat $(ANTENNA_STRICT)/base.txt $(ANTENNA_STRICT)/eco.txt
 
 # ----------------------------------------------------------------------------
 # Continuous integration

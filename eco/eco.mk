@@ -34,7 +34,8 @@ CORNER_NAME_typ  = typ_1p20V_25C
 CORNER_NAME_fast = fast_1p32V_m40C
 
 .PHONY: eco eco-base-parasitics eco-parasitics eco-measure-base eco-measure eco-signoff \
-        check-macros check-macros-bad views views-base views-eco views-compare views-compare-bad
+        check-macros check-macros-bad views views-base views-eco views-compare views-compare-bad \
+        drc-extra-rules-eco
 
 # ----------------------------------------------------------------------------
 # ECO
@@ -151,6 +152,18 @@ check-macros-bad:
 	  $(CHECK_MACROS) > $(CHECKS)/move_macro.log
 	grep -v '^\[INFO' $(CHECKS)/move_macro.log
 	grep -q '^FAIL  macro u_background.gen_bank.*1.*u_sram.u_macro at' $(CHECKS)/move_macro.log
+
+# The kit's extra DRC rules on the ECO revision's GDS, as drc-extra-rules
+# runs them on the base's: sign-off's drc check alone, from a copy of the
+# configuration with them on.
+ECO_EXTRA_RULES_CONFIG = build/bvt_eco_extra_rules.toml
+
+drc-extra-rules-eco:
+	mkdir -p build
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/bvt_eco.toml > $(ECO_EXTRA_RULES_CONFIG)
+	grep -q '^extra_rules = true$$' $(ECO_EXTRA_RULES_CONFIG)
+	signoff run $(ECO_EXTRA_RULES_CONFIG) --only drc -D base=$(ECO_BASE_FLOW) -D eco=$(ECO_FLOW) -j 4 \
+	  --out build/so_drc_extra_eco
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both revisions
