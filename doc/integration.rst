@@ -303,6 +303,9 @@ on VSS. The chip's grid may therefore drop up to 33.8 mV on VDD and
 8 Layers and keep-outs
 ======================
 
+8.1 Layers and obstructions
+---------------------------
+
 The block routes its signals on Metal2 to Metal5. Metal1 carries the cell
 rails, and Metal5 also carries the supply stripes over the macros.
 TopMetal1 is used only by the supply stripes of section 7.1, and TopMetal2
@@ -327,6 +330,41 @@ the supply stripes. The 20.5 um strip along the north edge holds no shape of
 the block on any layer, but it is part of the outline and should be left
 free as well.
 
+8.2 Antenna areas
+-----------------
+
+Each signal pin of the abstract gives the antenna areas that the block
+presents on the pin's net, so that the chip's antenna check and repair can
+judge the wire that the chip routes to the pin. ANTENNAGATEAREA is the sum
+of the gate areas of the cell inputs on the net, and ANTENNADIFFAREA the
+sum of the diffusion areas of the cell outputs and antenna diodes on it.
+Both come from the cells' LEF views, and neither names a layer, so they
+hold on every layer. The abstracts that commit b6b1772 wrote from the
+databases of run 17 give the areas below.
+
+============================ ===================== =====================
+Pins                         Base                  ECO
+============================ ===================== =====================
+clk_core, clk_fab            gate 2.9016 um2       gate 2.9016 um2
+other inputs (142)           gate 0.1092 to        gate 0.1092 to
+                             0.3146 um2            0.3146 um2
+inputs with a diode          ip_req_valid          ip_req_valid,
+                             (diffusion 2.0154)    ip_req_x[1]
+outputs (111)                diffusion 0.7068 or   diffusion 0.7068 or
+                             0.7086 um2            0.7086 um2
+inputs the block does not    none                  none
+read (30)
+============================ ===================== =====================
+
+The 30 inputs without areas are fab_rd_last and the me_data bits that the
+interface specification marks as ignored: they reach no cell inside the
+block. The ECO revision resized the first cell behind 25 input pins and
+added a diode on one of them, ip_req_x[1], so those 25 pins give other
+areas than in the base; the chip must read the abstract of the revision
+that it builds. The abstract gives
+no partial metal area for the block's own wire from each pin to its
+cells, so the chip's check counts only the chip's wire on each pin.
+
 9 Timing views
 ==============
 
@@ -341,7 +379,7 @@ below.
 File                Content
 =================== ==================================================================
 bvt.gds             layout
-bvt.lef             abstract with pins and obstructions
+bvt.lef             abstract with pins, antenna areas and obstructions
 bvt.v               netlist without fill and tap cells
 bvt_pins.csv        position, edge and layer of every signal pin
 bvt_slow.lib        timing model at 1.08 V, 125 C, functional mode
@@ -364,8 +402,15 @@ delay inside the block is part of every clocked arc.
 ``make signoff`` of run 17 wrote the views of both revisions, and their
 comparison found the pin order files and the abstracts alike (285 pins in
 the pin order file, 287 in the abstract, 2330 x 1552 um). The pins of
-section 2.2 and the obstruction of section 8 were read from a pin order
+section 2.2 and the obstruction of section 8.1 were read from a pin order
 file and an abstract written the same way from the base database of run 17.
+Run 17 wrote abstracts without antenna areas. ``make views`` at commit
+b6b1772, with run 17's databases and extractions named on its command line,
+wrote both revisions' views again, with the antenna areas of section 8.2;
+their comparison found the pins alike as before and antenna areas on the
+same 255 pins of both abstracts, with other values on 25, and
+``make views-compare-bad`` failed, as it must, on a moved pin and on an
+abstract whose pin me_valid had lost its areas.
 
 9.2 Use by mode and corner
 --------------------------
@@ -384,6 +429,17 @@ scan shift, setup and hold       bvt.v with the SPEF of the corner           bvt
 The Liberty models hold the functional mode only. Shift mode must therefore
 be timed flat, on the netlist with the SPEF of each corner, and so must any
 chip path that needs the block's internal clock skew.
+
+The block's own hold margin is small in the base revision: sign-off of run
+17 gives +0.007 ns at the slow corner and +0.013 ns at the fast corner,
+at 40 ps of hold uncertainty (section 10). Those figures assume an ideal
+edge driven by sg13g2_buf_2 at each clock pin and the block's extraction
+alone. A chip that drives the clock pins with a slower edge, or whose
+flat extraction couples other wires to the block's boundary nets, can
+read the block's internal hold paths a few picoseconds worse. The Liberty
+models hold no internal path, so the chip should time the block flat at
+the fast and slow corners once, with its own clock drivers, to see them.
+The ECO revision leaves more (+0.049 ns at the fast corner, at 60 ps).
 
 10 Revisions
 ============

@@ -156,4 +156,9 @@ SCAN_DATABASE naming the closed base database.
 The four-state reset check (scripts/run_xcheck.sh) runs the RTL mapped to
 generic gates in Icarus and is seen to fail when the slot phase register
 loses its reset. The floorplan, utilization and clock checks under scripts/
-each have a `-bad` make target that plants a fault.
+each have a `-bad` make target that plants a fault. The comparison of the
+two revisions' views (scripts/compare_views.tcl) holds them to one pin
+order, to abstracts equal in size and pins, and to antenna areas on the
+same pins; ``make views-compare-bad`` shows it failing on a pin moved by
+0.84 um and on an abstract whose pin me_valid lost its antenna areas (run
+record "Run 17: checks on its databases after release 1.0").

@@ -62,7 +62,10 @@ r03_global_route.rst, r04_first_signoff.rst, r05_macro_clocks.rst,
 r06_post_route_repair.rst, r07_side_halo.rst, r08_final.rst,
 r09_hold_after_slew.rst, r10_changed_rtl.rst, r11_flow_fixes.rst,
 r12_gated_macro_clocks.rst, r13_release.rst, r14_gates_free.rst,
-r15_port_clocks.rst, r16_release.rst, r17_release.rst. The ECO
+r15_port_clocks.rst, r16_release.rst, r17_release.rst, and
+r17_checks.rst for the checks made on run 17's databases after release
+1.0 (the kit's extra DRC rules on both revisions, a stricter antenna deck,
+the count of excepted endpoints and the abstracts' antenna areas). The ECO
 revision's runs are in
 e01_eco_measure.rst, e02_eco_rounds.rst, e03_release_eco.rst,
 e04_gates_free.rst, e05_last_round.rst, e06_hold_margin.rst,

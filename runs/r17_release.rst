@@ -134,4 +134,6 @@ The release runs read that file and that empty list.
 
 The kit's extra DRC rules (`make drc-extra-rules`) were started on run
 17's base GDS at 08:55 and stopped unfinished at 09:06 to give the machine
-to the ECO rounds, so they have not been run on run 17's layout.
+to the ECO rounds, so the release run did not check its layout against
+them. They ran after the release on both revisions' GDS of run 17,
+without a marker (run record "Run 17: checks on its databases after release 1.0").

@@ -32,8 +32,11 @@ at the ECO limits. The sign-off figures of both revisions are those that
 `signoff run --record` wrote into runs/signoff.csv from run 17's
 databases, and the verdicts are those of `signoff run --release` on them.
 Release 1.0 is commit d778123, tagged v1.0, which adds that record
-and these documents to cf38196; the commits after it change documents
-only.
+and these documents to cf38196. The commits after it change neither
+revision's build: b6b1772 gives each pin of the views' abstracts its
+antenna areas, a5aa3fb adds make targets for further checks of the
+layouts, and the others add documents and the record of the checks made
+on run 17's databases after the release (runs/r17_checks.rst).
 
 | Target | Base limit | Base, run 17 | ECO limit | ECO revision, run 17 |
 |---|---|---|---|---|
@@ -54,7 +57,7 @@ only.
 | Static IR drop, each rail | 3% (36 mV) | VDD 0.180% (2.16 mV), VSS 0.151% (1.81 mV) | 3% | VDD 0.181% (2.17 mV), VSS 0.139% (1.67 mV) |
 | Power, workload, typical corner | not a limit | 80.5 mW (clock 30.0, macros 22.3) | not a limit | 80.8 mW |
 | DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
-| DRC, the kit's extra rules | clean | no marker on run 15's base GDS (`make drc-extra-rules`, 5,906 s); not completed on run 17's | not run | not run |
+| DRC, the kit's extra rules | clean | no marker on run 17's base GDS (`make drc-extra-rules`, 5,460 s, record r17_checks) | clean | no marker on run 17's ECO GDS (`make drc-extra-rules-eco`, 5,517 s) |
 | Bench (10 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines, 99.2% branches | same | same RTL |
 | Mutants caught, all and control | 70% each | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
 | Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged, macros in place (own check) |
@@ -84,7 +87,9 @@ Every own check of run 17 passed: floorplan, macro drivers, utilization
 check, the scan shift test of all nine chains on both revisions and the
 four-state reset check. Run 17 wrote the views of both revisions, and
 `make views-compare` found the pin order files alike (285 pins) and the
-abstracts equal in size and pins (287).
+abstracts equal in size and pins (287). Its abstracts had no antenna
+areas; the views written again at b6b1772 from run 17's databases give
+them on 255 pins of both revisions, and their comparison passed.
 
 Release 1.0 is commit d778123, tagged v1.0. It holds the files of cf38196,
 from which run 17 made every result, and the record of both revisions that
@@ -92,10 +97,11 @@ the record runs wrote.
 
 Open items:
 
-- The kit's extra DRC rules ran on run 15's base GDS (no marker,
-  `make drc-extra-rules`). Their run on run 17's base GDS was started and
-  stopped unfinished to give the machine to the ECO rounds, so run 17's
-  GDS has not been checked against them.
+- The kit's extra DRC rules ran outside `make signoff`, after the
+  release, on run 17's GDS of both revisions (no marker; record
+  r17_checks). `make signoff` leaves them out, as sign-off does at a
+  release, so a rebuild is not checked against them unless those targets
+  are run.
 - In the ECO's last round, legalization moves some new cells more than
   20 um from where the repair put them (29 cells, up to 99 um, in run 17,
   ECO record e09). The round reports them and corrects only
@@ -103,9 +109,22 @@ Open items:
   what it was placed for; sign-off of the revision is what judges it.
 - The base's record check holds the count of endpoints under a timing
   exception exactly, and that count was 4,970 in run 16 and 4,968 in run
-  17, whose bases differ from detailed routing on. A rebuild whose routing
-  differs can therefore fail the record until it is recorded again. The
-  cause of the difference was not looked into.
+  17, whose bases differ from detailed routing on. In run 16's shift mode
+  the timer took the input of one antenna diode, on the net into the
+  core's synchronizer of the fabric reset, as an endpoint under both reset
+  exceptions; run 17 has no diode there (record r17_checks). Why the timer
+  takes that diode and no other as an endpoint was not found. A rebuild
+  whose antenna repair differs can therefore fail the record until it is
+  recorded again.
+- A stricter copy of the kit's antenna deck, which counts only diodes as
+  protection, flags two gates inside a prefetch macro, under its A_DIN[7]
+  and A_DIN[16] inputs, at cumulative ratios of 204.0 and 208.4 against
+  200, in both revisions (record r17_checks). Sign-off passes both
+  revisions with them, and the sign-off tool's notes for this kit allow up
+  to 220 from that deck, but neither net has a diode.
+- The abstracts give each pin's gate and diffusion areas but no partial
+  metal area for the block's own wire to the pin, so a top's antenna check
+  counts only its own wire on each pin.
 - Detailed routing does not repeat from run to run (runs 15, 16 and 17),
   so a rebuild gives a base and an ECO revision of their own, close to
   but not equal to those recorded.
@@ -129,7 +148,7 @@ ECO revision. None is committed.
 | File | Content |
 |---|---|
 | bvt.gds | layout |
-| bvt.lef | abstract: outline, pins, obstructions |
+| bvt.lef | abstract: outline, pins with their antenna areas, obstructions |
 | bvt.v | final netlist |
 | bvt_slow.lib, bvt_typ.lib, bvt_fast.lib | timing model per corner, each written in a session with that corner alone, from the constraints without the driving cell |
 | bvt_slow.spef, bvt_typ.spef, bvt_fast.spef | sign-off's extraction per corner |
@@ -169,9 +188,10 @@ Yosys, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit under
 | `make eco-measure-base`, `make eco-measure` | what the ECO limits leave to repair, per mode and corner |
 | `make scan-sim` | shift test of every scan chain on the netlist |
 | `make check-utilization`, `make check-clocks`, `make check-macro-drivers`, `make check-macros` | utilization and hold-buffer share, clock skew, macro input drivers, frozen macros |
-| `make drc-extra-rules` | sign-off's DRC with the kit's extra rules, on the closed base |
+| `make drc-extra-rules`, `make drc-extra-rules-eco` | sign-off's DRC with the kit's extra rules, on the closed base and on the ECO revision |
+| `make antenna-strict` | a stricter copy of the kit's antenna deck (diodes only as protection) on both revisions' GDS, with a list of the gates over the ratio |
 | `make views` | both revisions' views and their comparison |
-| `make signoff` | everything above from a clean checkout: base, closure, ECO, both sign-off runs, own checks, views |
+| `make signoff` | from a clean checkout: base, closure, ECO, both sign-off runs, own checks, views (not the extra DRC rules or the stricter antenna deck) |
 | `make ci` | what CI runs |
 
 Each own check has a `-bad` target that shows it failing on a planted fault.
