@@ -35,6 +35,8 @@ remove_fillers
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# repairs at one thread, so that a rebuild repeats the round
+source $::env(BVT_ROOT)/flow/one_thread.tcl
 
 # The nets that the first round leaves over the transition limit are routed
 # three to four times their placement length around the macros, so the

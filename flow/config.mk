@@ -116,4 +116,8 @@ export HOLD_SLACK_MARGIN      = 0.05
 # ----------------------------------------------------------------------------
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Repairs after global and detailed routing run at one thread, so that a
+# rebuild repeats the routing (one_thread.tcl).
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/one_thread.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/one_thread.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl

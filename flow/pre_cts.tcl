@@ -3,6 +3,11 @@
 # Take the SRAM read clocks off the macro tree
 # ----------------------------------------------------------------------------
 
+# The tree step runs at one thread: at eight it made the same cells in
+# another order from run to run, and detailed routing then differed
+# (one_thread.tcl).
+set_thread_count 1
+
 # The tree builder puts macro clock pins on a tree of their own, which left
 # the read ports up to 0.59 ns away from their capture flip-flops and drove
 # four write clock pins from one leaf with a 0.55 ns slew. Every macro clock
