@@ -32,6 +32,7 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 15   dc2e7bc  closed, ECO      +0.023              0             +0.007   0        none  0.634 mm2, 57.2%
 16   747219a  closed, ECO      +0.102              0             +0.008   0        none  0.634 mm2, 57.2%
 17   cf38196  closed, ECO      +0.048              0             +0.007   0        none  0.634 mm2, 57.3%
+18   5838a40  closed, ECO      +0.102              0             +0.008   0        none  0.634 mm2, 57.2%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
@@ -54,15 +55,19 @@ with an empty build folder, resumed once within that folder, with all
 results made from the files of cf38196 (run record r17). It changed the
 ECO script's last round (ECO records e08 and e09) and the release of kept
 nets before routing; both revisions give SIGNOFF PASS with `--release`,
-and runs/signoff.csv holds run 17's figures of both. The table gives the
-base's figures.
+and runs/signoff.csv held run 17's figures of both at the release. Run 18
+is `make signoff` at 5838a40, which runs the clock tree step and every
+repair at one thread, in two clean checkouts side by side (18a and 18b);
+their databases were byte-identical stage by stage, and its base is
+byte-identical to run 16's (record r18_repeat). runs/signoff.csv holds run
+18's base figures and its ECO revision's figures (both SIGNOFF PASS with --record). The table gives the base's figures.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,
 r03_global_route.rst, r04_first_signoff.rst, r05_macro_clocks.rst,
 r06_post_route_repair.rst, r07_side_halo.rst, r08_final.rst,
 r09_hold_after_slew.rst, r10_changed_rtl.rst, r11_flow_fixes.rst,
 r12_gated_macro_clocks.rst, r13_release.rst, r14_gates_free.rst,
-r15_port_clocks.rst, r16_release.rst, r17_release.rst, and
+r15_port_clocks.rst, r16_release.rst, r17_release.rst, r18_repeat.rst, and
 r17_checks.rst for the checks made on run 17's databases after release
 1.0 (the kit's extra DRC rules on both revisions, a stricter antenna deck,
 the count of excepted endpoints and the abstracts' antenna areas). The ECO

@@ -30,13 +30,15 @@ closure stage stopped on an antenna repair, as runs/r17_release.rst
 describes. The base column is timed at the base limits and the ECO column
 at the ECO limits. The sign-off figures of both revisions are those that
 `signoff run --record` wrote into runs/signoff.csv from run 17's
-databases, and the verdicts are those of `signoff run --release` on them.
-Release 1.0 is commit d778123, tagged v1.0, which adds that record
-and these documents to cf38196. The commits after it change neither
-revision's build: b6b1772 gives each pin of the views' abstracts its
-antenna areas, a5aa3fb adds make targets for further checks of the
-layouts, and the others add documents and the record of the checks made
-on run 17's databases after the release (runs/r17_checks.rst).
+databases at the release, and the verdicts are those of `signoff run
+--release` on them. Release 1.0 is commit d778123, tagged v1.0, which adds
+that record and these documents to cf38196. Of the commits after it,
+b6b1772 gives each pin of the views' abstracts its antenna areas, a5aa3fb
+adds make targets for further checks of the layouts, and 5838a40 changes
+how both revisions are built (the clock tree step and every repair run at
+one thread), so that a rebuild repeats its layout; the section "Since
+release 1.0: repeatable rebuilds (run 18)" below gives what that changed,
+and runs/signoff.csv now holds run 18's record where that section says.
 
 | Target | Base limit | Base, run 17 | ECO limit | ECO revision, run 17 |
 |---|---|---|---|---|
@@ -67,6 +69,40 @@ The specification planned about 30,000 instances. The closed base of run
 17 holds 34,883 placed cells (taps, clock tree, repair and hold buffers
 included) and 14 macros; synthesis gives 22,248 cells, 20,446 without
 buffers and ties.
+
+## Since release 1.0: repeatable rebuilds (run 18)
+
+Runs 15, 16 and 17 built the base from the same files, yet their detailed
+routing differed, so a rebuild could not be held to a record exactly:
+run 17's own `make signoff` failed the base's record on one count. The
+cause was found after the release (record r18_repeat): the clock tree
+step, at eight threads, created the same cells in a different order from
+run to run, so that four buffers, four macro clock buffers and their nets
+took other database ids, and detailed routing, which repeats exactly from
+a given database, started from a different one. Commit 5838a40 runs the
+tree step and every repair command at one thread; routing keeps its
+threads. It changes no cell, constraint or setting.
+
+Run 18 is `make signoff` at 5838a40 in two clean checkouts with empty
+build folders, side by side (18a and 18b). Their databases were byte-identical stage by stage, both revisions' final ones included, and the base is byte-identical to run 16's. Each revision was then signed off with `--record` on 18a's databases, which wrote runs/signoff.csv (the base at 18:52, the ECO revision at 20:57), and 18b's base sign-off passed against that record. `--release` was not run on run 18.
+
+| Item, run 18 | Base (at the base limits) | ECO revision (at the ECO limits) |
+|---|---|---|
+| Databases, 18a against 18b | byte-identical at every stage: placement, tree, global and detailed routing, both closure rounds; identical to run 16's base | byte-identical after each of the three ECO rounds |
+| Sign-off, `--record` on 18a | **SIGNOFF PASS**, 30 checks (commit e7e35f1) | **SIGNOFF PASS**, 31 checks |
+| Sign-off of 18b against 18a's record | **SIGNOFF PASS**, 31 checks, record included | not run (the databases are byte-identical) |
+| Setup, slow corner | +0.102 ns | +0.079 ns |
+| Hold, slow / typical / fast | +0.008 / +0.086 / +0.016 ns | +0.172 / +0.102 / +0.053 ns at 60 ps |
+| Max transition | 0 pins over; worst 1.082 ns | 0 pins over |
+| Clock pin slew, typical | 52.7 ps | 59.6 ps |
+| Static IR drop, VDD / VSS | 0.185% / 0.152% | 0.178% / 0.141% |
+| Power, workload | 80.4 mW | 80.8 mW |
+| Changed cells | not a target | 1.94% (520 added, 167 moved, 327 resized) |
+
+Run 18's closed base is byte-identical to run 16's, whose own checks
+passed (run 16 record), so its base figures are run 16's. The release
+table above stays that of run 17, whose layouts release 1.0 hands over.
+Inside run 18a's `make signoff`, the base's and the ECO's sign-off were stopped for the record runs, and a stop meant for the ECO's sign-off ended the ECO's extraction of its second round instead, so the ECO build, the ECO's scan shift test, clock check and frozen-macro check failed there for want of the ECO database; `make views` in the same run rebuilt the ECO from that extraction on, and those three checks then passed on it by hand (record r18_repeat).
 
 ## What is signed off
 
@@ -108,14 +144,13 @@ Open items:
   resized cells that move that far, so a repair buffer moved far can miss
   what it was placed for; sign-off of the revision is what judges it.
 - The base's record check holds the count of endpoints under a timing
-  exception exactly, and that count was 4,970 in run 16 and 4,968 in run
-  17, whose bases differ from detailed routing on. In run 16's shift mode
-  the timer took the input of one antenna diode, on the net into the
-  core's synchronizer of the fabric reset, as an endpoint under both reset
-  exceptions; run 17 has no diode there (record r17_checks). Why the timer
-  takes that diode and no other as an endpoint was not found. A rebuild
-  whose antenna repair differs can therefore fail the record until it is
-  recorded again.
+  exception exactly, and that count was 4,970 in runs 16 and 18 and 4,968
+  in run 17. In run 16's shift mode the timer took the input of one
+  antenna diode, on the net into the core's synchronizer of the fabric
+  reset, as an endpoint under both reset exceptions; run 17 has no diode
+  there (record r17_checks). Why the timer takes that diode and no other
+  as an endpoint was not found. Since 5838a40 a rebuild repeats the
+  layout, so the count changes only with the design or the flow.
 - A stricter copy of the kit's antenna deck, which counts only diodes as
   protection, flags two gates inside a prefetch macro, under its A_DIN[7]
   and A_DIN[16] inputs, at cumulative ratios of 204.0 and 208.4 against
@@ -125,9 +160,9 @@ Open items:
 - The abstracts give each pin's gate and diffusion areas but no partial
   metal area for the block's own wire to the pin, so a top's antenna check
   counts only its own wire on each pin.
-- Detailed routing does not repeat from run to run (runs 15, 16 and 17),
-  so a rebuild gives a base and an ECO revision of their own, close to
-  but not equal to those recorded.
+- Repeatable rebuilds rest on the tests of record r18_repeat: two tree
+  steps at one thread, two detailed routings from one database, and
+  runs 18a and 18b. A rebuild on another machine or with another OpenROAD was not tried, and `--release` was not run on run 18.
 
 ## Runs
 
