@@ -29,12 +29,11 @@ guide of 5_1_grt.odb was listed with its net, layers, box and flags:
   5_1_grt, DEF without header           0 lines differ
   5_1_grt, route guides, sorted         0 lines differ
   5_1_grt, route guides in net order    96 lines differ (4 nets)
-  4_cts and 5_1_grt, cell and net ids   8 cells and 8 nets differ
+  4_cts and 5_1_grt, cell and net ids   4 cells and 4 nets differ
 
 The two databases held the same cells, places, nets and guides, but four
 buffers that the tree step's repair added (wire13988, wire13989, wire13991,
-wire13992), four of the macro clock buffers that the tree hook adds, and
-the nets on their outputs had exchanged database ids: for example net13987
+wire13992) and the nets on their outputs had exchanged database ids: for example net13987
 was id 31405 in run 16 and 32846 in run 17, and net13988 the other way
 round. Detailed routing then differed from its first pass: the track
 assignment of run 16 laid 19,821 vertical wires and that of run 17 19,828,
@@ -45,9 +44,9 @@ Two tests separated the steps:
 - The tree step (`make do-4_1_cts` from run 17's 3_place.odb) ran four
   times in scratch folders, twice at eight threads (the flow's NUM_CORES)
   and twice at one. The two runs at eight threads gave databases with the
-  same DEF and the same cell and net names, but 8 cells in another id
-  order (the macro clock buffers of background bank 3 and the buffers
-  above). The two runs at one thread gave byte-identical databases (same
+  same DEF and the same cell and net names, but cells in another id
+  order (among them the clock buffers of a scatter bank 3 macro and
+  buffers like those above). The two runs at one thread gave byte-identical databases (same
   MD5), whose DEF equals that of the runs at eight threads. The step took
   about 14.5 minutes at eight threads and 18.5 at one.
 - Detailed routing alone (`detailed_route -droute_end_iter 64` on run 17's

@@ -77,8 +77,8 @@ routing differed, so a rebuild could not be held to a record exactly:
 run 17's own `make signoff` failed the base's record on one count. The
 cause was found after the release (record r18_repeat): the clock tree
 step, at eight threads, created the same cells in a different order from
-run to run, so that four buffers, four macro clock buffers and their nets
-took other database ids, and detailed routing, which repeats exactly from
+run to run, so that four buffers and their nets took other database
+ids, and detailed routing, which repeats exactly from
 a given database, started from a different one. Commit 5838a40 runs the
 tree step and every repair command at one thread; routing keeps its
 threads. It changes no cell, constraint or setting.
