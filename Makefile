@@ -81,12 +81,18 @@ define closure_round
 	grep 'FLW-097[12]' $(CLOSED_LOGS)/$(4)/closure.log
 endef
 
-$(ROUTED_SPEF)/slow_1p08V_125C.spef $(ROUTED_SPEF)/fast_1p32V_m40C.spef &: $(RESULTS)/6_final.gds
+# The stock flow's finish step writes the base GDS again at every call, since
+# its merge depends on a phony target, so the closure hangs on the routed
+# database, which that step writes only when its own inputs change; the GDS
+# need only exist. Otherwise each new call of make signoff would extract,
+# close and repair the whole layout again.
+$(ROUTED_SPEF)/slow_1p08V_125C.spef $(ROUTED_SPEF)/fast_1p32V_m40C.spef &: $(RESULTS)/6_final.odb | $(RESULTS)/6_final.gds
 	signoff run signoff/bvt.toml --only parasitics -D flow=$(FLOW_BUILD) -D variant=base -j 4 \
 	  --out $(FLOW_BUILD)/routed_parasitics
 
-$(CLOSED_FIRST)/6_1_fill.odb: $(RESULTS)/6_final.gds $(CLOSURE_INPUTS) \
-                              $(ROUTED_SPEF)/slow_1p08V_125C.spef $(ROUTED_SPEF)/fast_1p32V_m40C.spef
+$(CLOSED_FIRST)/6_1_fill.odb: $(RESULTS)/6_final.odb $(CLOSURE_INPUTS) \
+                              $(ROUTED_SPEF)/slow_1p08V_125C.spef $(ROUTED_SPEF)/fast_1p32V_m40C.spef \
+                              | $(RESULTS)/6_final.gds
 	$(call closure_round,2,$(RESULTS)/6_final.odb,$(ROUTED_SPEF),closed_1)
 
 $(CLOSED_FIRST)/6_final.gds $(CLOSED_FIRST)/6_final.odb &: $(CLOSED_FIRST)/6_1_fill.odb
