@@ -351,10 +351,15 @@ report_state repaired
 # so that no other cell moves under its wires. Each pass reports the
 # largest distance by which legalization moved a cell from where the repair
 # put it (FLW 995, and eco_legalization.rpt), new and resized cells alike.
-# In the last round a resized cell that legalization took more than 20 um
+# In every ECO round a resized cell that legalization took more than 20 um
 # from its place goes back to its size and place, and the others are
 # legalized again around it. A new cell taken that far is reported, and the
-# pass returns the new cells so moved.
+# pass returns the new cells so moved. Before, only the last round did
+# this, and in run 19 the first two rounds left resized
+# flip-flops up to 394 um from their clock leaves, whose nets no round
+# repairs: two clock pins came to 184.8 ps against the 150 ps limit
+# (u_project.req_addr[7], moved 358.9 um in the second round). The
+# closure rounds revert nothing, as before.
 set legalization_limit_um 20.0
 
 # The flow's own antenna diodes (flow/antenna_guard.tcl) go on any net that
@@ -364,7 +369,7 @@ source $::env(BVT_ROOT)/flow/antenna_guard.tcl
 set guard_tag [file tail [file dirname $output]]
 
 proc legalize {pass} {
-  global block cells_before last_eco_round legalization_limit_um reports round guard_tag
+  global block cells_before closure_stage legalization_limit_um reports round guard_tag
   set dbu [$block getDbUnitsPerMicron]
   set guard_diodes [expr {[bvt_antenna_guard::guard_macro_inputs ${guard_tag}_$pass]
                           + [bvt_antenna_guard::guard_reset_cone ${guard_tag}_$pass]}]
@@ -390,7 +395,7 @@ proc legalize {pass} {
   detailed_placement
 
   set limit [expr {$legalization_limit_um * $dbu}]
-  if {$last_eco_round} {
+  if {!$closure_stage} {
     set reverted 0
     dict for {name location} $unlocked {
       set inst [$block findInst $name]
