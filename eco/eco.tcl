@@ -198,7 +198,8 @@ report_state before
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
-    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set cells_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] \
+                                                [$inst getOrient]]
   }
 }
 set nets_before [dict create]
@@ -405,8 +406,10 @@ proc legalize {pass} {
       if {$distance <= $limit || ![dict exists $cells_before $name]} {
         continue
       }
-      lassign [dict get $cells_before $name] original master
+      # its orientation too, or a cell of a flipped row loses its rails
+      lassign [dict get $cells_before $name] original master orient
       $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
       $inst setLocation {*}$original
       $inst setPlacementStatus LOCKED
       lappend locked $inst
