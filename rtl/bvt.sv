@@ -149,7 +149,8 @@ module bvt #(
     .rst_out_n (fab_rst_n)
   );
 
-  // fabric reset seen in clk_core, for the tag counter
+  // fabric reset seen in clk_core: it clears the tag counter and holds
+  // me_ready low, so no field opens while the fabric side is in reset
   bvt_sync #(
     .RESET_VALUE (1'b1)
   ) u_fab_reset_seen (
@@ -164,7 +165,7 @@ module bvt #(
   // me_ready falls at the edge after the update starts to wait for a beat
   // or for the project unit, so no block waits behind a stall unannounced.
   assign update_wait  = (pf_ready & ~pf_valid) | (res_valid & ~res_ready);
-  assign ready_enable = ~flush & init_done & ~update_wait;
+  assign ready_enable = ~flush & ~fab_reset_seen & init_done & ~update_wait;
 
   // ---------------------------------------------------------------------------
   // Estimator side

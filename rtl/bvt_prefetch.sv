@@ -413,8 +413,11 @@ module bvt_prefetch
       next_state = SEEK;
     end else begin
       case (state)
-        SEEK: begin
-          pop_count = {1'b0, head_valid & ~head_header};
+        // Outside a stream every beat ahead of the header of the last
+        // opened field's own frame is discarded, since no later field can use
+        // it; the seek parks at that header.
+        SEEK, HOLD: begin
+          pop_count = {1'b0, head_valid & ~head_next & ~field_settle};
         end
         MATCH: begin
           pop_count = {1'b0, head_valid & ~field_settle};
