@@ -176,10 +176,11 @@ rst_core_n   me_ready falls, and a lookup sampled during reset gets no
              discarded. The configuration registers return to their reset
              values.
 rst_fab_n    fab_wr_valid, fab_wr_last and fab_rd_ready fall at once, and
-             fab_wr_data is zero. Within six clk_core cycles me_ready falls
-             and lookups answer with no answer (confidence 0) until the
-             window has been filled again. The configuration registers keep
-             their values.
+             fab_wr_data is zero. Within six clk_core cycles me_ready falls,
+             and it stays low until the core sees rst_fab_n released.
+             Lookups answer with no answer (confidence 0) until the window
+             has been filled again. The configuration registers keep their
+             values, and the first field after the release has tag 1.
 both         the union of the two.
 ============ ===============================================================
 

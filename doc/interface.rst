@@ -114,7 +114,8 @@ estimator that offers a block every two cycles is never held back within a
 field or across a field boundary, provided the fabric keeps up. me_ready is
 low while a source row waits for its ring rows, while null blocks are
 inserted, while the update waits for a prefetched beat, while the ingress
-holds two packets, and in reset. The ingress holds two packets when the
+holds two packets, in a core reset, and during a fabric reset until the core
+has seen rst_fab_n released (specification section 9.3). The ingress holds two packets when the
 estimator offers them faster than the update takes them (specification
 section 8.3).
 
@@ -171,7 +172,9 @@ header's layout is in the specification's section 6.4.
 The fabric stores each frame written on fab_wr and returns every frame on
 fab_rd in the order written, each exactly once and unchanged. A fabric reset
 empties its store. The block finds the frame that it wants by its header and
-skips older frames, and it reads only frames that it knows to be complete. A
+takes every other frame from fab_rd and discards it, so no frame that a
+later field cannot use stays in the fabric. It reads only frames that it
+knows to be complete. A
 frame that the fabric loses stalls the block until the next reset.
 fab_rd_last is not read by the block. Note that a complete frame whose last
 block has two empty candidates ends with a beat equal to a close beat.
@@ -200,6 +203,7 @@ SOF while no field is open                          opens a field
 Block before any SOF, or after a complete field     dropped
 Block beyond column W-1 or row H-1                  dropped until the next EOR or SOF
 EOR before column W-1                               row padded with null blocks
+Frame of a field that the next field does not use   discarded during the next field
 Header not matching the wanted tag or size          discarded, seek continues
 rst_core_n during a fab_wr beat                     beat completed, then close beat if frame open
 rst_fab_n during a fab_wr beat                      beat withdrawn, the fabric is in reset too

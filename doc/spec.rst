@@ -126,10 +126,12 @@ field before it wrote.
 
 Each field gets a 16-bit tag. The tag counter is incremented when an SOF
 block is accepted and the field takes the new value, so the first field after
-a fabric reset has tag 1. The tag counter
-is cleared by a fabric reset and by power-up, and is kept through a core reset
-alone, so a tag is never reused while an older frame with the same tag can
-still be in the fabric.
+a fabric reset has tag 1. The tag counter is held clear while the core sees
+the fabric in reset, and me_ready is low for that time (section 9.3), so no
+field opens during a fabric reset, however long. The counter is also cleared
+at power-up and is kept through a core reset alone. The prefetch removes
+every frame that no later field can use (section 7), so a tag is never
+reused while an older frame with the same tag can still be in the fabric.
 
 Field n uses the frame of field n-1 (the previous field is present) when all
 of the following hold:
@@ -372,20 +374,21 @@ port B in clk_core. Pointers are Gray coded and pass through two-flop
 synchronizers. fab_rd_last is not used by the block, because frames are
 found by their headers.
 
-The core side works field by field.
+The core side works field by field. The only frame that a later field can
+use is the frame of the last field opened, so every other frame is
+discarded.
 
-* When the open field completes or closes, the core side starts to seek the
-  next frame. It discards beats until it finds a header, and parks there
-  without removing it.
-* When the next field opens with its previous field present, the parked
-  header must carry the tag of field n-1 and the W and H of field n. A header
-  that does not match is discarded, and the seek goes on.
-* After a matching header, the core side hands one beat to the update unit
-  for each block of the field, in raster order.
-* When the previous field is absent, the core side removes nothing during
-  that field.
-
-After a reset the seek starts with the first field. The update unit waits
+* Outside the stream of a field, the core side discards every beat ahead of
+  the header that carries the tag, W and H of the last field opened, and
+  parks at that header without removing it. This also holds while a field
+  without its previous field is open, and after a reset.
+* When the next field opens with its previous field present, its frame is
+  the one behind the parked header. If that header has not arrived yet,
+  beats are discarded until a header with the tag of field n-1 and the W
+  and H of field n is found.
+* After that header, the core side hands one beat to the update unit for
+  each block of the field, in raster order. The stream ends with the beat of
+  block (H-1, W-1), and the next field's seek begins. The update unit waits
 while the beat that it needs is not yet there. With the fabric ready and the
 frame present, no pause occurs, also across a field boundary, because the
 header and the first beat are fetched during the previous field.
@@ -576,8 +579,10 @@ The effects of each reset are listed below.
   cycles the core sees it, lowers me_ready, abandons the field in progress,
   empties the window, and clears its scatter ring and row state. The tag
   counter and the fabric's contents restart, and the configuration registers
-  are kept. Lookups are still answered, with no answer while the window is
-  empty.
+  are kept. me_ready stays low until the core sees rst_fab_n released, no
+  earlier than three clk_core cycles after rst_fab_n rises, and until the
+  scatter memory has been cleared. Lookups are still answered, with no answer
+  while the window is empty.
 * **Both.** The union of the two.
 
 A lookup sampled at the third rising edge of clk_core after rst_core_n rises
