@@ -168,13 +168,14 @@ may be asserted alone, and its effect at the ports is listed below.
 ============ ===============================================================
 Reset        Effect at the ports
 ============ ===============================================================
-rst_core_n   me_ready falls, and a lookup sampled during reset gets no
-             response. The ip_rsp outputs take vector 0, error 127 and
-             confidence 0. On fab_wr the beat on offer is completed, and an
-             open frame is closed by a close beat with fab_wr_last.
-             fab_rd_ready falls, and the beats buffered in the block are
-             discarded. The configuration registers return to their reset
-             values.
+rst_core_n   me_ready falls, and a lookup gets no response unless the core
+             is out of reset from its request edge k to edge k+7. The ip_rsp
+             outputs take vector 0, error 127 and confidence 0. On fab_wr
+             the beat on offer is completed, and an open frame is closed by
+             a close beat with fab_wr_last. fab_rd_ready falls within three
+             clk_fab cycles, and the beats taken until then and those
+             buffered in the block are discarded. The configuration
+             registers return to their reset values.
 rst_fab_n    fab_wr_valid, fab_wr_last and fab_rd_ready fall at once, and
              fab_wr_data is zero. Within six clk_core cycles me_ready falls,
              and it stays low until the core sees rst_fab_n released.

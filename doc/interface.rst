@@ -109,9 +109,19 @@ Address Name       Bits   Reset   Range           Function
 me_ready is a register. It falls at the edge after the update unit starts
 to wait, for a prefetched beat or for the project unit (for example while a
 source row waits for its ring rows), and stays low until the wait ends. The
-block accepts a configuration packet in any cycle in which me_ready is high. It takes one block every two cycles, so an
-estimator that offers a block every two cycles is never held back within a
-field or across a field boundary, provided the fabric keeps up. me_ready is
+block accepts a configuration packet in any cycle in which me_ready is high.
+It takes one block every two cycles, so an estimator that offers a block
+every two cycles is never held back within a field or across a field
+boundary, provided the fabric keeps up, with the following exceptions.
+
+* At W = 3 the drain has no spare slot, and the estimator is held back once
+  in every field for up to six cycles. At W = 2 and W = 5 with H = 3 or 4 it
+  is held back once in a field for up to two cycles.
+* With the previous field present, a field of fewer than 21 blocks in rows 3
+  to H-1 (W x (H - 3) < 21) is held back at its start while the first beats
+  of the previous frame return (specification section 7).
+
+me_ready is
 low while a source row waits for its ring rows, while null blocks are
 inserted, while the update waits for a prefetched beat, while the ingress
 holds two packets, in a core reset, and during a fabric reset until the core
@@ -124,8 +134,9 @@ section 8.3).
 
 The lookup has no ready. A request with ip_req_valid high at rising edge k is
 answered by outputs that change at edge k+6, and ip_rsp_valid is high for
-exactly that cycle. A request is answered whenever the core is out of reset
-at edge k. The data outputs change only with a response and otherwise hold.
+exactly that cycle. A request is answered when the core is out of reset
+from edge k to edge k+7, at which the response is sampled; a core reset
+that falls in between clears the response. The data outputs change only with a response and otherwise hold.
 A core reset sets them to vector 0, error 127 and confidence 0, which they
 keep until the next response.
 The answer is defined in the specification (sections 8.3 to 8.5). Lookups
@@ -144,10 +155,11 @@ move is therefore known only within a range of edges.
   never waited.
 * It ends at the edge computed when every edge at which me_ready is low
   counts as one edge of waiting for every packet accepted before it whose
-  move is still ahead.
+  move falls at the edge before it or later.
 
-A lookup sampled within the range may be answered with the window before or
-after the move, where the two differ. Every other lookup has exactly one
+A lookup sampled from the first edge of the range to the edge before its
+last may be answered with the window before or after the move, where the two
+differ. At the last edge of the range the move has happened. Every other lookup has exactly one
 answer. The range is a single edge as long as me_ready has not fallen since
 it rose after the last reset, and it closes again once the estimator leaves
 the ingress empty by both counts. After rst_fab_n falls, the window empties

@@ -125,8 +125,10 @@ field before it wrote.
 -------------------------------------
 
 Each field gets a 16-bit tag. The tag counter is incremented when an SOF
-block is accepted and the field takes the new value, so the first field after
-a fabric reset has tag 1. The tag counter is held clear while the core sees
+block leaves the ingress (edge h of section 8.3) and the field takes the new
+value, so the first field after a fabric reset has tag 1. An SOF block that a
+core reset discards in the ingress takes no tag, and one discarded after it
+has left the ingress uses up its tag, which no frame then carries. The tag counter is held clear while the core sees
 the fabric in reset, and me_ready is low for that time (section 9.3), so no
 field opens during a fabric reset, however long. The counter is also cleared
 at power-up and is kept through a core reset alone. The prefetch removes
@@ -388,10 +390,21 @@ discarded.
   and H of field n is found.
 * After that header, the core side hands one beat to the update unit for
   each block of the field, in raster order. The stream ends with the beat of
-  block (H-1, W-1), and the next field's seek begins. The update unit waits
-while the beat that it needs is not yet there. With the fabric ready and the
-frame present, no pause occurs, also across a field boundary, because the
-header and the first beat are fetched during the previous field.
+  block (H-1, W-1), and the next field's seek begins.
+
+While the core side removes no beat, fab_rd takes up to 260 beats ahead of
+it, 256 in the FIFO and four in its output buffer. The core side removes
+none while it is parked at the header of the last field opened, while the
+update takes no beat in a stream, and in the cycle after a field opens.
+
+The update unit waits while the beat that it needs is not yet there. With
+the fabric ready and the frame present, no pause occurs, also across a field boundary, because the
+header and the first beat are fetched during the previous field. Row 0 of the
+previous frame is complete only after source row 2 of that field, so this
+holds from a field size of W x (H - 3) >= 21 blocks, W not 3, with the fabric
+returning each beat within 12 clk_fab cycles. On smaller fields the update
+waits for the first beats, up to 42 cycles in a field at H = 3 (observed in
+simulation at fabric latencies of 2 to 12 cycles).
 
 8 Background and lookup
 =======================
@@ -434,7 +447,9 @@ meet the macros' hold and transition limits on both branches, so the copies
 are never shared. Every copy takes the same value at the same edge.
 
 ip_rsp_valid is high for the one cycle after edge k+6 exactly when a
-request was sampled at k while the core was out of reset. The data outputs
+request was sampled at k and the core stays out of reset from edge k to edge
+k+7, at which the response is sampled. A core reset that falls between k
+and k+7 clears the response. The data outputs
 change only with a response and hold their values otherwise.
 
 8.3 Window
@@ -450,8 +465,8 @@ as follows.
 * When the background write of block (H-1, W-1) lands, the window becomes
   rows max(0, H-6) to H-1, and stays so until the next SOF.
 * A reset of either domain empties the window.
-* A write of the previous field that lands after the SOF block is taken
-  does not change the window. When an SOF follows the last block of a field
+* A write of the previous field that lands at or after the edge at which
+  the SOF block is taken does not change the window. When an SOF follows the last block of a field
   within two slots, the bottom rows of that field are therefore not served.
 
 Row r-7 is not served while row r is written, so the row whose ring slot is
@@ -476,12 +491,17 @@ block leaves the ingress                    h = max(a + 1, h' + 1, t' + 1)
 update takes the block                      t = h + 1
 update takes the null blocks after it       t + 2, t + 4 and so on
 SOF block empties the window                t
-write of (r, 0) or (H-1, W-1) lands         t + 3, or t + 4 when the field uses its
-                                            previous field
+write of (r, 0) or (H-1, W-1) lands         t + 4 when the field uses its previous
+                                            field, and in the fields after such a
+                                            field until the update finds no block
+                                            for two cycles, t + 3 otherwise
 =========================================== ===========================================
 
 A block accepted at edge a into an idle ingress is therefore taken at a + 2,
-and moves the window at a + 5, or a + 6 with the previous field. These edges
+and moves the window at a + 5, or a + 6 with the previous field. A field
+that follows a field with its previous field, a block every two cycles,
+keeps the later edge, because the update's ageing stage stays a cycle
+behind until two cycles pass without a block. These edges
 hold exactly while the update does not wait. It waits for the beat of the
 previous field (section 7) and for the project unit (section 5.4), and each
 cycle of waiting holds every packet in flight and every later edge of the
@@ -569,7 +589,8 @@ The effects of each reset are listed below.
   me_ready is low and no lookup sampled in reset is answered. The egress
   fabric side completes the beat that it offers, closes an open frame with a
   close beat, discards the rest of its FIFO and then waits. The prefetch
-  fabric side drops fab_rd_ready and discards its FIFO. After release the
+  fabric side drops fab_rd_ready within three clk_fab cycles, and discards
+  its FIFO and the beats taken until then. After release the
   core clears the scatter memory and raises me_ready once its own crossing
   flags have cleared (section 9.4). Beats then wait in the egress until its
   fabric side has finished its handshake. The first field after the reset has
@@ -579,9 +600,14 @@ The effects of each reset are listed below.
   cycles the core sees it, lowers me_ready, abandons the field in progress,
   empties the window, and clears its scatter ring and row state. The tag
   counter and the fabric's contents restart, and the configuration registers
-  are kept. me_ready stays low until the core sees rst_fab_n released, no
-  earlier than three clk_core cycles after rst_fab_n rises, and until the
-  scatter memory has been cleared. Lookups are still answered, with no answer
+  are kept. me_ready can stay high for three clk_core cycles after
+  rst_fab_n falls. A configuration packet accepted then, or still in the
+  ingress when the core sees the reset, writes its register, and an SOF
+  block accepted then, or not yet taken by the update, opens no field.
+  me_ready stays low until the core sees rst_fab_n released, four to six
+  clk_core cycles after rst_fab_n rises (one more when a synchronizer
+  resolves late), and until the scatter memory has been cleared. The first
+  field after the release has tag 1. Lookups are still answered, with no answer
   while the window is empty.
 * **Both.** The union of the two.
 
