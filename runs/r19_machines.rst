@@ -298,13 +298,43 @@ u_prefetch.offer_word[22], driven by a NAND3 and without a diode, at a
 cumulative ratio of 200.016 (Metal1 to Metal4: 3.9, 56.2, 70.9 and 69.0).
 No SRAM input gate is flagged, where run 17 had two at 204.0 and 208.4.
 
+The ECO revision at b53440e
+===========================
+
+The first ECO rounds of 19a at 5dd37a7 left resized flip-flops up to
+394.2 um from their clock leaves, and its ECO sign-off failed the clock
+pin slew: 184.76 ps against 150 ps at u_project.req_addr[7], 2 of 4,788
+pins, in both modes at the typical corner. Commit c025ca4 makes every ECO
+round put a resized cell that legalization took more than 20 um back to
+its size and place, and b53440e gives it back its orientation as well
+(c025ca4 had put three flip-flops of flipped rows back unflipped, and the
+stock report step stopped on the grid's connectivity, PSM-0069). The
+closure rounds were rerun with both scripts and came out byte-identical
+(closed 6_final.odb 4473188b).
+
+::
+
+  round   added  resized  moved  changed  reverted  largest move            over 20 um
+  eco_1   107    247      121    0.65%    14        137.8 um (wire16335)    29 (27 new)
+  eco_2   248    99       60     0.87%    28        324.7 um (wire16426)    120 (118 new)
+  eco     191    5        2      0.54%    4         55.5 um, then 21.1 um   0 new, not a diode
+
+The ECO databases of 19a and 19b were byte-identical (eco 6_final.odb
+7113f13a). `make signoff SIGNOFF_RECORD=--record` in 19a at b53440e gave
+SIGNOFF PASS on both revisions (base 30 checks, its figures unchanged; ECO
+31 checks), and commit 426c3b3 records the ECO revision: setup +0.476 ns,
+hold +0.047 ns, 1.93% of the cells changed, 5,392 endpoints under an
+exception, 80.7 mW. In 19b the base's sign-off against that record passed
+31 checks, and the project's own checks all passed there (four-state reset
+check, scan shift test on both revisions, utilization 57.32% with 5.37%
+hold buffers, clocks, views). The kit's extra DRC rules on 19a's closed
+base found no marker (7,132 s).
+
 Not run or not finished
 =======================
 
-At the commit of this record 19a's and 19b's third ECO round was still
-running, so the ECO revision has no record of run 19, no sign-off against
-one, and no own checks of run 19; 19a's own checks and views come after
-its ECO sign-off in `make signoff`. `make drc-extra-rules` on 19a's closed
-base was started at 03:59 at low priority and had not finished.
-`--release` was not run on run 19, and the diode-only deck was not run on
-an ECO revision of run 19.
+19b's ECO sign-off against the record, `--release` on either revision,
+the kit's extra DRC rules on the ECO GDS and the diode-only antenna deck
+on the ECO GDS were started and did not finish before the session ended;
+run 20 replaced run 19's layouts after an RTL change, so they were not
+taken up again.
