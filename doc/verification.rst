@@ -13,7 +13,9 @@ Quandary-BVT Verification
 The self-checking testbench (tb/bvt_tb.sv with the reference model
 tb/bvt_model.sv) checks every fab_wr beat against the model, every lookup
 response exactly six edges after its request, the output values in reset
-and the reset rules at every port. Its runs are listed below.
+and the reset rules at every port. Header tags are compared exactly, so the
+first field after power-up or a fabric reset must carry tag 1. Its runs are
+listed below.
 
 =================== ===========================================================
 Run                 Content
@@ -25,7 +27,9 @@ test=stalls (2)     small random fields and configurations, random stalls on all
                     three streams
 test=reset_core     core resets alone in mid-traffic at both release phases,
                     then one with every stream idle
-test=reset_fab      the same for the fabric reset
+test=reset_fab      the same for the fabric reset, then a reset of 700 to 2,500
+                    cycles at a random phase with fields offered throughout
+                    it, whose tags start at 1 after the release
 test=slots          gaps of 0 to 3 cycles, configuration between blocks, a stale
                     forwarding register, the last insertion write of a row
                     against the drain's first read of it

@@ -21,7 +21,6 @@ package bvt_bench_pkg;
   typedef struct {
     bit [63:0] beat;
     bit        last;
-    bit        header;
   } stream_beat_t;
 
   typedef struct {
@@ -659,8 +658,6 @@ package bvt_bench_pkg;
     bit           open;
     bit           cut_active;
     stream_beat_t cut_stream [$];
-    bit           tag_offset_known;
-    bit [15:0]    tag_offset;
     longint       beats;
     longint       frames;
     longint       frames_cut;
@@ -669,33 +666,9 @@ package bvt_bench_pkg;
       position         = 0;
       open             = 1'b0;
       cut_active       = 1'b0;
-      tag_offset_known = 1'b0;
-      tag_offset       = '0;
       beats            = 0;
       frames           = 0;
       frames_cut       = 0;
-    endfunction
-
-    // Header tags are compared with one offset for the run, because the
-    // first field's tag after a clear may be 0 or 1.
-    function bit beat_matches(bit [63:0] got, bit got_last, bit [63:0] wanted, bit wanted_last,
-                         bit header);
-      if (got_last != wanted_last)
-        return 1'b0;
-      if (!header)
-        return got == wanted;
-      if ({got[63:32], got[15:0]} != {wanted[63:32], wanted[15:0]})
-        return 1'b0;
-      if (!tag_offset_known) begin
-        bit [15:0] difference;
-        difference = got[31:16] - wanted[31:16];
-        if (difference != 16'h0000 && difference != 16'hFFFF)
-          return 1'b0;
-        tag_offset_known = 1'b1;
-        tag_offset       = difference;
-        $display("first field tag after a clear is %0d", difference == 16'h0000 ? 1 : 0);
-      end
-      return got[31:16] == wanted[31:16] + tag_offset;
     endfunction
 
     function string beat_text(bit [63:0] beat, bit last);
@@ -728,7 +701,7 @@ package bvt_bench_pkg;
           return "";
         end
         if (cut_stream.size() > 0 &&
-            beat_matches(beat, last, cut_stream[0].beat, cut_stream[0].last, cut_stream[0].header)) begin
+            {beat, last} == {cut_stream[0].beat, cut_stream[0].last}) begin
           void'(cut_stream.pop_front());
           if (beat_is_header(beat) && !last)
             open = 1'b1;
@@ -752,7 +725,7 @@ package bvt_bench_pkg;
       if (position >= frame.beats.size())
         return $sformatf("fab_wr beat %s of field %0d before the model had finished its row",
                          beat_text(beat, last), frame.field_number);
-      if (!beat_matches(beat, last, frame.beats[position], frame.is_last(position), position == 0))
+      if ({beat, last} != {frame.beats[position], frame.is_last(position)})
         return $sformatf("fab_wr %s of field %0d: got %s, expected %s", position_text(position),
                          frame.field_number, beat_text(beat, last),
                          beat_text(frame.beats[position], frame.is_last(position)));
@@ -779,7 +752,6 @@ package bvt_bench_pkg;
           stream_beat_t record;
           record.beat   = frame.beats[beat];
           record.last   = frame.is_last(beat);
-          record.header = beat == 0;
           cut_stream.push_back(record);
         end
       end

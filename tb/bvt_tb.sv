@@ -386,9 +386,8 @@ module bvt_tb;
 
     if (write_valid_seen && write_ready_driven) begin
       stream_beat_t record;
-      record.beat   = write_data_seen;
-      record.last   = write_last_seen;
-      record.header = 1'b0;
+      record.beat = write_data_seen;
+      record.last = write_last_seen;
       store.push_back(record);
       fail(frame_check.check(write_data_seen, write_last_seen));
     end
@@ -775,6 +774,40 @@ module bvt_tb;
       release_core_reset(0);
     else
       release_fabric_reset(0);
+    wait_idle();
+
+    if (!core_domain)
+      long_fabric_reset();
+  endtask
+
+  // A fabric reset of 700 to 2,500 clk_core cycles at a random phase, after
+  // two complete fields. Fields A and B (PREVIOUS 0) are offered throughout
+  // the reset and C and D (PREVIOUS 1) after it, so A and B take tags 1 and 2
+  // and C uses B.
+  task automatic long_fabric_reset();
+    int reset_cycles;
+    stimulus.gap_max = 1;
+    stimulus.configure_field(24, 26, 1'b1);
+    stimulus.push_field(24, 26, STYLE_SCENE);
+    stimulus.push_field(24, 26, STYLE_SCENE);
+    wait_idle();
+
+    reset_cycles = stimulus_random.range(700, 2500);
+    @(posedge clk_core);
+    #(core_period * real'(stimulus_random.range(1, 99)) / 100.0);
+    rst_fab_n = 1'b0;
+    $display("rst_fab_n asserted after clk_core edge %0d for %0d cycles", core_edge, reset_cycles);
+
+    stimulus.configure_field(8, 6, 1'b0);
+    stimulus.push_field(8, 6, STYLE_SCENE);
+    stimulus.push_field(8, 6, STYLE_SCENE);
+    repeat (reset_cycles) @(posedge clk_core);
+    release_fabric_reset(stimulus_random.range(0, 1));
+    wait_packets_sent();
+
+    stimulus.push_config(REGISTER_PREVIOUS, 1);
+    stimulus.push_field(8, 6, STYLE_SCENE);
+    stimulus.push_field(8, 6, STYLE_SCENE);
     wait_idle();
   endtask
 
