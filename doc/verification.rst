@@ -14,8 +14,16 @@ The self-checking testbench (tb/bvt_tb.sv with the reference model
 tb/bvt_model.sv) checks every fab_wr beat against the model, every lookup
 response exactly six edges after its request, the output values in reset
 and the reset rules at every port. Header tags are compared exactly, so the
-first field after power-up or a fabric reset must carry tag 1. Its runs are
-listed below.
+first field after power-up or a fabric reset must carry tag 1.
+
+The fabric model numbers every stored beat by the field of its frame. Once a
+field's header has left on fab_wr, a beat of any older frame than the one
+that this field may use can serve no field, and fab_rd_ready must take it
+within 8 clk_fab edges. The number of frames held in the fabric is printed
+but not bounded, because a large frame that is being discarded holds the
+smaller frames behind it (four frames in test=sizes).
+
+The runs are listed below.
 
 =================== ===========================================================
 Run                 Content
@@ -36,7 +44,7 @@ test=slots          gaps of 0 to 3 cycles, configuration between blocks, a stale
 test=markers        dropped blocks, early and late SOF, over-long and short rows,
                     the right previous frame after a cut field
 test=sizes          size and PREVIOUS changes, bottom rows, 60 x 34 fields with
-                    fab_wr held off
+                    fab_wr held off, four fields without previous field
 test=edges          every edge and corner of the lookup, fields from 2 x 2
 test=limits         extreme vectors and errors, ageing to the limit, the second
                     candidate winning, register limits

@@ -18,9 +18,12 @@ package bvt_bench_pkg;
     int        gap;
   } packet_item_t;
 
+  // In the fabric store, field is the number of the beat's field (0 when
+  // not known).
   typedef struct {
     bit [63:0] beat;
     bit        last;
+    int        field;
   } stream_beat_t;
 
   typedef struct {
@@ -658,6 +661,7 @@ package bvt_bench_pkg;
     bit           open;
     bit           cut_active;
     stream_beat_t cut_stream [$];
+    bvt_frame     beat_frame;
     longint       beats;
     longint       frames;
     longint       frames_cut;
@@ -666,6 +670,7 @@ package bvt_bench_pkg;
       position         = 0;
       open             = 1'b0;
       cut_active       = 1'b0;
+      beat_frame       = null;
       beats            = 0;
       frames           = 0;
       frames_cut       = 0;
@@ -690,7 +695,8 @@ package bvt_bench_pkg;
       string    error;
 
       beats++;
-      error = "";
+      error      = "";
+      beat_frame = null;
 
       if (cut_active) begin
         if (open && last && beat == CLOSE_BEAT) begin
@@ -721,7 +727,8 @@ package bvt_bench_pkg;
       if (expected.size() == 0)
         return $sformatf("unexpected fab_wr beat %s", beat_text(beat, last));
 
-      frame = expected[0];
+      frame      = expected[0];
+      beat_frame = frame;
       if (position >= frame.beats.size())
         return $sformatf("fab_wr beat %s of field %0d before the model had finished its row",
                          beat_text(beat, last), frame.field_number);

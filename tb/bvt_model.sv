@@ -290,12 +290,14 @@ package bvt_model_pkg;
 
   class bvt_frame;
     int        field_number;
+    bit        present;
     bit        closed;
     int        rows;
     bit [63:0] beats [$];
 
     function new(bvt_field field);
       field_number = field.number;
+      present      = field.present;
       closed       = 1'b0;
       rows         = 0;
       beats.push_back(header_beat(field.width, field.height, field.tag));

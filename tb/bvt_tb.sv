@@ -29,6 +29,11 @@ module bvt_tb;
   localparam real SAMPLE_DELAY       = 1.0;
   localparam real RELEASE_OFFSET     = 0.4;
 
+  // A field has been open in the core for many cycles when its header leaves
+  // on fab_wr, so a beat that no field can use waits on fab_rd only for the
+  // read pointer's crossing to clk_fab.
+  localparam int  DISCARD_WAIT_LIMIT = 8;
+
   // --------------------------------------------------------------------------
   // Device under test
   // --------------------------------------------------------------------------
@@ -159,6 +164,13 @@ module bvt_tb;
   bit                write_hold;
   bit                read_hold;
   longint            beats_read;
+  bit                store_frame_open;
+  int                frames_held;
+  int                frames_held_most;
+  int                unusable_field;
+  int                unusable_below;
+  int                unusable_wait;
+  int                unusable_wait_most;
 
   // --------------------------------------------------------------------------
   // Failure report
@@ -384,16 +396,42 @@ module bvt_tb;
     longint at_edge;
     at_edge = fabric_edge;
 
+    // a beat that no field can use is taken without delay
+    if (read_offering && !read_ready_seen && read_offered.field < unusable_below) begin
+      unusable_wait++;
+      if (unusable_wait > unusable_wait_most)
+        unusable_wait_most = unusable_wait;
+      if (checks_armed && unusable_wait > DISCARD_WAIT_LIMIT)
+        fail($sformatf("fab_rd beat %s of field %0d not taken for %0d clk_fab edges after field %0d started its frame",
+                       frame_check.beat_text(read_offered.beat, read_offered.last),
+                       read_offered.field, unusable_wait, unusable_field));
+    end else begin
+      unusable_wait = 0;
+    end
+
     if (write_valid_seen && write_ready_driven) begin
       stream_beat_t record;
-      record.beat = write_data_seen;
-      record.last = write_last_seen;
-      store.push_back(record);
       fail(frame_check.check(write_data_seen, write_last_seen));
+      record.beat  = write_data_seen;
+      record.last  = write_last_seen;
+      record.field = frame_check.beat_frame != null ? frame_check.beat_frame.field_number : 0;
+      store.push_back(record);
+      if (!store_frame_open) begin
+        frames_held++;
+        if (frames_held > frames_held_most)
+          frames_held_most = frames_held;
+        if (frame_check.beat_frame != null) begin
+          unusable_field = frame_check.beat_frame.field_number;
+          unusable_below = unusable_field - int'(frame_check.beat_frame.present);
+        end
+      end
+      store_frame_open = !write_last_seen;
     end
     if (read_offering && read_ready_seen) begin
       read_offering = 1'b0;
       beats_read++;
+      if (read_offered.last)
+        frames_held--;
     end
 
     // an offered write beat holds until it is taken
@@ -461,6 +499,7 @@ module bvt_tb;
     tracker.add(null, 0, -1, core_edge + 1, core_edge + 1, 1'b0);
     early_schedule.clear();
     late_schedule.clear();
+    unusable_below        = 0;
     answer_from_edge      = 64'h7FFF_FFFF_FFFF_FFFF;
     me_ready_seen         = 1'b0;
     core_fall_fabric_edge = fabric_edge;
@@ -484,6 +523,9 @@ module bvt_tb;
     late_schedule.clear();
     fabric_fall_core_edge = core_edge;
     store.delete();
+    store_frame_open = 1'b0;
+    frames_held      = 0;
+    unusable_below   = 0;
     read_offering    = 1'b0;
     fab_rd_valid     = 1'b0;
     write_valid_seen = 1'b0;
@@ -984,6 +1026,14 @@ module bvt_tb;
     repeat (3000) @(posedge clk_core);
     write_hold = 1'b0;
     wait_idle();
+
+    // fields without previous field, then one that uses the last
+    stimulus.configure_field(24, 12, 1'b0);
+    repeat (4)
+      stimulus.push_field(24, 12, STYLE_SCENE);
+    stimulus.push_config(REGISTER_PREVIOUS, 1);
+    stimulus.push_field(24, 12, STYLE_SCENE);
+    wait_idle();
   endtask
 
   // First and last sub-blocks of every edge and the corners
@@ -1203,6 +1253,13 @@ module bvt_tb;
     write_hold            = 1'b0;
     read_hold             = 1'b0;
     beats_read            = 0;
+    store_frame_open      = 1'b0;
+    frames_held           = 0;
+    frames_held_most      = 0;
+    unusable_field        = 0;
+    unusable_below        = 0;
+    unusable_wait         = 0;
+    unusable_wait_most    = 0;
 
     rst_core_n   = 1'b1;
     rst_fab_n    = 1'b1;
@@ -1262,6 +1319,8 @@ module bvt_tb;
              model.confirmations);
     $display("fab_wr beats checked %0d, frames %0d, frames cut by rst_core_n %0d, fab_rd beats %0d",
              frame_check.beats, frame_check.frames, frame_check.frames_cut, beats_read);
+    $display("fabric held at most %0d frames, an unusable fab_rd beat waited at most %0d clk_fab edges",
+             frames_held_most, unusable_wait_most);
     $display("lookups %0d, responses checked %0d (exact %0d, window-dependent %0d, answered %0d)",
              tracker.requested, tracker.checked, tracker.exact, tracker.ambiguous,
              tracker.with_answer);
