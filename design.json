@@ -63,6 +63,7 @@
       "+test=slots",
       "+test=markers",
       "+test=sizes",
+      "+test=full_rate",
       "+test=edges",
       "+test=limits"
     ]

@@ -45,10 +45,24 @@ test=markers        dropped blocks, early and late SOF, over-long and short rows
                     the right previous frame after a cut field
 test=sizes          size and PREVIOUS changes, bottom rows, 60 x 34 fields with
                     fab_wr held off, four fields without previous field
+test=full_rate      24 x 12 fields at a block every two cycles that use their
+                    previous field after one without it (PREVIOUS 0, an early
+                    close, a size change), beats returned 2 to 12 cycles after
+                    they were written, a lookup every cycle, and no block held
+                    back
 test=edges          every edge and corner of the lookup, fields from 2 x 2
 test=limits         extreme vectors and errors, ageing to the limit, the second
                     candidate winning, register limits
 =================== ===========================================================
+
+test=full_rate fails on the current RTL and stands in signoff/pending. In a
+field without its previous field that directly follows, at a block every
+two cycles, a field that used its previous field (fields C, G and J of the
+run), every window move falls one edge after the edge that the
+specification's section 8.3 gives.
+Lookups sampled at those edges get the old window's answer, and because
+me_ready stays high, the interface specification's section 3 allows no
+second answer. No block of the run is held back.
 
 1.1 Lookup window
 -----------------

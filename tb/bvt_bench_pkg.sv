@@ -18,11 +18,12 @@ package bvt_bench_pkg;
     int        gap;
   } packet_item_t;
 
-  // In the fabric store, field is the number of the beat's field (0 when
-  // not known).
+  // In the fabric store, due is the clk_fab edge from which the beat may be
+  // returned, and field the number of its frame's field (0 when unknown).
   typedef struct {
     bit [63:0] beat;
     bit        last;
+    longint    due;
     int        field;
   } stream_beat_t;
 
@@ -84,6 +85,7 @@ package bvt_bench_pkg;
     int           long_percent;
     int           scene_vx;
     int           scene_vy;
+    bit           gap_taken;
 
     function new(bvt_random random);
       this.random    = random;
@@ -94,6 +96,7 @@ package bvt_bench_pkg;
       long_percent   = 0;
       scene_vx       = 0;
       scene_vy       = 0;
+      gap_taken      = 1'b0;
     endfunction
 
     function bit [71:0] junk();
@@ -129,6 +132,10 @@ package bvt_bench_pkg;
 
     function void push(bit [71:0] data, int gap);
       packet_item_t item;
+      if (gap_taken && !data[71]) begin
+        gap       = gap > 0 ? gap - 1 : 0;
+        gap_taken = 1'b0;
+      end
       item.data = data;
       item.gap  = gap;
       packets.push_back(item);
@@ -145,6 +152,13 @@ package bvt_bench_pkg;
 
     function void push_config(int address, int value);
       push(config_packet(address, value), 0);
+    endfunction
+
+    // A configuration packet in an idle cycle of the block cadence, taken
+    // out of the gap before the next block
+    function void push_config_in_gap(int address, int value);
+      push_config(address, value);
+      gap_taken = 1'b1;
     endfunction
 
     function void configure_field(int width, int height, bit previous);

@@ -164,6 +164,8 @@ module bvt_tb;
   bit                write_hold;
   bit                read_hold;
   longint            beats_read;
+  int                return_delay_min;
+  int                return_delay_max;
   bit                store_frame_open;
   int                frames_held;
   int                frames_held_most;
@@ -390,6 +392,12 @@ module bvt_tb;
     return read_valid_percent >= 100 || random.chance(read_valid_percent);
   endfunction
 
+  function automatic int random_delay();
+    if (return_delay_max > return_delay_min)
+      return random.range(return_delay_min, return_delay_max);
+    return return_delay_min;
+  endfunction
+
   // The fabric is a loopback store: every beat written on fab_wr is returned
   // on fab_rd in order, once.
   function automatic void fabric_cycle();
@@ -414,6 +422,7 @@ module bvt_tb;
       fail(frame_check.check(write_data_seen, write_last_seen));
       record.beat  = write_data_seen;
       record.last  = write_last_seen;
+      record.due   = at_edge + random_delay();
       record.field = frame_check.beat_frame != null ? frame_check.beat_frame.field_number : 0;
       store.push_back(record);
       if (!store_frame_open) begin
@@ -470,7 +479,8 @@ module bvt_tb;
     write_ready_driven = rst_fab_n === 1'b1 && next_write_ready();
     fab_wr_ready       = write_ready_driven;
 
-    if (!read_offering && store.size() > 0 && rst_fab_n === 1'b1 && next_read_valid()) begin
+    if (!read_offering && store.size() > 0 && store[0].due <= at_edge + 1 && rst_fab_n === 1'b1 &&
+        next_read_valid()) begin
       read_offered  = store.pop_front();
       read_offering = 1'b1;
     end
@@ -983,6 +993,52 @@ module bvt_tb;
     wait_idle();
   endtask
 
+  // Fields at a block every two cycles that use their previous field after
+  // a field without one: after PREVIOUS 0, after a field closed early and
+  // after a size change. Configuration packets take the idle cycles, and the
+  // fabric returns each beat 2 to 12 cycles after it was written.
+  task automatic test_full_rate();
+    // At 8 x 6 the rows of J's frame (8 x 5) return later than K needs
+    // them, and the update waits. 24 x 12 leaves room.
+    int width  = 24;
+    int height = 12;
+    lookup_percent    = 100;
+    stimulus.scene_vx = 50;
+    stimulus.scene_vy = -70;
+    return_delay_min  = 2;
+    return_delay_max  = 12;
+    measuring         = 1'b1;
+    power_up();
+
+    // A without previous field, B uses A
+    stimulus.configure_field(width, height, 1'b1);
+    stimulus.push_field(width, height, STYLE_SCENE);
+    stimulus.push_field(width, height, STYLE_SCENE);
+
+    // C without previous field, D uses C, E uses D
+    stimulus.push_config_in_gap(REGISTER_PREVIOUS, 0);
+    stimulus.push_field(width, height, STYLE_SCENE);
+    stimulus.push_config_in_gap(REGISTER_PREVIOUS, 1);
+    stimulus.push_field(width, height, STYLE_SCENE);
+    stimulus.push_field(width, height, STYLE_SCENE);
+
+    // F closed by the next SOF in its last row, G without previous field, H uses G
+    stimulus.push_rows(width, height, height - 1, STYLE_SCENE);
+    for (int column = 0; column < width / 2; column++)
+      stimulus.push_scene_block(1'b0, 1'b0, column, STYLE_SCENE, stimulus.gap());
+    stimulus.push_field(width, height, STYLE_SCENE);
+    stimulus.push_field(width, height, STYLE_SCENE);
+
+    // J one row shorter, so without previous field, K uses J
+    stimulus.push_config_in_gap(REGISTER_HEIGHT, height - 1);
+    stimulus.push_field(width, height - 1, STYLE_SCENE);
+    stimulus.push_field(width, height - 1, STYLE_SCENE);
+    wait_packets_sent();
+    measuring = 1'b0;
+    wait_idle();
+    $display("%0d blocks at full rate", burst_blocks);
+  endtask
+
   // Size and PREVIOUS changes, bottom rows, a stalled drain between big fields
   task automatic test_sizes();
     lookup_percent    = 80;
@@ -1253,6 +1309,8 @@ module bvt_tb;
     write_hold            = 1'b0;
     read_hold             = 1'b0;
     beats_read            = 0;
+    return_delay_min      = 1;
+    return_delay_max      = 1;
     store_frame_open      = 1'b0;
     frames_held           = 0;
     frames_held_most      = 0;
@@ -1302,6 +1360,7 @@ module bvt_tb;
       "slots":      test_slots();
       "markers":    test_markers();
       "sizes":      test_sizes();
+      "full_rate":  test_full_rate();
       "edges":      test_edges();
       "limits":     test_limits();
       default:      fail($sformatf("unknown test %s", test_name));
