@@ -139,6 +139,10 @@ No test catches the three survivors, for the reasons below.
   only their timing and the ring releases move two cycles earlier, which
   the specification leaves free.
 
+Since test=full_rate was added, the mutant and coverage checks stop when
+that run fails on the unmutated RTL (section 1), so the figures above are
+the last ones measured.
+
 3 Own checks
 ============
 
