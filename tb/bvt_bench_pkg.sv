@@ -302,41 +302,62 @@ package bvt_bench_pkg;
   // Ingress schedule
   // --------------------------------------------------------------------------
 
-  // Edges at which packets leave the ingress and the update takes blocks.
-  // The early schedule assumes that the update never waits. The late one
-  // counts every edge with me_ready low as a wait of every packet in flight,
-  // which bounds the true edge from above.
+  // Edges at which packets leave the ingress, the update takes blocks and
+  // their background writes land. The early schedule assumes that the update
+  // never waits. The late one counts every edge with me_ready low as a wait
+  // of every packet in flight, which bounds the true edge from above.
   class bvt_ingress_schedule;
     localparam longint IDLE = -1_000_000;
 
     longint leave;
     longint take;
+    int     waited;
+    bit     behind;
 
     function new();
       clear();
     endfunction
 
     function void clear();
-      leave = IDLE;
-      take  = IDLE;
+      leave  = IDLE;
+      take   = IDLE;
+      waited = 0;
+      behind = 1'b0;
     endfunction
 
     static function longint later(longint first, longint second);
       return first > second ? first : second;
     endfunction
 
-    // take edges of an updated block and of the null blocks after it
-    function void place(longint accept_edge, bit updated, int nulls, ref longint takes [$]);
+    // A write lands three edges after its take, or four in a field with its
+    // previous field. The later edge carries on into the fields after such a
+    // field until a take follows the one before it by three edges or more.
+    // An edge counted as a wait holds the next take and is no idle cycle.
+    function longint write_edge(longint take_edge, bit present);
+      if (present)
+        behind = 1'b1;
+      else if (take_edge - take - waited >= 3)
+        behind = 1'b0;
+      take   = take_edge;
+      waited = 0;
+      return take_edge + 3 + longint'(behind);
+    endfunction
+
+    // take and write edges of an updated block and of the null blocks after it
+    function void place(longint accept_edge, bit updated, bit present, int nulls,
+                        ref longint takes [$], ref longint writes [$]);
+      longint next_take;
       takes.delete();
+      writes.delete();
       leave = later(accept_edge + 1, leave + 1);
       if (!updated)
         return;
-      leave = later(leave, take + 1);
-      take  = leave + 1;
-      takes.push_back(take);
-      for (int n = 0; n < nulls; n++) begin
-        take += 2;
-        takes.push_back(take);
+      leave     = later(leave, take + 1);
+      next_take = leave + 1;
+      for (int n = 0; n <= nulls; n++) begin
+        takes.push_back(next_take);
+        writes.push_back(write_edge(next_take, present));
+        next_take += 2;
       end
       if (nulls > 0)
         leave = take - 1;
@@ -347,6 +368,8 @@ package bvt_bench_pkg;
         leave++;
       if (take >= low_edge)
         take++;
+      else
+        waited++;
     endfunction
   endclass
 
@@ -355,7 +378,9 @@ package bvt_bench_pkg;
   // --------------------------------------------------------------------------
 
   // A window state applies from its move edge on. The move edge is fixed
-  // when early_edge equals late_edge, and otherwise lies between them.
+  // when early_edge equals late_edge. Otherwise a lookup sampled from
+  // early_edge to the edge before late_edge may still see the state before,
+  // and one sampled at late_edge sees this one.
   class window_state;
     bvt_field field;
     int       first_row;
@@ -422,7 +447,8 @@ package bvt_bench_pkg;
           late_edge, 1'b1);
     endfunction
 
-    // me_ready low after the edge: a wait may hold every move still ahead
+    // me_ready low after edge low_edge, so low at the edge after it: a wait
+    // counted there holds every move from low_edge on
     function void delay(longint low_edge);
       foreach (states[index])
         if (states[index].scheduled && states[index].late_edge >= low_edge)

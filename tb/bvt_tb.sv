@@ -14,9 +14,6 @@ module bvt_tb;
   // Settings
   // --------------------------------------------------------------------------
 
-  // edges from the update taking a block to its background write
-  localparam int  WRITE_AFTER_TAKE   = 3;
-
   localparam int  RESPONSE_LATENCY   = 6;
   localparam int  SCRUB_CYCLES       = 480;
   localparam int  FABRIC_RESET_REACH = 6;
@@ -318,7 +315,10 @@ module bvt_tb;
 
   function automatic void accept_packet(bit [71:0] packet, longint at_edge);
     longint early_takes [$];
+    longint early_writes [$];
     longint late_takes [$];
+    longint late_writes [$];
+    bit     present;
 
     if (packet[71])
       configs_accepted++;
@@ -333,22 +333,25 @@ module bvt_tb;
     end
 
     model.accept(packet);
-    early_schedule.place(at_edge, model.packet_updated, model.packet_nulls, early_takes);
-    late_schedule.place(at_edge, model.packet_updated, model.packet_nulls, late_takes);
+    present = model.field != null && model.field.present;
+    early_schedule.place(at_edge, model.packet_updated, present, model.packet_nulls, early_takes,
+                         early_writes);
+    late_schedule.place(at_edge, model.packet_updated, present, model.packet_nulls, late_takes,
+                        late_writes);
     while (model.frames.size() > 0)
       frame_check.expected.push_back(model.frames.pop_front());
 
-    // An SOF block empties the window when the update takes it, and a write
-    // moves it three edges after the take, or four when the update first
-    // takes the block's beat of the previous field.
+    // An SOF block empties the window when the update takes it, and the
+    // writes of (r, 0) and (H-1, W-1) move it as they land.
     while (model.events.size() > 0) begin
       bvt_window_event window_event;
-      int              after_take;
+      int              offset;
       window_event = model.events.pop_front();
-      after_take   = window_event.opens_field ? 0 :
-                     WRITE_AFTER_TAKE + int'(window_event.field.present);
-      tracker.add_event(window_event, early_takes[window_event.null_offset] + after_take,
-                        late_takes[window_event.null_offset] + after_take);
+      offset       = window_event.null_offset;
+      if (window_event.opens_field)
+        tracker.add_event(window_event, early_takes[offset], late_takes[offset]);
+      else
+        tracker.add_event(window_event, early_writes[offset], late_writes[offset]);
     end
   endfunction
 
