@@ -1005,6 +1005,7 @@ module bvt_tb;
     // them, and the update waits. 24 x 12 leaves room.
     int width  = 24;
     int height = 12;
+    int index;
     lookup_percent    = 100;
     stimulus.scene_vx = 50;
     stimulus.scene_vy = -70;
@@ -1025,15 +1026,22 @@ module bvt_tb;
     stimulus.push_field(width, height, STYLE_SCENE);
     stimulus.push_field(width, height, STYLE_SCENE);
 
-    // F closed by the next SOF in its last row, G without previous field, H uses G
+    // F closed by the next SOF in its last row, G without previous field and
+    // with two idle cycles before block (5, 8), H uses G
     stimulus.push_rows(width, height, height - 1, STYLE_SCENE);
     for (int column = 0; column < width / 2; column++)
       stimulus.push_scene_block(1'b0, 1'b0, column, STYLE_SCENE, stimulus.gap());
+    index = stimulus.packets.size() + 5 * width + 8;
     stimulus.push_field(width, height, STYLE_SCENE);
+    stimulus.packets[index].gap = 2;
     stimulus.push_field(width, height, STYLE_SCENE);
 
-    // J one row shorter, so without previous field, K uses J
+    // J one row shorter, so without previous field, K uses J, then L and M
+    // without previous field
     stimulus.push_config_in_gap(REGISTER_HEIGHT, height - 1);
+    stimulus.push_field(width, height - 1, STYLE_SCENE);
+    stimulus.push_field(width, height - 1, STYLE_SCENE);
+    stimulus.push_config_in_gap(REGISTER_PREVIOUS, 0);
     stimulus.push_field(width, height - 1, STYLE_SCENE);
     stimulus.push_field(width, height - 1, STYLE_SCENE);
     wait_packets_sent();
