@@ -47,80 +47,81 @@ test=sizes          size and PREVIOUS changes, bottom rows, 60 x 34 fields with
                     fab_wr held off, four fields without previous field
 test=full_rate      24 x 12 fields at a block every two cycles that use their
                     previous field after one without it (PREVIOUS 0, an early
-                    close, a size change), beats returned 2 to 12 cycles after
-                    they were written, a lookup every cycle, and no block held
-                    back
+                    close, a size change), two fields without it after one
+                    with it, two idle cycles in a field without it, beats
+                    returned 2 to 12 cycles after they were written, a lookup
+                    every cycle, and no block held back
 test=edges          every edge and corner of the lookup, fields from 2 x 2
 test=limits         extreme vectors and errors, ageing to the limit, the second
                     candidate winning, register limits
 =================== ===========================================================
 
-test=full_rate fails on the current RTL and stands in signoff/pending. In a
-field without its previous field that directly follows, at a block every
-two cycles, a field that used its previous field (fields C, G and J of the
-run), every window move falls one edge after the edge that the
-specification's section 8.3 gives.
-Lookups sampled at those edges get the old window's answer, and because
-me_ready stays high, the interface specification's section 3 allows no
-second answer. No block of the run is held back.
-
 1.1 Lookup window
 -----------------
 
 The bench places every window move at the edge that the specification's
-section 8.3 gives from the acceptance edges at me_*, and keeps a second
-schedule in which every edge with me_ready low delays the moves still ahead.
-While the two agree, a lookup has exactly one answer. Where they differ,
-the lookup may give the answer of either window, as the interface
+section 8.3 gives from the acceptance edges at me_* (the early schedule),
+and keeps a late schedule in which every edge that samples me_ready low
+delays the moves from the edge before it on. Both carry the later write
+edge of a field with its previous field from take to take into the fields
+after it, and in the late schedule an edge counted as a wait is not an idle
+cycle of the update. While the two schedules agree, a lookup has exactly one
+answer. Where they differ, a lookup sampled from the early edge to the edge
+before the late one may give the answer of either window, as the interface
 specification's section 3 allows, and the bench counts it as
 window-dependent. Most random lookups sampled at the edge of a move fall
-across the top or bottom row of the moving window. Shifting the rule by one
-edge either way fails test=workload.
+across the top or bottom row of the moving window.
 
-The responses of the bench run at commit b0eb895 (``signoff run
+The rule is seen to fail as follows. Shifting it by one edge either way
+fails test=workload. Dropping the later edge after a field with its
+previous field fails test=full_rate in field C, keeping it past two idle
+cycles fails in field G, and ending it at the next SOF fails in field M.
+
+The responses of the bench run at commit 57ff939 (``signoff run
 signoff/bvt.toml --only lock,design,bench -j 4 --out build/so_bench``, all
-ten runs passing) are listed below.
+eleven runs passing) are listed below.
 
 =================== ========= ================
 Run                 Checked   Window-dependent
 =================== ========= ================
 test=workload       50,022    0
-test=stalls seed 1  18,420    43
-test=stalls seed 2  17,188    38
+test=stalls seed 1  16,218    32
+test=stalls seed 2  15,122    35
 test=reset_core     7,548     0
-test=reset_fab      7,810     4
-test=slots          5,010     2
-test=markers        2,322     24
-test=sizes          11,908    0
+test=reset_fab      10,273    8
+test=slots          4,818     2
+test=markers        2,070     66
+test=sizes          14,335    0
+test=full_rate      7,332     0
 test=edges          10,010    0
-test=limits         2,632     1
+test=limits         2,466     3
 =================== ========= ================
 
 2 Mutants
 =========
 
 The figures below come from ``signoff run signoff/bvt.toml --only
-mutants,coverage -j 4 --out build/so_mut`` at commit b0eb895, the RTL with a
-register set of its own for every macro bank and the added clock gates.
-The whole sign-off runs of run 13 on the same RTL gave the same figures and
-the same three survivors.
+lock,design,bench,mutants,coverage -j 4 --out build/so_mut`` at commit
+57ff939, on the RTL of aa574ee.
 
 =================== ======== ==================================================
 Draw                Caught   Other
 =================== ======== ==================================================
-all modules         29 of 30 one proved equivalent, four set aside as idle RAM
-                             pins, one survivor
+all modules         29 of 30 one proved equivalent, four set aside by rule as
+                             idle RAM pins or scan mode, one survivor
 control logic       18 of 20 two survivors
 =================== ======== ==================================================
 
-The same run covers 99.8% of the 1,422 lines and 99.2% of the 473 branches.
+The same run covers 99.8% of the 1,421 lines and 99.2% of the 472 branches.
 No test catches the three survivors, for the reasons below.
 
 * Mutant 27, the field height register of the update unit without reset.
   After a core reset the window is empty and the lookup answers nothing
   until a write of the next field lands, and that field's SOF block loads
-  the register first. The prefetch and the project unit read the height only
-  from that SOF on. A fabric reset leaves the register alone in both
+  the register first. The project unit reads the height only from that SOF
+  on. The prefetch compares every header with the field's tag, width and
+  height at every edge, but after a core reset the width register holds 0,
+  which no header carries. A fabric reset leaves the register alone in both
   designs. No input sequence shows the difference.
 * Mutant 92, the egress header flag with its check of bits 41:32 stuck true.
   A word whose low ten bits are 10'h3FF is then taken for a header. Every
@@ -138,10 +139,6 @@ No test catches the three survivors, for the reasons below.
   with the mutant at the second. Beats keep their content and order, and
   only their timing and the ring releases move two cycles earlier, which
   the specification leaves free.
-
-Since test=full_rate was added, the mutant and coverage checks stop when
-that run fails on the unmutated RTL (section 1), so the figures above are
-the last ones measured.
 
 3 Own checks
 ============
