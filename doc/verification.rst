@@ -13,7 +13,17 @@ Quandary-BVT Verification
 The self-checking testbench (tb/bvt_tb.sv with the reference model
 tb/bvt_model.sv) checks every fab_wr beat against the model, every lookup
 response exactly six edges after its request, the output values in reset
-and the reset rules at every port. Its runs are listed below.
+and the reset rules at every port. Header tags are compared exactly, so the
+first field after power-up or a fabric reset must carry tag 1.
+
+The fabric model numbers every stored beat by the field of its frame. Once a
+field's header has left on fab_wr, a beat of any older frame than the one
+that this field may use can serve no field, and fab_rd_ready must take it
+within 8 clk_fab edges. The number of frames held in the fabric is printed
+but not bounded, because a large frame that is being discarded holds the
+smaller frames behind it (four frames in test=sizes).
+
+The runs are listed below.
 
 =================== ===========================================================
 Run                 Content
@@ -25,14 +35,22 @@ test=stalls (2)     small random fields and configurations, random stalls on all
                     three streams
 test=reset_core     core resets alone in mid-traffic at both release phases,
                     then one with every stream idle
-test=reset_fab      the same for the fabric reset
+test=reset_fab      the same for the fabric reset, then a reset of 700 to 2,500
+                    cycles at a random phase with fields offered throughout
+                    it, whose tags start at 1 after the release
 test=slots          gaps of 0 to 3 cycles, configuration between blocks, a stale
                     forwarding register, the last insertion write of a row
                     against the drain's first read of it
 test=markers        dropped blocks, early and late SOF, over-long and short rows,
                     the right previous frame after a cut field
 test=sizes          size and PREVIOUS changes, bottom rows, 60 x 34 fields with
-                    fab_wr held off
+                    fab_wr held off, four fields without previous field
+test=full_rate      24 x 12 fields at a block every two cycles that use their
+                    previous field after one without it (PREVIOUS 0, an early
+                    close, a size change), two fields without it after one
+                    with it, two idle cycles in a field without it, beats
+                    returned 2 to 12 cycles after they were written, a lookup
+                    every cycle, and no block held back
 test=edges          every edge and corner of the lookup, fields from 2 x 2
 test=limits         extreme vectors and errors, ageing to the limit, the second
                     candidate winning, register limits
@@ -42,59 +60,68 @@ test=limits         extreme vectors and errors, ageing to the limit, the second
 -----------------
 
 The bench places every window move at the edge that the specification's
-section 8.3 gives from the acceptance edges at me_*, and keeps a second
-schedule in which every edge with me_ready low delays the moves still ahead.
-While the two agree, a lookup has exactly one answer. Where they differ,
-the lookup may give the answer of either window, as the interface
+section 8.3 gives from the acceptance edges at me_* (the early schedule),
+and keeps a late schedule in which every edge that samples me_ready low
+delays the moves from the edge before it on. Both carry the later write
+edge of a field with its previous field from take to take into the fields
+after it, and in the late schedule an edge counted as a wait is not an idle
+cycle of the update. While the two schedules agree, a lookup has exactly one
+answer. Where they differ, a lookup sampled from the early edge to the edge
+before the late one may give the answer of either window, as the interface
 specification's section 3 allows, and the bench counts it as
 window-dependent. Most random lookups sampled at the edge of a move fall
-across the top or bottom row of the moving window. Shifting the rule by one
-edge either way fails test=workload.
+across the top or bottom row of the moving window.
 
-The responses of the bench run at commit b0eb895 (``signoff run
+The rule is seen to fail as follows. Shifting it by one edge either way
+fails test=workload. Dropping the later edge after a field with its
+previous field fails test=full_rate in field C, keeping it past two idle
+cycles fails in field G, and ending it at the next SOF fails in field M.
+
+The responses of the bench run at commit 57ff939 (``signoff run
 signoff/bvt.toml --only lock,design,bench -j 4 --out build/so_bench``, all
-ten runs passing) are listed below.
+eleven runs passing) are listed below.
 
 =================== ========= ================
 Run                 Checked   Window-dependent
 =================== ========= ================
 test=workload       50,022    0
-test=stalls seed 1  18,420    43
-test=stalls seed 2  17,188    38
+test=stalls seed 1  16,218    32
+test=stalls seed 2  15,122    35
 test=reset_core     7,548     0
-test=reset_fab      7,810     4
-test=slots          5,010     2
-test=markers        2,322     24
-test=sizes          11,908    0
+test=reset_fab      10,273    8
+test=slots          4,818     2
+test=markers        2,070     66
+test=sizes          14,335    0
+test=full_rate      7,332     0
 test=edges          10,010    0
-test=limits         2,632     1
+test=limits         2,466     3
 =================== ========= ================
 
 2 Mutants
 =========
 
 The figures below come from ``signoff run signoff/bvt.toml --only
-mutants,coverage -j 4 --out build/so_mut`` at commit b0eb895, the RTL with a
-register set of its own for every macro bank and the added clock gates.
-The whole sign-off runs of run 13 on the same RTL gave the same figures and
-the same three survivors.
+lock,design,bench,mutants,coverage -j 4 --out build/so_mut`` at commit
+57ff939, on the RTL of aa574ee.
 
 =================== ======== ==================================================
 Draw                Caught   Other
 =================== ======== ==================================================
-all modules         29 of 30 one proved equivalent, four set aside as idle RAM
-                             pins, one survivor
+all modules         29 of 30 one proved equivalent, four set aside by rule as
+                             idle RAM pins or scan mode, one survivor
 control logic       18 of 20 two survivors
 =================== ======== ==================================================
 
-The same run covers 99.8% of the 1,422 lines and 99.2% of the 473 branches.
+The same run covers 99.8% of the 1,421 lines and 99.2% of the 472 branches.
 No test catches the three survivors, for the reasons below.
 
 * Mutant 27, the field height register of the update unit without reset.
   After a core reset the window is empty and the lookup answers nothing
   until a write of the next field lands, and that field's SOF block loads
-  the register first. The prefetch and the project unit read the height only
-  from that SOF on. A fabric reset leaves the register alone in both
+  the register first. The project unit reads the height only from that SOF
+  on. The prefetch compares every header with the field's tag, width and
+  height at every edge, but after a core reset the width register holds 0,
+  which no header carries. A fabric reset leaves the register alone in both
   designs. No input sequence shows the difference.
 * Mutant 92, the egress header flag with its check of bits 41:32 stuck true.
   A word whose low ten bits are 10'h3FF is then taken for a header. Every

@@ -18,10 +18,13 @@ package bvt_bench_pkg;
     int        gap;
   } packet_item_t;
 
+  // In the fabric store, due is the clk_fab edge from which the beat may be
+  // returned, and field the number of its frame's field (0 when unknown).
   typedef struct {
     bit [63:0] beat;
     bit        last;
-    bit        header;
+    longint    due;
+    int        field;
   } stream_beat_t;
 
   typedef struct {
@@ -82,6 +85,7 @@ package bvt_bench_pkg;
     int           long_percent;
     int           scene_vx;
     int           scene_vy;
+    bit           gap_taken;
 
     function new(bvt_random random);
       this.random    = random;
@@ -92,6 +96,7 @@ package bvt_bench_pkg;
       long_percent   = 0;
       scene_vx       = 0;
       scene_vy       = 0;
+      gap_taken      = 1'b0;
     endfunction
 
     function bit [71:0] junk();
@@ -127,6 +132,10 @@ package bvt_bench_pkg;
 
     function void push(bit [71:0] data, int gap);
       packet_item_t item;
+      if (gap_taken && !data[71]) begin
+        gap       = gap > 0 ? gap - 1 : 0;
+        gap_taken = 1'b0;
+      end
       item.data = data;
       item.gap  = gap;
       packets.push_back(item);
@@ -143,6 +152,13 @@ package bvt_bench_pkg;
 
     function void push_config(int address, int value);
       push(config_packet(address, value), 0);
+    endfunction
+
+    // A configuration packet in an idle cycle of the block cadence, taken
+    // out of the gap before the next block
+    function void push_config_in_gap(int address, int value);
+      push_config(address, value);
+      gap_taken = 1'b1;
     endfunction
 
     function void configure_field(int width, int height, bit previous);
@@ -286,41 +302,62 @@ package bvt_bench_pkg;
   // Ingress schedule
   // --------------------------------------------------------------------------
 
-  // Edges at which packets leave the ingress and the update takes blocks.
-  // The early schedule assumes that the update never waits. The late one
-  // counts every edge with me_ready low as a wait of every packet in flight,
-  // which bounds the true edge from above.
+  // Edges at which packets leave the ingress, the update takes blocks and
+  // their background writes land. The early schedule assumes that the update
+  // never waits. The late one counts every edge with me_ready low as a wait
+  // of every packet in flight, which bounds the true edge from above.
   class bvt_ingress_schedule;
     localparam longint IDLE = -1_000_000;
 
     longint leave;
     longint take;
+    int     waited;
+    bit     behind;
 
     function new();
       clear();
     endfunction
 
     function void clear();
-      leave = IDLE;
-      take  = IDLE;
+      leave  = IDLE;
+      take   = IDLE;
+      waited = 0;
+      behind = 1'b0;
     endfunction
 
     static function longint later(longint first, longint second);
       return first > second ? first : second;
     endfunction
 
-    // take edges of an updated block and of the null blocks after it
-    function void place(longint accept_edge, bit updated, int nulls, ref longint takes [$]);
+    // A write lands three edges after its take, or four in a field with its
+    // previous field. The later edge carries on into the fields after such a
+    // field until a take follows the one before it by three edges or more.
+    // An edge counted as a wait holds the next take and is no idle cycle.
+    function longint write_edge(longint take_edge, bit present);
+      if (present)
+        behind = 1'b1;
+      else if (take_edge - take - waited >= 3)
+        behind = 1'b0;
+      take   = take_edge;
+      waited = 0;
+      return take_edge + 3 + longint'(behind);
+    endfunction
+
+    // take and write edges of an updated block and of the null blocks after it
+    function void place(longint accept_edge, bit updated, bit present, int nulls,
+                        ref longint takes [$], ref longint writes [$]);
+      longint next_take;
       takes.delete();
+      writes.delete();
       leave = later(accept_edge + 1, leave + 1);
       if (!updated)
         return;
-      leave = later(leave, take + 1);
-      take  = leave + 1;
-      takes.push_back(take);
-      for (int n = 0; n < nulls; n++) begin
-        take += 2;
-        takes.push_back(take);
+      leave     = later(leave, take + 1);
+      next_take = leave + 1;
+      for (int n = 0; n <= nulls; n++) begin
+        takes.push_back(next_take);
+        writes.push_back(write_edge(next_take, present));
+        next_take += 2;
       end
       if (nulls > 0)
         leave = take - 1;
@@ -331,6 +368,8 @@ package bvt_bench_pkg;
         leave++;
       if (take >= low_edge)
         take++;
+      else
+        waited++;
     endfunction
   endclass
 
@@ -339,7 +378,9 @@ package bvt_bench_pkg;
   // --------------------------------------------------------------------------
 
   // A window state applies from its move edge on. The move edge is fixed
-  // when early_edge equals late_edge, and otherwise lies between them.
+  // when early_edge equals late_edge. Otherwise a lookup sampled from
+  // early_edge to the edge before late_edge may still see the state before,
+  // and one sampled at late_edge sees this one.
   class window_state;
     bvt_field field;
     int       first_row;
@@ -406,7 +447,8 @@ package bvt_bench_pkg;
           late_edge, 1'b1);
     endfunction
 
-    // me_ready low after the edge: a wait may hold every move still ahead
+    // me_ready low after edge low_edge, so low at the edge after it: a wait
+    // counted there holds every move from low_edge on
     function void delay(longint low_edge);
       foreach (states[index])
         if (states[index].scheduled && states[index].late_edge >= low_edge)
@@ -659,8 +701,7 @@ package bvt_bench_pkg;
     bit           open;
     bit           cut_active;
     stream_beat_t cut_stream [$];
-    bit           tag_offset_known;
-    bit [15:0]    tag_offset;
+    bvt_frame     beat_frame;
     longint       beats;
     longint       frames;
     longint       frames_cut;
@@ -669,33 +710,10 @@ package bvt_bench_pkg;
       position         = 0;
       open             = 1'b0;
       cut_active       = 1'b0;
-      tag_offset_known = 1'b0;
-      tag_offset       = '0;
+      beat_frame       = null;
       beats            = 0;
       frames           = 0;
       frames_cut       = 0;
-    endfunction
-
-    // Header tags are compared with one offset for the run, because the
-    // first field's tag after a clear may be 0 or 1.
-    function bit beat_matches(bit [63:0] got, bit got_last, bit [63:0] wanted, bit wanted_last,
-                         bit header);
-      if (got_last != wanted_last)
-        return 1'b0;
-      if (!header)
-        return got == wanted;
-      if ({got[63:32], got[15:0]} != {wanted[63:32], wanted[15:0]})
-        return 1'b0;
-      if (!tag_offset_known) begin
-        bit [15:0] difference;
-        difference = got[31:16] - wanted[31:16];
-        if (difference != 16'h0000 && difference != 16'hFFFF)
-          return 1'b0;
-        tag_offset_known = 1'b1;
-        tag_offset       = difference;
-        $display("first field tag after a clear is %0d", difference == 16'h0000 ? 1 : 0);
-      end
-      return got[31:16] == wanted[31:16] + tag_offset;
     endfunction
 
     function string beat_text(bit [63:0] beat, bit last);
@@ -717,7 +735,8 @@ package bvt_bench_pkg;
       string    error;
 
       beats++;
-      error = "";
+      error      = "";
+      beat_frame = null;
 
       if (cut_active) begin
         if (open && last && beat == CLOSE_BEAT) begin
@@ -728,7 +747,7 @@ package bvt_bench_pkg;
           return "";
         end
         if (cut_stream.size() > 0 &&
-            beat_matches(beat, last, cut_stream[0].beat, cut_stream[0].last, cut_stream[0].header)) begin
+            {beat, last} == {cut_stream[0].beat, cut_stream[0].last}) begin
           void'(cut_stream.pop_front());
           if (beat_is_header(beat) && !last)
             open = 1'b1;
@@ -748,11 +767,12 @@ package bvt_bench_pkg;
       if (expected.size() == 0)
         return $sformatf("unexpected fab_wr beat %s", beat_text(beat, last));
 
-      frame = expected[0];
+      frame      = expected[0];
+      beat_frame = frame;
       if (position >= frame.beats.size())
         return $sformatf("fab_wr beat %s of field %0d before the model had finished its row",
                          beat_text(beat, last), frame.field_number);
-      if (!beat_matches(beat, last, frame.beats[position], frame.is_last(position), position == 0))
+      if ({beat, last} != {frame.beats[position], frame.is_last(position)})
         return $sformatf("fab_wr %s of field %0d: got %s, expected %s", position_text(position),
                          frame.field_number, beat_text(beat, last),
                          beat_text(frame.beats[position], frame.is_last(position)));
@@ -779,7 +799,6 @@ package bvt_bench_pkg;
           stream_beat_t record;
           record.beat   = frame.beats[beat];
           record.last   = frame.is_last(beat);
-          record.header = beat == 0;
           cut_stream.push_back(record);
         end
       end

@@ -14,9 +14,6 @@ module bvt_tb;
   // Settings
   // --------------------------------------------------------------------------
 
-  // edges from the update taking a block to its background write
-  localparam int  WRITE_AFTER_TAKE   = 3;
-
   localparam int  RESPONSE_LATENCY   = 6;
   localparam int  SCRUB_CYCLES       = 480;
   localparam int  FABRIC_RESET_REACH = 6;
@@ -28,6 +25,11 @@ module bvt_tb;
   localparam real FABRIC_PHASE       = 2.9;
   localparam real SAMPLE_DELAY       = 1.0;
   localparam real RELEASE_OFFSET     = 0.4;
+
+  // A field has been open in the core for many cycles when its header leaves
+  // on fab_wr, so a beat that no field can use waits on fab_rd only for the
+  // read pointer's crossing to clk_fab.
+  localparam int  DISCARD_WAIT_LIMIT = 8;
 
   // --------------------------------------------------------------------------
   // Device under test
@@ -159,6 +161,15 @@ module bvt_tb;
   bit                write_hold;
   bit                read_hold;
   longint            beats_read;
+  int                return_delay_min;
+  int                return_delay_max;
+  bit                store_frame_open;
+  int                frames_held;
+  int                frames_held_most;
+  int                unusable_field;
+  int                unusable_below;
+  int                unusable_wait;
+  int                unusable_wait_most;
 
   // --------------------------------------------------------------------------
   // Failure report
@@ -304,7 +315,10 @@ module bvt_tb;
 
   function automatic void accept_packet(bit [71:0] packet, longint at_edge);
     longint early_takes [$];
+    longint early_writes [$];
     longint late_takes [$];
+    longint late_writes [$];
+    bit     present;
 
     if (packet[71])
       configs_accepted++;
@@ -319,22 +333,25 @@ module bvt_tb;
     end
 
     model.accept(packet);
-    early_schedule.place(at_edge, model.packet_updated, model.packet_nulls, early_takes);
-    late_schedule.place(at_edge, model.packet_updated, model.packet_nulls, late_takes);
+    present = model.field != null && model.field.present;
+    early_schedule.place(at_edge, model.packet_updated, present, model.packet_nulls, early_takes,
+                         early_writes);
+    late_schedule.place(at_edge, model.packet_updated, present, model.packet_nulls, late_takes,
+                        late_writes);
     while (model.frames.size() > 0)
       frame_check.expected.push_back(model.frames.pop_front());
 
-    // An SOF block empties the window when the update takes it, and a write
-    // moves it three edges after the take, or four when the update first
-    // takes the block's beat of the previous field.
+    // An SOF block empties the window when the update takes it, and the
+    // writes of (r, 0) and (H-1, W-1) move it as they land.
     while (model.events.size() > 0) begin
       bvt_window_event window_event;
-      int              after_take;
+      int              offset;
       window_event = model.events.pop_front();
-      after_take   = window_event.opens_field ? 0 :
-                     WRITE_AFTER_TAKE + int'(window_event.field.present);
-      tracker.add_event(window_event, early_takes[window_event.null_offset] + after_take,
-                        late_takes[window_event.null_offset] + after_take);
+      offset       = window_event.null_offset;
+      if (window_event.opens_field)
+        tracker.add_event(window_event, early_takes[offset], late_takes[offset]);
+      else
+        tracker.add_event(window_event, early_writes[offset], late_writes[offset]);
     end
   endfunction
 
@@ -378,23 +395,55 @@ module bvt_tb;
     return read_valid_percent >= 100 || random.chance(read_valid_percent);
   endfunction
 
+  function automatic int random_delay();
+    if (return_delay_max > return_delay_min)
+      return random.range(return_delay_min, return_delay_max);
+    return return_delay_min;
+  endfunction
+
   // The fabric is a loopback store: every beat written on fab_wr is returned
   // on fab_rd in order, once.
   function automatic void fabric_cycle();
     longint at_edge;
     at_edge = fabric_edge;
 
+    // a beat that no field can use is taken without delay
+    if (read_offering && !read_ready_seen && read_offered.field < unusable_below) begin
+      unusable_wait++;
+      if (unusable_wait > unusable_wait_most)
+        unusable_wait_most = unusable_wait;
+      if (checks_armed && unusable_wait > DISCARD_WAIT_LIMIT)
+        fail($sformatf("fab_rd beat %s of field %0d not taken for %0d clk_fab edges after field %0d started its frame",
+                       frame_check.beat_text(read_offered.beat, read_offered.last),
+                       read_offered.field, unusable_wait, unusable_field));
+    end else begin
+      unusable_wait = 0;
+    end
+
     if (write_valid_seen && write_ready_driven) begin
       stream_beat_t record;
-      record.beat   = write_data_seen;
-      record.last   = write_last_seen;
-      record.header = 1'b0;
-      store.push_back(record);
       fail(frame_check.check(write_data_seen, write_last_seen));
+      record.beat  = write_data_seen;
+      record.last  = write_last_seen;
+      record.due   = at_edge + random_delay();
+      record.field = frame_check.beat_frame != null ? frame_check.beat_frame.field_number : 0;
+      store.push_back(record);
+      if (!store_frame_open) begin
+        frames_held++;
+        if (frames_held > frames_held_most)
+          frames_held_most = frames_held;
+        if (frame_check.beat_frame != null) begin
+          unusable_field = frame_check.beat_frame.field_number;
+          unusable_below = unusable_field - int'(frame_check.beat_frame.present);
+        end
+      end
+      store_frame_open = !write_last_seen;
     end
     if (read_offering && read_ready_seen) begin
       read_offering = 1'b0;
       beats_read++;
+      if (read_offered.last)
+        frames_held--;
     end
 
     // an offered write beat holds until it is taken
@@ -433,7 +482,8 @@ module bvt_tb;
     write_ready_driven = rst_fab_n === 1'b1 && next_write_ready();
     fab_wr_ready       = write_ready_driven;
 
-    if (!read_offering && store.size() > 0 && rst_fab_n === 1'b1 && next_read_valid()) begin
+    if (!read_offering && store.size() > 0 && store[0].due <= at_edge + 1 && rst_fab_n === 1'b1 &&
+        next_read_valid()) begin
       read_offered  = store.pop_front();
       read_offering = 1'b1;
     end
@@ -462,6 +512,7 @@ module bvt_tb;
     tracker.add(null, 0, -1, core_edge + 1, core_edge + 1, 1'b0);
     early_schedule.clear();
     late_schedule.clear();
+    unusable_below        = 0;
     answer_from_edge      = 64'h7FFF_FFFF_FFFF_FFFF;
     me_ready_seen         = 1'b0;
     core_fall_fabric_edge = fabric_edge;
@@ -485,6 +536,9 @@ module bvt_tb;
     late_schedule.clear();
     fabric_fall_core_edge = core_edge;
     store.delete();
+    store_frame_open = 1'b0;
+    frames_held      = 0;
+    unusable_below   = 0;
     read_offering    = 1'b0;
     fab_rd_valid     = 1'b0;
     write_valid_seen = 1'b0;
@@ -776,6 +830,40 @@ module bvt_tb;
     else
       release_fabric_reset(0);
     wait_idle();
+
+    if (!core_domain)
+      long_fabric_reset();
+  endtask
+
+  // A fabric reset of 700 to 2,500 clk_core cycles at a random phase, after
+  // two complete fields. Fields A and B (PREVIOUS 0) are offered throughout
+  // the reset and C and D (PREVIOUS 1) after it, so A and B take tags 1 and 2
+  // and C uses B.
+  task automatic long_fabric_reset();
+    int reset_cycles;
+    stimulus.gap_max = 1;
+    stimulus.configure_field(24, 26, 1'b1);
+    stimulus.push_field(24, 26, STYLE_SCENE);
+    stimulus.push_field(24, 26, STYLE_SCENE);
+    wait_idle();
+
+    reset_cycles = stimulus_random.range(700, 2500);
+    @(posedge clk_core);
+    #(core_period * real'(stimulus_random.range(1, 99)) / 100.0);
+    rst_fab_n = 1'b0;
+    $display("rst_fab_n asserted after clk_core edge %0d for %0d cycles", core_edge, reset_cycles);
+
+    stimulus.configure_field(8, 6, 1'b0);
+    stimulus.push_field(8, 6, STYLE_SCENE);
+    stimulus.push_field(8, 6, STYLE_SCENE);
+    repeat (reset_cycles) @(posedge clk_core);
+    release_fabric_reset(stimulus_random.range(0, 1));
+    wait_packets_sent();
+
+    stimulus.push_config(REGISTER_PREVIOUS, 1);
+    stimulus.push_field(8, 6, STYLE_SCENE);
+    stimulus.push_field(8, 6, STYLE_SCENE);
+    wait_idle();
   endtask
 
   // Two-cycle slots: odd gaps and configuration between blocks with the drain
@@ -908,6 +996,60 @@ module bvt_tb;
     wait_idle();
   endtask
 
+  // Fields at a block every two cycles that use their previous field after
+  // a field without one: after PREVIOUS 0, after a field closed early and
+  // after a size change. Configuration packets take the idle cycles, and the
+  // fabric returns each beat 2 to 12 cycles after it was written.
+  task automatic test_full_rate();
+    // At 8 x 6 the rows of J's frame (8 x 5) return later than K needs
+    // them, and the update waits. 24 x 12 leaves room.
+    int width  = 24;
+    int height = 12;
+    int index;
+    lookup_percent    = 100;
+    stimulus.scene_vx = 50;
+    stimulus.scene_vy = -70;
+    return_delay_min  = 2;
+    return_delay_max  = 12;
+    measuring         = 1'b1;
+    power_up();
+
+    // A without previous field, B uses A
+    stimulus.configure_field(width, height, 1'b1);
+    stimulus.push_field(width, height, STYLE_SCENE);
+    stimulus.push_field(width, height, STYLE_SCENE);
+
+    // C without previous field, D uses C, E uses D
+    stimulus.push_config_in_gap(REGISTER_PREVIOUS, 0);
+    stimulus.push_field(width, height, STYLE_SCENE);
+    stimulus.push_config_in_gap(REGISTER_PREVIOUS, 1);
+    stimulus.push_field(width, height, STYLE_SCENE);
+    stimulus.push_field(width, height, STYLE_SCENE);
+
+    // F closed by the next SOF in its last row, G without previous field and
+    // with two idle cycles before block (5, 8), H uses G
+    stimulus.push_rows(width, height, height - 1, STYLE_SCENE);
+    for (int column = 0; column < width / 2; column++)
+      stimulus.push_scene_block(1'b0, 1'b0, column, STYLE_SCENE, stimulus.gap());
+    index = stimulus.packets.size() + 5 * width + 8;
+    stimulus.push_field(width, height, STYLE_SCENE);
+    stimulus.packets[index].gap = 2;
+    stimulus.push_field(width, height, STYLE_SCENE);
+
+    // J one row shorter, so without previous field, K uses J, then L and M
+    // without previous field
+    stimulus.push_config_in_gap(REGISTER_HEIGHT, height - 1);
+    stimulus.push_field(width, height - 1, STYLE_SCENE);
+    stimulus.push_field(width, height - 1, STYLE_SCENE);
+    stimulus.push_config_in_gap(REGISTER_PREVIOUS, 0);
+    stimulus.push_field(width, height - 1, STYLE_SCENE);
+    stimulus.push_field(width, height - 1, STYLE_SCENE);
+    wait_packets_sent();
+    measuring = 1'b0;
+    wait_idle();
+    $display("%0d blocks at full rate", burst_blocks);
+  endtask
+
   // Size and PREVIOUS changes, bottom rows, a stalled drain between big fields
   task automatic test_sizes();
     lookup_percent    = 80;
@@ -950,6 +1092,14 @@ module bvt_tb;
     write_hold = 1'b1;
     repeat (3000) @(posedge clk_core);
     write_hold = 1'b0;
+    wait_idle();
+
+    // fields without previous field, then one that uses the last
+    stimulus.configure_field(24, 12, 1'b0);
+    repeat (4)
+      stimulus.push_field(24, 12, STYLE_SCENE);
+    stimulus.push_config(REGISTER_PREVIOUS, 1);
+    stimulus.push_field(24, 12, STYLE_SCENE);
     wait_idle();
   endtask
 
@@ -1170,6 +1320,15 @@ module bvt_tb;
     write_hold            = 1'b0;
     read_hold             = 1'b0;
     beats_read            = 0;
+    return_delay_min      = 1;
+    return_delay_max      = 1;
+    store_frame_open      = 1'b0;
+    frames_held           = 0;
+    frames_held_most      = 0;
+    unusable_field        = 0;
+    unusable_below        = 0;
+    unusable_wait         = 0;
+    unusable_wait_most    = 0;
 
     rst_core_n   = 1'b1;
     rst_fab_n    = 1'b1;
@@ -1212,6 +1371,7 @@ module bvt_tb;
       "slots":      test_slots();
       "markers":    test_markers();
       "sizes":      test_sizes();
+      "full_rate":  test_full_rate();
       "edges":      test_edges();
       "limits":     test_limits();
       default:      fail($sformatf("unknown test %s", test_name));
@@ -1229,6 +1389,8 @@ module bvt_tb;
              model.confirmations);
     $display("fab_wr beats checked %0d, frames %0d, frames cut by rst_core_n %0d, fab_rd beats %0d",
              frame_check.beats, frame_check.frames, frame_check.frames_cut, beats_read);
+    $display("fabric held at most %0d frames, an unusable fab_rd beat waited at most %0d clk_fab edges",
+             frames_held_most, unusable_wait_most);
     $display("lookups %0d, responses checked %0d (exact %0d, window-dependent %0d, answered %0d)",
              tracker.requested, tracker.checked, tracker.exact, tracker.ambiguous,
              tracker.with_answer);
