@@ -7,10 +7,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Metal2 is kept lighter because the detailed router spends most of its
 # time there; the upper layers carry the long nets across the macro columns.
-# Metal5 keeps more of its tracks: in run 20 it overflowed by one track in
-# the gcells at both ends of scatter bank 1's pin channel while carrying
-# 11.7% of its capacity over the core.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.05
+set_global_routing_layer_adjustment Metal5 0.15
