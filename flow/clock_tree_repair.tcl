@@ -17,6 +17,13 @@ set ::clock_tree_built 1
 read_sdc $::env(BVT_SDC_FILE)
 estimate_parasitics -placement
 
+# The platform's MATCH_CELL_FOOTPRINT is a setting of the tree step that
+# the flow drops in this stage, and without it run 20's repair resized
+# cells to other footprints and global routing overflowed. The repair takes
+# it as the tree step did, and the stage's own repairs after global routing
+# keep their setting.
+set ::env(MATCH_CELL_FOOTPRINT) 1
+
 # Setup first. Hold repair then follows a transition repair and is followed
 # by another, because in run 08 hold repair answered a slow edge at the
 # macro address pins with five delay cells, whose own weak output slowed the
@@ -74,3 +81,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 check_macro_input_delays "clock tree"
+
+unset ::env(MATCH_CELL_FOOTPRINT)
