@@ -18,10 +18,8 @@ read_sdc $::env(BVT_SDC_FILE)
 estimate_parasitics -placement
 
 # The platform's MATCH_CELL_FOOTPRINT is a setting of the tree step that
-# the flow drops in this stage, and without it run 20's repair resized
-# cells to other footprints and global routing overflowed. The repair takes
-# it as the tree step did, and the stage's own repairs after global routing
-# keep their setting.
+# the flow drops in this stage. The repair takes it as the tree step did,
+# and the stage's own repairs after global routing keep their setting.
 set ::env(MATCH_CELL_FOOTPRINT) 1
 
 # Setup first. Hold repair then follows a transition repair and is followed
