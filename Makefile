@@ -117,11 +117,19 @@ $(CLOSED)/6_final.gds $(CLOSED)/6_final.odb &: $(CLOSED)/6_1_fill.odb
 check-floorplan:
 	CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SETTINGS=$(DESIGN_CONFIG) $(CHECK_FLOORPLAN)
 
-# the check must refuse settings that break the floorplan
+# The check must refuse settings that break the floorplan, and a placed
+# design with 4000 more delay cells, which would close above 59%.
 check-floorplan-bad:
 	test -f $(RESULTS)/3_place.odb
 	! CHECK_DATABASE=$(RESULTS)/3_place.odb \
 	  CHECK_SETTINGS=$(CURDIR)/tests/cases/floorplan_bad_settings.mk $(CHECK_FLOORPLAN)
+	mkdir -p $(CHECKS)
+	FAULT_INPUT=$(RESULTS)/3_place.odb FAULT_OUTPUT=$(CHECKS)/placed_extra_cells.odb \
+	  $(OPENROAD_CHECK) tests/cases/extra_hold_cells.tcl
+	! CHECK_DATABASE=$(CHECKS)/placed_extra_cells.odb CHECK_SETTINGS=$(DESIGN_CONFIG) \
+	  $(CHECK_FLOORPLAN) > $(CHECKS)/placed_extra_cells.log
+	grep -v '^\[INFO' $(CHECKS)/placed_extra_cells.log
+	grep -q '^FAIL  utilization' $(CHECKS)/placed_extra_cells.log
 
 # Continuous integration runs the flow through global placement and its
 # legalization, because the keep-outs can only be judged on legal places.

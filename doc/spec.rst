@@ -814,7 +814,18 @@ the database of run 09.
 The macros take 14 x 96,267 um2 = 1.348 mm2. The outline was fixed at RTL
 freeze from the measured cell area. The die is 2330 x 1552 um
 (3.616 mm2) and the core 2290 x 1512 um (3.462 mm2), so 56% utilization
-leaves 0.59 mm2 for cells.
+leaves 0.59 mm2 for cells. The closed base must lie within 53 to 59%, that
+is 0.487 to 0.695 mm2 of cells.
+
+The clock tree, timing and hold repair, the closure rounds and the antenna
+diodes add their cells after placement. In run 19 they raised the cell area
+from 511,817 um2 in the placed database to 636,611 um2 in the closed base,
+a factor of 1.244. The placed database must therefore hold 0.392 to
+0.559 mm2 of cells, a placed utilization of 50.3 to 55.0%, which the
+floorplan check (scripts/check_floorplan.tcl) holds in continuous
+integration. The factor rests on one run and moves with the hold repair,
+so the band is an estimate; the utilization check of the closed base
+(scripts/check_utilization.tcl) holds the target itself.
 
 11 Sizing record
 ================

@@ -183,7 +183,11 @@ SCAN_DATABASE naming the closed base database.
 The four-state reset check (scripts/run_xcheck.sh) runs the RTL mapped to
 generic gates in Icarus and is seen to fail when the slot phase register
 loses its reset. The floorplan, utilization and clock checks under scripts/
-each have a `-bad` make target that plants a fault. The comparison of the
+each have a `-bad` make target that plants a fault. In continuous
+integration the floorplan check holds the placed database to the placed
+utilization band of 50.3 to 55.0% (specification section 10.7), and
+``make check-floorplan-bad`` adds 4,000 delay cells to the placed database
+of run 20, which takes it to 55.6% and fails the check. The comparison of the
 two revisions' views (scripts/compare_views.tcl) holds them to one pin
 order, to abstracts equal in size and pins, and to antenna areas on the
 same pins; ``make views-compare-bad`` shows it failing on a pin moved by

@@ -6,7 +6,10 @@
 # usage: CHECK_DATABASE=placed.odb CHECK_SETTINGS=flow/config.mk \
 #        openroad -no_init -exit scripts/check_floorplan.tcl
 
-set utilization_limit 70.0
+# Placed utilization that lands the closed layout in the 53 to 59% band after
+# the clock tree, repair, hold buffers and diodes (specification section 10.7)
+set utilization_low   50.3
+set utilization_high  55.0
 set pin_edge_halo     6.0
 set back_edge_halo    1.0
 set side_halo         5.0
@@ -97,10 +100,10 @@ set core_area   [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set summary [format "utilization %.1f%% (cells %.0f um2, macros %.0f um2, core %.0f um2)" \
                $utilization $cell_area $macro_area $core_area]
-if {$utilization < $utilization_limit} {
-  pass $summary
+if {$utilization >= $utilization_low && $utilization <= $utilization_high} {
+  pass "$summary, placed target $utilization_low to $utilization_high%"
 } else {
-  fail "$summary is not below $utilization_limit%"
+  fail "$summary is outside the placed target $utilization_low to $utilization_high%"
 }
 
 # ----------------------------------------------------------------------------
