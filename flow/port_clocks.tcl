@@ -211,14 +211,8 @@ proc build_port_clock_tree {name pattern} {
   }
   place_buffer $root [middle [lmap buffer $branch_buffers {$buffer getLocation}]]
 
-  # a leaf left without loads goes
-  foreach old_leaf $old_leaves {
-    set driver [net_driver $old_leaf]
-    if {$driver ne "" && [$old_leaf getITermCount] == 1 && [$driver findITerm A] ne "NULL"} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_leaf
-    }
-  }
+  # a leaf left without loads goes at the end of the tree step
+  lappend ::emptied_leaves {*}[lmap old_leaf $old_leaves {$old_leaf getName}]
 
   # the root's source: the ancestor whose arrival brings the mean nearest
   # the old median

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
+set ::emptied_leaves {}
 
 # ----------------------------------------------------------------------------
 # SRAM read clocks
@@ -188,26 +189,8 @@ foreach entry $::read_clock_pins {
     $leaf_buffer setPlacementStatus PLACED
   }
 
-  # A leaf left without loads goes. The leaves are taken in the order of
-  # their names: a net's handle is its address, and destroying in the order
-  # of addresses gave later cells other database ids from machine to
-  # machine (run record r19_machines).
-  foreach old_leaf_name [lsort -unique [lmap old_leaf $old_leaves {$old_leaf getName}]] {
-    set old_leaf [$block findNet $old_leaf_name]
-    set remaining 0
-    set old_driver ""
-    foreach iterm [$old_leaf getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set old_driver [$iterm getInst]
-      } else {
-        incr remaining
-      }
-    }
-    if {$remaining == 0 && $old_driver ne "" && [$old_driver findITerm A] ne "NULL"} {
-      odb::dbInst_destroy $old_driver
-      odb::dbNet_destroy $old_leaf
-    }
-  }
+  # A leaf left without loads goes at the end of this step (emptied_leaves)
+  lappend ::emptied_leaves {*}[lmap old_leaf $old_leaves {$old_leaf getName}]
 }
 
 # no macro clock pin may end up behind a clock gate
@@ -455,3 +438,92 @@ build_port_clock_tree interpolator ip_*
 global_connect
 detailed_placement
 estimate_parasitics -placement
+
+# Setup first. Hold repair then follows a transition repair and is followed
+# by another, because in run 08 hold repair answered a slow edge at the
+# macro address pins with five delay cells, whose own weak output slowed the
+# edge further.
+repair_timing_helper -setup
+repair_design_helper
+repair_timing_helper -hold
+repair_design_helper
+
+# repair_timing can string long chains of rebuffer cells along one side
+# path and still fail on it. Chains of four or more come out, and a second
+# pass only resizes and swaps.
+set chain_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} {
+    continue
+  }
+  set members [list [$inst getName]]
+  set next $inst
+  while {[llength $members] < 256} {
+    set loads [[[$next findITerm X] getNet] getITerms]
+    if {[llength $loads] != 2} {
+      break
+    }
+    set follower ""
+    foreach load $loads {
+      if {[$load isInputSignal]} {
+        set follower [$load getInst]
+      }
+    }
+    if {$follower eq "" || ![string match rebuffer* [$follower getName]]} {
+      break
+    }
+    lappend members [$follower getName]
+    set next $follower
+  }
+  if {[llength $members] >= 4} {
+    foreach name $members {
+      dict set chain_buffers $name 1
+    }
+  }
+}
+set chain_buffers [dict keys $chain_buffers]
+if {[llength $chain_buffers] > 0} {
+  utl::info FLW 952 "removing [llength $chain_buffers] buffers of rebuffer chains"
+  remove_buffers {*}$chain_buffers
+  estimate_parasitics -placement
+  repair_timing_helper -setup -sequence "unbuffer,sizeup,swap"
+  repair_timing_helper -hold
+}
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+check_macro_input_delays "clock tree"
+
+# ----------------------------------------------------------------------------
+# Emptied leaves
+# ----------------------------------------------------------------------------
+
+# The leaf buffers that the hooks above left without loads are destroyed
+# last. Destroyed through the database before the repair, they left the
+# timer of this session holding a pin that was gone, and in run 20
+# repair_design stopped on it with signal 11. The leaves are taken in the
+# order of their names: a net's handle is its address, and destroying in
+# the order of addresses gave later cells other database ids from machine
+# to machine (run record r19_machines).
+foreach old_leaf_name [lsort -unique $::emptied_leaves] {
+  set old_leaf [$block findNet $old_leaf_name]
+  if {$old_leaf eq "NULL"} {
+    continue
+  }
+  set remaining 0
+  set old_driver ""
+  foreach iterm [$old_leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set old_driver [$iterm getInst]
+    } else {
+      incr remaining
+    }
+  }
+  if {$remaining == 0 && $old_driver ne "" && [$old_driver findITerm A] ne "NULL"} {
+    odb::dbInst_destroy $old_driver
+    odb::dbNet_destroy $old_leaf
+  }
+}

@@ -5,7 +5,6 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_DIR)/one_thread.tcl
-source $::env(FLOW_DIR)/clock_tree_repair.tcl
 source $::env(FLOW_DIR)/antenna_guard.tcl
 
 # diodes beside far-reached SRAM inputs and on long reset nets (antenna_guard.tcl)
