@@ -121,5 +121,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # flow also places its own antenna diodes beside far-reached SRAM inputs and
 # on long reset nets (pre_global_route.tcl, antenna_guard.tcl).
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
+# Global routing ends with a few gcells one track over at both ends of
+# scatter bank 1's pin channel, where the supply stripes' via stacks take
+# most of the horizontal tracks (18 of 1.6 million in run 20, which neither
+# a layer adjustment nor the router's own release of clock rules moved).
+# Detailed routing clears them, and sign-off judges its result.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/one_thread.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
