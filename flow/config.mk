@@ -127,5 +127,9 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/pre_global_route.tcl
 # a layer adjustment nor the router's own release of clock rules moved).
 # Detailed routing clears them, and sign-off judges its result.
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The stock repair after global routing reroutes the nets it changes
+# incrementally, and that step refuses the overflow above (GRT-0232), so it
+# is left out; the closure rounds repair on the routed database.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/one_thread.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
