@@ -19,13 +19,16 @@ scan on the south edge. The ports and protocols are given in the interface
 specification, and the function in the specification.
 
 Unless stated otherwise, the figures below come from run 17, the release
-run, made from the files of commit cf38196 (its history is given in the run
+run of release 1.0, made from the files of commit cf38196 (its history is given in the run
 record "Run 17: release run of both revisions"). They were measured on the
 base revision, which is the database of the closure stage (flow variant
 ``closed``), and on sign-off's extraction of it, one corner per timing
 session. Figures quoted from sign-off come from the sign-off run of the base
 inside ``make signoff``. The sign-off verdicts are given in the README, and
-the open items stand in the pending sign-off list.
+the open items stand in the pending sign-off list. Run 17 laid out the RTL before
+aa574ee, and no layout of the current RTL exists yet (README, open items),
+so the layout figures below are those of release 1.0; the ports, pins,
+outline and rules are the same for the current RTL.
 
 2 Outline and pins
 ==================

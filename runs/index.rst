@@ -34,6 +34,7 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 17   cf38196  closed, ECO      +0.048              0             +0.007   0        none  0.634 mm2, 57.3%
 18   5838a40  closed, ECO      +0.102              0             +0.008   0        none  0.634 mm2, 57.2%
 19   c356ef9  closed           +0.024              0             +0.016   0        none  0.637 mm2, 57.3%
+20   a389a31  global route     +0.46 (tree step)   n.r.          +0.05    18       n.r.  0.512 mm2 placed, 53.7%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
@@ -69,7 +70,12 @@ FMA and 12 CPUs; their databases were byte-identical from detailed
 routing on and at the tree step, and their globally routed databases were
 equal in content (record r19_machines). runs/signoff.csv holds run 19's
 base figures (SIGNOFF PASS with --record, and SIGNOFF PASS against it in
-19b). The table gives the base's figures.
+19b), and the ECO revision's that 19a recorded at b53440e. Run 20 is the
+layout of the RTL of aa574ee; its tree step stopped in repair until
+a389a31, and its global routing ends with 18 overflows at scatter bank
+1's pin channel, so it reached no routed database (record r20_rtl_mend;
+its timing is the tree step's on placement parasitics). The table gives
+the base's figures.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,
 r03_global_route.rst, r04_first_signoff.rst, r05_macro_clocks.rst,
@@ -77,7 +83,7 @@ r06_post_route_repair.rst, r07_side_halo.rst, r08_final.rst,
 r09_hold_after_slew.rst, r10_changed_rtl.rst, r11_flow_fixes.rst,
 r12_gated_macro_clocks.rst, r13_release.rst, r14_gates_free.rst,
 r15_port_clocks.rst, r16_release.rst, r17_release.rst, r18_repeat.rst,
-r19_machines.rst, and
+r19_machines.rst, r20_rtl_mend.rst, and
 r17_checks.rst for the checks made on run 17's databases after release
 1.0 (the kit's extra DRC rules on both revisions, a stricter antenna deck,
 the count of excepted endpoints and the abstracts' antenna areas). The ECO

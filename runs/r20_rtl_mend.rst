@@ -1,0 +1,128 @@
+.. ----------------------------------------------------------------------------
+.. r20_rtl_mend.rst
+.. Run 20: the layout of the mended RTL
+.. ----------------------------------------------------------------------------
+
+======================================
+Run 20: the layout of the mended RTL
+======================================
+
+Commit aa574ee changed the RTL in two places: me_ready now also waits for
+the core to see the fabric reset released (bvt.sv), and outside a stream
+the prefetch discards every beat ahead of the header of the last field
+opened (bvt_prefetch.sv). Both revisions had to be laid out again. Run 20
+is `make signoff SIGNOFF_RECORD=--record` in a clean checkout with an
+empty build folder, restarted at the stage that each fix below changed.
+Every start placed the design alike (3_place.odb c6201df4, 53.7% placed
+utilization). The run did not get past global routing.
+
+The tree step stopped
+=====================
+
+At aa574ee the tree step stopped in its repair:
+
+::
+
+  repair_design -verbose -cap_margin 20 -slew_margin 30 -match_cell_footprint
+      24000 |     +0.0% |       7 |       4 |             8 |      9270
+  Signal 11 received
+   2# odb::dbITerm::getInst() const
+   3# sta::Network::isTopLevelPort(sta::Pin const*) const
+   4# sta::dbNetwork::findFlatDbNet(sta::Pin const*) const
+   5# rsz::RepairDesign::repairDriver(...)
+
+It stopped at the same place when rerun in a scratch folder. Scratch runs
+of the step located the cause:
+
+========================================================= =====================================
+Tree step variant                                          Repair
+========================================================= =====================================
+as at aa574ee                                              signal 11 in repair_design
+database saved before repair_design, loaded in a new       clean (14 slew violations, 7 resized,
+session                                                    4 buffers)
+sta::network_changed after the hooks                       ORD-2018, a pin that is not an ITerm
+hooks that leave their emptied leaf buffers in place       clean
+========================================================= =====================================
+
+The hooks move the SRAM capture flip-flops and the interpolator's port
+registers onto leaf buffers of their own and destroyed the leaves that
+they emptied through the database; the timer of the session kept a pin of
+a destroyed buffer, and the RTL change only moved what lies where in
+memory. Commit a389a31 collects the emptied leaves and destroys them, in
+name order as before, at the end of the tree step, after the repair. With
+it the tree step of run 20 finished (50 setup endpoints repaired, 1,505
+hold buffers, worst slack +0.46 ns setup and +0.05 ns hold on placement
+parasitics). An earlier fix, the repair moved to the session before global
+routing (b477cdf, b1b00e5), was taken back by a389a31.
+
+Global routing overflows
+========================
+
+From the tree step's database global routing ends with overflow:
+
+::
+
+  Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+  Metal3          349152        104563           29.95%             1 /  0 /  2
+  Metal4          455212         60254           13.24%             0 /  1 /  1
+  Metal5          625441         73163           11.70%             1 /  0 / 15
+  Total          1615590        295042           18.26%             2 /  1 / 18
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+Every overflow lies in a gcell column at either end of the pin channel of
+scatter bank 1 (x 309.6 to 338.4 um and 1008.0 to 1015.2 um, y 540 to
+634 um), at one track over a capacity of about 20. The columns at x 333.7
+and 1014.1 um lie under TopMetal1 VSS stripes, whose via stacks down to
+the rails take most of the horizontal tracks there, and the left column
+holds the macro's edge. The channel carries the pin nets of both macros
+of the bank, which leave it only at its ends. The router released the
+non-default rule of three of the drain's clock nets (GRT-0273) without a
+change.
+
+Each attempt below was judged on global routing alone:
+
+================================================ ===================================
+Attempt                                           Global routing
+================================================ ===================================
+repair in the session before global routing       18 overflows, with and without
+(b477cdf), with and without MATCH_CELL_FOOTPRINT   the setting (1,514 hold buffers
+(b1b00e5)                                          either way)
+Metal5 adjustment 0.05 for 0.15 (ea69ed3)          18, same capacity in those gcells
+Metal3 adjustment 0.2 in the channel               same capacity and overflow after 30
+                                                   extra iterations (stopped then)
+Metal4 and Metal5 adjustments 0                    overflow after 30 extra iterations
+                                                   (stopped then)
+clock rules on the tree's roots only               16 (Metal3 6, Metal5 10)
+(-apply_ndr root_only)
+repair back in the tree step (a389a31)             18
+placed database of 426c3b3 (run 19's RTL),         overflow after the first pass, none
+rebuilt in a scratch folder                        after the extra iterations
+================================================ ===================================
+
+So the overflow comes with the new placement, and the gcells in question
+are short of capacity because of blockages, not of the layer
+adjustments. Commits 9498ac5, 9366970 and 147857f then let global
+routing end with overflow (-allow_congestion, also on the stage's
+incremental passes) and leave out the stock repair after it. Global
+routing then passed, but the antenna repair of the stage rerouted its
+161 diodes and 78 jumpers incrementally and stopped after 32 minutes:
+
+::
+
+  [INFO GRT-0015] Inserted 161 diodes.
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stock repair after global routing (160 slew and 27 fanout violations
+on global routing parasitics) had stopped the same way in the start
+before.
+
+Not run
+=======
+
+Detailed routing, the closure stage, the ECO revision, both sign-off runs,
+the project's own checks on the layouts, the views, the kit's extra DRC
+rules and the diode-only antenna deck were not reached, so run 20 gives no
+figure of a routed layout. No fix of the overflow at the floorplan or the
+grid (for example a wider channel for scatter bank 1 or fewer via stacks
+across it) was tried; both change the outline's contents fixed at RTL
+freeze and need a layout run of their own.

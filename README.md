@@ -25,13 +25,13 @@ The RTL is that of aa574ee. It differs from release 1.0 in two rules of
 the specification: me_ready stays low until the core sees a fabric reset
 released, so the first field after it has tag 1 (sections 2.4 and 9.3),
 and the prefetch discards every frame that no later field can use
-(section 7). Its layout, run 20, is
-being built by `make signoff SIGNOFF_RECORD=--record` in a clean
-checkout (record r20_rtl_mend) and had not finished at this commit: the
-tree step and global routing are done, detailed routing, the closure
-stage, the ECO revision and both sign-off runs are not. No layout of this
-RTL is signed off yet, and runs/signoff.csv still holds run 19's record
-of the RTL before aa574ee.
+(section 7). Its layout, run 20 (`make signoff SIGNOFF_RECORD=--record`
+in a clean checkout, record r20_rtl_mend), did not get past global
+routing, so no layout of this RTL exists, neither revision of it is signed
+off, and runs/signoff.csv still holds run 19's record of the RTL before
+aa574ee. The tree step runs again since a389a31, and global routing ends
+with 18 one-track overflows at both ends of scatter bank 1's pin channel
+(see the open items).
 
 Release 1.0 (commit d778123, run 17) is the last release whose two
 revisions were both signed off (SIGNOFF PASS with `--release`, 31 and 32
@@ -76,19 +76,24 @@ buffers and ties.
 
 ## Open items
 
-- Run 20 has not finished (see above), so neither revision of this RTL
-  is signed off, and `make signoff` from a clean checkout of this commit
-  is expected to fail both records, which hold run 19's figures.
-- Run 20's global routing ends with 18 one-track overflows at both ends
-  of scatter bank 1's pin channel, under the supply stripes' via stacks.
-  The flow lets global routing end with overflow and leaves out the stock
-  repair after it (the closure rounds repair on the routed database);
-  detailed routing must clear the overflow, and sign-off judges it. No
-  change to the floorplan or the grid was tried.
-- The kit's extra DRC rules and the diode-only antenna deck have not run
-  on any layout of this RTL. On run 19's closed base (RTL before aa574ee)
-  the extra rules found no marker, and the diode-only deck found one
-  standard-cell gate at 200.016, which sign-off passes.
+- No layout of the RTL of aa574ee: run 20 stopped in global routing.
+  Its overflow lies in the gcells at both ends of scatter bank 1's pin
+  channel, under the TopMetal1 stripes' via stacks, which leave about 20
+  horizontal tracks where 21 are wanted; layer adjustments, clock rules
+  on the tree's roots only and the repair's place in the flow did not
+  move it, while the placement of the RTL before aa574ee routed. The flow
+  at this commit lets global routing end with overflow and leaves out the
+  stock repair after it (9498ac5, 9366970, 147857f), but the stage's
+  antenna repair then stops with GRT-0232. A change at the floorplan or
+  the grid (a taller channel, fewer via stacks across it) was not tried.
+  Until a layout is made, the closure, the ECO revision, both sign-off
+  runs, the own checks on layouts, the views, the extra DRC rules and the
+  diode-only antenna deck are open for this RTL, and every layout figure
+  (cells, area, utilization, timing, power) is that of release 1.0 or run
+  19, on the RTL before aa574ee. The integration notes describe release
+  1.0's layouts.
+- `make signoff` from a clean checkout of this commit therefore fails in
+  global routing.
 - make rebuilds a stage when the stock flow's own inputs change, not when
   a hook (for example flow/post_cts.tcl) changes, and it follows dates,
   not content; a changed hook needs the stage's results removed by hand.
@@ -99,10 +104,12 @@ buffers and ties.
 - Interface 2.3 states two throughput exceptions that the design keeps:
   at W = 3 the estimator is held back once a field for up to six cycles,
   and fields with their previous field need W x (H - 3) >= 21 blocks.
+- On run 19's closed base (RTL before aa574ee) the diode-only antenna
+  deck found one standard-cell gate at 200.016, which sign-off passes.
 - The abstracts give each pin's gate and diffusion areas but no partial
   metal area for the block's own wire to the pin.
 - Rebuilds were shown to repeat across machines for run 19 (records
-  r18_repeat, r19_machines); run 20 was built on one machine only.
+  r18_repeat, r19_machines), not for the flow at this commit.
 - The bench's known weaknesses and the three surviving mutants are listed
   in the verification notes (sections 1 and 2).
 
@@ -115,8 +122,7 @@ closure`): the ECO script's repair with the base constraints, on
 sign-off's extraction, in two rounds (run 12 and 13 records). The
 interpolator's port-register subtree is in the run 15 record. The ECO
 revision's rounds are in the ECO records e01 to e09. Runs 18 and 19 made
-a rebuild repeat across machines (records r18_repeat and r19_machines);
-run 20 was built on one machine only.
+a rebuild repeat across machines (records r18_repeat and r19_machines).
 
 ## Hand-off
 
