@@ -131,5 +131,9 @@ export GLOBAL_ROUTE_ARGS     = -congestion_iterations 30 -congestion_report_iter
 # incrementally, and that step refuses the overflow above (GRT-0232), so it
 # is left out; the closure rounds repair on the routed database.
 export SKIP_INCREMENTAL_REPAIR = 1
+# The stage's antenna repair reroutes its diodes incrementally and refuses
+# the same overflow (GRT-0232), so it is left out; the repair after
+# detailed routing and the closure rounds fix antennas on the routed nets.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_DIR)/one_thread.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
