@@ -116,13 +116,65 @@ The stock repair after global routing (160 slew and 27 fanout violations
 on global routing parasitics) had stopped the same way in the start
 before.
 
-Not run
-=======
+Detailed routing
+================
 
-Detailed routing, the closure stage, the ECO revision, both sign-off runs,
-the project's own checks on the layouts, the views, the kit's extra DRC
-rules and the diode-only antenna deck were not reached, so run 20 gives no
-figure of a routed layout. No fix of the overflow at the floorplan or the
-grid (for example a wider channel for scatter bank 1 or fewer via stacks
-across it) was tried; both change the outline's contents fixed at RTL
-freeze and need a layout run of their own.
+Commit ad72336 also leaves out the stage's antenna repair; the run's
+global routing then ended with its 18 overflows as a warning (GRT-0115),
+and detailed routing cleared them: 0 violations after the guide
+iterations, and 0 at the end of the stage, after the stage's antenna
+repair (303 diodes, then 24, 4, 1 and 1) and the project's repair after
+routing (flow/post_route.tcl: 1,406 nets touched and routed again, 75 and
+18 more diodes). The stage took 42.6 minutes at eight threads. Wire per
+layer: Metal2 486,756 um, Metal3 800,932 um, Metal4 389,408 um, Metal5
+454,842 um. Stage databases (first eight hex digits of the MD5): 4_cts
+f4b6e88b, 5_1_grt 1e3c6c04, 5_2_route 84e5d84b, 6_final ac330caf.
+
+Closure and the base's sign-off
+===============================
+
+The two closure rounds on sign-off's extraction:
+
+::
+
+  closed_1: before: 85 pins over transition, 0 over capacitance, 7 setup and 1 hold endpoints missing
+            repaired: 0 pins over transition, 0 over capacitance, 138 setup and 0 hold endpoints missing
+            135 cells added, 59 resized, 34 moved of 35197 placed (0.48%); 335 nets routed again
+  closed:   before: 0 pins over transition, 0 over capacitance, 0 setup and 1 hold endpoints missing
+            repaired: 0 pins over transition, 0 over capacitance, 0 setup and 0 hold endpoints missing
+            30 cells added, 1 resized of 35345 placed (0.08%); 41 nets routed again
+
+(the first round estimates the nets it changes at three times the kit's
+RC, so its setup misses are those of that estimate). Antenna repair put no
+diode on a reset net in either round (FLW-0994). Closed base: 6_final.odb
+6dc3db81.
+
+The base's sign-off inside `make signoff`, with the record:
+
+::
+
+  FAIL  electrical   17 of 19 items passed
+        fail slew/func/slow_1p08V_125C: 16 pins over; worst ANTENNA_434/A 1.349 ns (at most 1.2), ANTENNA_433/A 1.349 ns (at most 1.2)
+        fail slew/shift/slow_1p08V_125C: 16 pins over; worst ANTENNA_434/A 1.349 ns (at most 1.2), ANTENNA_433/A 1.349 ns (at most 1.2)
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL bvt (not signed off): 29 passed; failed: electrical
+
+The two diodes sit on net16035, driven by fanout16036 (sg13g2_buf_1, five
+loads). The closure's last round saw no pin over the limit on the
+extraction of the database before it, and it does not time its own result
+again, so the pins over the limit appeared after it. Every other check
+passed: setup +0.032 ns (slow corner, me_valid to the ingress buffer),
+hold +0.116 / +0.076 / +0.036 ns at the slow, typical and fast corners,
+clock pin slew 56.9 ps, port skew 0.454 ns on clk_core and 0.041 ns on
+clk_fab, static IR drop 0.097% (VDD) and 0.152% (VSS), 80.4 mW on the
+workload, cell area 635,555 um2 (57.29%), routed wire 2.145 m, 5,184 of
+25,594 endpoints under a timing exception, DRC with the main rules and LVS
+clean, coverage 99.8% of lines and 99.2% of branches, and mutants 29 of 30
+and 18 of 20. The miss stands in signoff/pending.
+
+Not run or not finished
+=======================
+
+The ECO revision's rounds were running when this was written. The kit's
+extra DRC rules, the diode-only antenna deck, `--release` and a rebuild on
+a second machine were not run on run 20.

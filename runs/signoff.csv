@@ -2,19 +2,19 @@ name,figure,value
 bvt,bench_cycles_per_block,2
 bvt,bench_lookup_latency_cycles,6
 bvt,bench_lookups_per_cycle,1
-bvt,cell_area_um2,636611
+bvt,cell_area_um2,635555
 bvt,core_area_um2,3.46188e+06
 bvt,die_area_um2,3.61616e+06
-bvt,excepted_endpoints,5326
+bvt,excepted_endpoints,5184
 bvt,exceptions,10
-bvt,hold_slack_ns,0.016195
+bvt,hold_slack_ns,0.03557
 bvt,max_delays_ns,27
 bvt,period_ns,7.407
-bvt,power_mw,80.4783
-bvt,setup_slack_ns,0.024484
-bvt,synth_cells,22248
-bvt,timed_endpoints,25665
-bvt,wire_length_um,2.13117e+06
+bvt,power_mw,80.4147
+bvt,setup_slack_ns,0.032465
+bvt,synth_cells,22373
+bvt,timed_endpoints,25594
+bvt,wire_length_um,2.14486e+06
 bvt_eco,bench_cycles_per_block,2
 bvt_eco,bench_lookup_latency_cycles,6
 bvt_eco,bench_lookups_per_cycle,1

@@ -16,8 +16,8 @@ maximum transition, with the clock tree, macros, pins and outline frozen.
 
 ![Layout of the closed base revision: macros hatched, registers coloured by unit](runs/layout.png)
 
-The picture is drawn from the closed base database of run 17 (release
-1.0, the RTL before aa574ee) by scripts/layout_picture.py (`make picture`).
+The picture is drawn from the closed base database of run 20 by
+scripts/layout_picture.py (`make picture`).
 
 ## Status at this commit
 
@@ -25,91 +25,83 @@ The RTL is that of aa574ee. It differs from release 1.0 in two rules of
 the specification: me_ready stays low until the core sees a fabric reset
 released, so the first field after it has tag 1 (sections 2.4 and 9.3),
 and the prefetch discards every frame that no later field can use
-(section 7). Its layout, run 20 (`make signoff SIGNOFF_RECORD=--record`
-in a clean checkout, record r20_rtl_mend), did not get past global
-routing, so no layout of this RTL exists, neither revision of it is signed
-off, and runs/signoff.csv still holds run 19's record of the RTL before
-aa574ee. The tree step runs again since a389a31, and global routing ends
-with 18 one-track overflows at both ends of scatter bank 1's pin channel
-(see the open items).
+(section 7). Release 1.0 (commit d778123, run 17) holds the RTL before
+aa574ee and was signed off on both revisions; it is superseded, and no
+tag exists in this repository.
 
-Release 1.0 (commit d778123, run 17) is the last release whose two
-revisions were both signed off (SIGNOFF PASS with `--release`, 31 and 32
-checks). Its layouts carry the RTL before aa574ee, so they do not hold
-the mend, and its figures below describe those layouts only. No tag
-exists in this repository; the README of d778123 names it.
+Run 20 laid this RTL out: `make signoff SIGNOFF_RECORD=--record` in a
+clean checkout, restarted at the stages that the flow fixes of record
+r20_rtl_mend changed. Its results come from the files of commit a6885db.
+The base was routed, closed and signed off inside that run (SIGNOFF
+FAIL on one check, below); the ECO revision's rounds were still running
+at this commit, so it has no figures here.
 
-## Release 1.0 results (run 17, RTL before aa574ee)
+## Targets and results
 
 The base column is timed at the base limits and the ECO column at the ECO
-limits, from the record that `signoff run --record` wrote at release 1.0.
+limits. The sign-off figures are those that `signoff run --record` wrote
+into runs/signoff.csv inside run 20's `make signoff`.
 
-| Target | Base limit | Base, run 17 | ECO limit | ECO revision, run 17 |
+| Target | Base limit | Base, run 20 | ECO limit | ECO revision, run 20 |
 |---|---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | **SIGNOFF PASS** (`--release`: 31 checks) | SIGNOFF PASS | **SIGNOFF PASS** (`--release`: 32 checks) |
-| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.048 ns | WNS >= 0 | +0.061 ns |
-| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.007 / +0.087 / +0.013 ns | WNS >= 0 at 60 ps | +0.161 / +0.095 / +0.049 ns |
-| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over | 0.8 ns, SRAM inputs 0.595 ns | 0 pins over; worst 0.773 ns |
-| Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | 0 pins over |
-| Clock pin slew, typical corner | 150 ps | 57.2 ps | 150 ps | 52.6 ps |
-| Port skew from the mean (sign-off) | 0.5 ns | 0.337 ns clk_core, 0.047 ns clk_fab | 0.5 ns | 0.342 ns clk_core, 0.047 ns clk_fab |
-| Port-register spread (own check) | 2% of the period | interpolator 57 ps, estimator 65 ps, fabric 75 ps | same | interpolator 58 ps, estimator 85 ps, fabric 75 ps |
-| Macro clock pin to its capture flip-flops (own check) | 100 ps | 17 to 63 ps | same | 15 to 63 ps |
-| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 1.84% (476 added, 176 moved, 333 resized) |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 29 checks pass, electrical fails (16 pins over the transition limit) | SIGNOFF PASS | not finished |
+| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.032 ns (me_valid to the ingress buffer) | WNS >= 0 | not finished |
+| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.116 / +0.076 / +0.036 ns | WNS >= 0 at 60 ps | not finished |
+| Max transition | 1.2 ns, SRAM inputs 0.595 ns | **16 pins over**, worst 1.349 ns (two antenna diodes on net16035) | 0.8 ns, SRAM inputs 0.595 ns | not finished |
+| Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | not finished |
+| Clock pin slew, typical corner | 150 ps | 56.9 ps | 150 ps | not finished |
+| Port skew from the mean (sign-off) | 0.5 ns | 0.454 ns clk_core, 0.041 ns clk_fab | 0.5 ns | not finished |
+| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | not finished |
 | Throughput, lookups, lookup latency | 2 cycles a block, 1 a cycle, 6 cycles | 2, 1, 6 | same | same RTL |
-| Die area | 3,616,160 um2 | 2330 x 1552 um | frozen | same outline (frozen check) |
-| Utilization, cells and macros over the core (own check) | 56% (53 to 59) | 57.26% | not a target | not measured |
-| Hold buffers, share of cell area (own check) | under 10% | 5.31% (2,064 cells) | not a target | not measured |
-| Static IR drop, each rail | 3% (36 mV) | VDD 0.180% (2.16 mV), VSS 0.151% (1.81 mV) | 3% | VDD 0.181% (2.17 mV), VSS 0.139% (1.67 mV) |
-| Power, workload, typical corner | not a limit | 80.5 mW (clock 30.0, macros 22.3) | not a limit | 80.8 mW |
-| DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
-| DRC, the kit's extra rules | clean | no marker on run 17's base GDS (`make drc-extra-rules`, 5,460 s, record r17_checks) | clean | no marker on run 17's ECO GDS (`make drc-extra-rules-eco`, 5,517 s) |
-| Bench (10 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines, 99.2% branches | same | same RTL |
-| Mutants caught, all and control | 70% each | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
-| Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged, macros in place (own check) |
-| Scan shift test, four-state reset check (own) | pass | pass, 9 chains (570 to 571, and 227); four-state pass | pass | scan pass, 9 chains, same lengths |
+| Die area | 3,616,160 um2 | 2330 x 1552 um | frozen | same outline |
+| Utilization, cells and macros over the core | 56% (53 to 59) | 57.29% (sign-off's cell area 635,555 um2); placed 53.7% | not a target | not measured |
+| Static IR drop, each rail | 3% (36 mV) | VDD 0.097% (1.16 mV), VSS 0.152% (1.82 mV) | 3% | not finished |
+| Power, workload, typical corner | not a limit | 80.4 mW | not a limit | not finished |
+| DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | not finished |
+| DRC, the kit's extra rules; diode-only antenna deck | clean | not run on run 20 | clean | not run on run 20 |
+| Bench (11 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines (1,418 of 1,421), 99.2% branches (468 of 472) | same | same RTL |
+| Mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
+| Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | not finished |
+| Own checks: scan shift test, four-state reset check, floorplan, utilization, clocks, views | pass | pass: scan 9 chains (570 to 571, and 227), four-state check, placed 53.7%, closed 57.29% with 4.94% hold buffers (1,925 cells), port-register spread 0.121 / 0.044 / 0.064 ns (estimator, interpolator, fabric; limits 0.148, 0.148, 0.150), macro clock pins within 0.084 ns of their registers (limit 0.100) | pass | not finished |
 
-The specification planned about 30,000 instances. The closed base of run
-17 holds 34,883 placed cells (taps, clock tree, repair and hold buffers
-included) and 14 macros; synthesis gives 22,248 cells, 20,446 without
-buffers and ties.
+The specification planned about 30,000 instances; synthesis gives 22,373
+cells, 20,561 without buffers and ties (sign-off's size check), and
+timing covers 25,594 endpoints, 5,184 of them under a timing exception.
 
 ## Open items
 
-- No layout of the RTL of aa574ee: run 20 stopped in global routing.
-  Its overflow lies in the gcells at both ends of scatter bank 1's pin
-  channel, under the TopMetal1 stripes' via stacks, which leave about 20
-  horizontal tracks where 21 are wanted; layer adjustments, clock rules
-  on the tree's roots only and the repair's place in the flow did not
-  move it, while the placement of the RTL before aa574ee routed. The flow
-  at this commit lets global routing end with overflow and leaves out the
-  stock repair after it (9498ac5, 9366970, 147857f), but the stage's
-  antenna repair then stops with GRT-0232. A change at the floorplan or
-  the grid (a taller channel, fewer via stacks across it) was not tried.
-  Until a layout is made, the closure, the ECO revision, both sign-off
-  runs, the own checks on layouts, the views, the extra DRC rules and the
-  diode-only antenna deck are open for this RTL, and every layout figure
-  (cells, area, utilization, timing, power) is that of release 1.0 or run
-  19, on the RTL before aa574ee. The integration notes describe release
-  1.0's layouts.
-- `make signoff` from a clean checkout of this commit therefore fails in
-  global routing.
+- The base of run 20 is not signed off: sign-off's electrical check finds
+  16 pins over the 1.2 ns transition limit at the slow corner, worst
+  1.349 ns at two antenna diodes on net16035, driven by a sg13g2_buf_1
+  (signoff/pending). The closure's last round does not time its own
+  result again, so it did not see them; an extra closure round or a
+  timing pass after each round's routing would. Every other check passes.
+not finished
+- Global routing of this placement ends with 18 one-track overflows at
+  both ends of scatter bank 1's pin channel, under the supply stripes'
+  via stacks. The flow lets global routing end with overflow and leaves
+  out the stock repair and antenna repair of that stage; detailed routing
+  cleared the overflow (0 violations), and the repair after detailed
+  routing and the closure rounds do that work. A change at the floorplan
+  or the grid was not tried.
+- The kit's extra DRC rules, the diode-only antenna deck and `--release`
+  were not run on run 20, and run 20 was built on one machine; rebuilds
+  were shown to repeat across machines for run 19 (records r18_repeat,
+  r19_machines), not for the flow at this commit.
+- The integration notes give run 20's figures where they were measured
+  again and say which are release 1.0's.
 - make rebuilds a stage when the stock flow's own inputs change, not when
   a hook (for example flow/post_cts.tcl) changes, and it follows dates,
   not content; a changed hook needs the stage's results removed by hand.
 - The placed utilization band of continuous integration (50.3 to 55.0%)
-  rests on the growth from placement to the closed base of one run (run
-  19), so it is an estimate; `make signoff` holds the closed base to the
-  target itself.
+  rests on the growth from placement to the closed base of run 19, so it
+  is an estimate; run 20 placed at 53.7% and closed at 57.29%, and
+  `make signoff` holds the closed base to the target itself.
 - Interface 2.3 states two throughput exceptions that the design keeps:
   at W = 3 the estimator is held back once a field for up to six cycles,
   and fields with their previous field need W x (H - 3) >= 21 blocks.
-- On run 19's closed base (RTL before aa574ee) the diode-only antenna
-  deck found one standard-cell gate at 200.016, which sign-off passes.
 - The abstracts give each pin's gate and diffusion areas but no partial
   metal area for the block's own wire to the pin.
-- Rebuilds were shown to repeat across machines for run 19 (records
-  r18_repeat, r19_machines), not for the flow at this commit.
 - The bench's known weaknesses and the three surviving mutants are listed
   in the verification notes (sections 1 and 2).
 
