@@ -119,7 +119,10 @@ before.
 Detailed routing
 ================
 
-Commit ad72336 also leaves out the stage's antenna repair; the run's
+Commit ad72336 also leaves out the stage's antenna repair (the run made
+its global and detailed routing at 147857f with MAX_REPAIR_ANTENNAS_ITER_GRT
+set empty on the command line, which ad72336 then wrote into the
+settings, so every stage of run 20 comes from the content of a6885db); the run's
 global routing then ended with its 18 overflows as a warning (GRT-0115),
 and detailed routing cleared them: 0 violations after the guide
 iterations, and 0 at the end of the stage, after the stage's antenna
