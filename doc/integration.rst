@@ -18,17 +18,15 @@ interpolator on the east edge, and the memory fabric, clocks, resets and
 scan on the south edge. The ports and protocols are given in the interface
 specification, and the function in the specification.
 
-Unless stated otherwise, the figures below come from run 17, the release
-run of release 1.0, made from the files of commit cf38196 (its history is given in the run
-record "Run 17: release run of both revisions"). They were measured on the
-base revision, which is the database of the closure stage (flow variant
-``closed``), and on sign-off's extraction of it, one corner per timing
-session. Figures quoted from sign-off come from the sign-off run of the base
-inside ``make signoff``. The sign-off verdicts are given in the README, and
-the open items stand in the pending sign-off list. Run 17 laid out the RTL before
-aa574ee, and no layout of the current RTL exists yet (README, open items),
-so the layout figures below are those of release 1.0; the ports, pins,
-outline and rules are the same for the current RTL.
+Unless stated otherwise, the figures below come from run 20, the layout of
+the RTL of commit aa574ee, made from the layout files of commit a6885db.
+They were measured on the base revision, which is the database of the
+closure stage (flow variant ``closed``), and on sign-off's extraction of it,
+one corner per timing session. Figures quoted from sign-off come from the
+sign-off run of the base inside ``make signoff`` of run 20, which passes the
+base on every check but the transition limit (section 10). The ECO
+revision of run 20 was measured in the same way, with the ECO constraints,
+on sign-off's extraction of it, and its own sign-off run passes it.
 
 2 Outline and pins
 ==================
@@ -47,9 +45,9 @@ core      (20.16, 18.9) to (2309.76, 1530.9)    2289.6 x 1512
 ========= ===================================== ==================
 
 The die area is 3.616 mm2 and the core area 3.462 mm2. The outline was fixed
-at RTL freeze and is the same in both revisions. In run 17 the core holds
-the 14 macros and 34,883 placed standard cells (fill not counted), with
-0.634 mm2 of standard-cell area and a utilization of 57.26% (sign-off).
+at RTL freeze and is the same in both revisions. In run 20 the core holds
+the 14 macros and 35,361 placed standard cells (fill not counted), with
+0.636 mm2 of standard-cell area and a utilization of 57.29% (sign-off).
 
 2.2 Pin edges
 -------------
@@ -58,7 +56,7 @@ Every signal pin is a rectangle that touches the die edge. Pins on the south
 edge are on Metal2 and measure 0.2 x 0.72 um, and pins on the west and east
 edges are on Metal3 and measure 0.72 x 0.2 um. Each pin is centred on a
 routing track of its layer (0.48 um on Metal2, 0.42 um on Metal3). The port
-groups are placed as follows in run 17.
+groups are placed as follows in run 20.
 
 ============== ===== ====== ===== ====================== ===================
 Group          Edge  Layer  Pins  Span along edge (um)   Pin pitch (um)
@@ -107,7 +105,7 @@ port.
 ----------------------------
 
 The insertion delay is the arrival of the clock edge at the sinks, measured
-from the clock pin of the block on the run 17 database. The table gives the
+from the clock pin of the block on the run 20 database. The table gives the
 figures for an ideal edge at the pin, without the 5% on-chip variation
 derate of the constraints, at each corner in a session of its own with
 sign-off's extraction of that corner.
@@ -115,19 +113,20 @@ sign-off's extraction of that corner.
 ======== ======= ==================== ==================== ====================
 Clock    Corner  Mean at flip-flops   Flip-flops, min/max  Macro pins, min/max
 ======== ======= ==================== ==================== ====================
-clk_core slow    1.915 ns             1.561 / 2.507 ns     1.102 / 2.515 ns
-clk_core typical 1.262 ns             1.053 / 1.694 ns     0.757 / 1.698 ns
-clk_core fast    0.895 ns             0.748 / 1.228 ns     0.558 / 1.231 ns
-clk_fab  slow    0.816 ns             0.780 / 0.863 ns     0.851 / 0.869 ns
-clk_fab  typical 0.531 ns             0.508 / 0.558 ns     0.557 / 0.570 ns
-clk_fab  fast    0.374 ns             0.356 / 0.393 ns     0.396 / 0.405 ns
+clk_core slow    2.075 ns             1.742 / 2.632 ns     1.302 / 2.306 ns
+clk_core typical 1.371 ns             1.149 / 1.747 ns     0.883 / 1.562 ns
+clk_core fast    0.973 ns             0.812 / 1.248 ns     0.641 / 1.173 ns
+clk_fab  slow    0.823 ns             0.795 / 0.864 ns     0.851 / 0.889 ns
+clk_fab  typical 0.539 ns             0.521 / 0.563 ns     0.559 / 0.585 ns
+clk_fab  fast    0.381 ns             0.366 / 0.393 ns     0.398 / 0.417 ns
 ======== ======= ==================== ==================== ====================
 
-The earliest clk_core macro clock pins are the write clocks (B_CLK) of the
-four background memories, which sit six or seven stages from the pin
-against 14 to 16 for the other 22. Sign-off drives the clock pins from
-sg13g2_buf_2, which puts the mean arrival of clk_core at 2.368, 1.511 and
-1.027 ns, and that of clk_fab at 1.151, 0.724 and 0.483 ns, at the slow,
+The earliest clk_core macro clock pin is the write clock (B_CLK) of the
+first candidate memory of scatter bank 3, eight stages from the pin. The
+write clocks of the four background memories follow at 10 to 12 stages,
+against 14 to 16 for the other 21. Sign-off drives the clock pins from
+sg13g2_buf_2, which puts the mean arrival of clk_core at 2.552, 1.634 and
+1.113 ns, and that of clk_fab at 1.186, 0.745 and 0.496 ns, at the slow,
 typical and fast corners. The chip clock tree should treat each clock pin as
 one sink with the mean insertion delay above plus the delay of its own last
 driver.
@@ -136,27 +135,26 @@ The skew inside the block is closed by the block, and the chip needs to
 plan only for the port registers. The port budgets of section 6 are counted
 from the mean arrival at the registers, so the chip should balance its own
 clock at the far registers to that mean. The clock arrives at every port
-register within the distance listed below of that mean (sign-off of run 17).
+register within the distance listed below of that mean (sign-off of run 20).
 
 ======== ============== ======== ======== ========
 Clock    Port registers Slow     Typical  Fast
 ======== ============== ======== ======== ========
-clk_core 226            0.337 ns 0.251 ns 0.208 ns
-clk_fab  134            0.047 ns 0.027 ns 0.019 ns
+clk_core 226            0.454 ns 0.313 ns 0.222 ns
+clk_fab  134            0.041 ns 0.025 ns 0.012 ns
 ======== ============== ======== ======== ========
 
-The project's own clock check of run 17 compares the port registers of each
+The project's own clock check of run 20 compares the port registers of each
 interface among themselves, at the slow corner with the derate of the
 constraints. The 121 port registers of the interpolator spread over
-0.057 ns, the 44 of the estimator over 0.065 ns and the 132 of the fabric
-over 0.075 ns, within the check's limits of 0.148 ns on clk_core and
+0.044 ns, the 44 of the estimator over 0.121 ns and the 132 of the fabric
+over 0.064 ns, within the check's limits of 0.148 ns on clk_core and
 0.150 ns on clk_fab. The block was timed against the budgets of section 6
 with these spreads included.
 
-The clk_core flip-flops as a whole spread over 0.947 ns at the slow corner
-(sign-off). The gated neighbour registers of the lookup's third stage are
-the earliest, and the read registers of the background memories of banks 2
-and 3 are the latest, together with the read clocks of those macros. That
+The clk_core flip-flops as a whole spread over 0.890 ns at the slow corner
+(sign-off). The gated beat buffer registers of the drain are the earliest,
+and the update's write registers of background bank 2 are the latest. That
 spread is inside the block's own timing and needs no action at the chip.
 
 4 Resets
@@ -204,8 +202,8 @@ therefore held off by me_ready or fab_rd_ready until the block is ready.
 ---------------
 
 Every flip-flop is on one of nine scan chains, stitched by location after
-placement. No chain mixes the two clocks. The chains of run 17 are listed
-below, from its scan shift test on both revisions.
+placement. No chain mixes the two clocks. The chains of run 20 are listed
+below, from its scan shift test on the base revision.
 
 ====== ========== ========= ============= ==============
 Chain  Clock      Length    Input port    Output port
@@ -233,8 +231,8 @@ are sg13g2_slgcp_1 with their scan enable on scan_en.
 
 In shift mode both clocks run at 25 MHz (40 ns). The scan ports carry an
 external delay of 40% of the period (16 ns) on each side, with the driver
-and load of section 6. Run 17 met shift-mode setup with 3.714 ns (slow
-corner) and hold with 0.007 ns (slow corner) in sign-off. The macros are not
+and load of section 6. Run 20 met shift-mode setup with 4.721 ns (slow
+corner) and hold with 0.036 ns (fast corner) in sign-off. The macros are not
 scanned, and their BIST ports are tied inactive inside the block.
 
 6 Port budgets
@@ -269,7 +267,7 @@ in sign-off.
 ---------------
 
 VDD and VSS are vertical TopMetal1 stripes, which are the block's supply
-pins. The stripes of run 17 are listed below.
+pins. The stripes of run 20 are listed below.
 
 ===== ========= ====== ======== ===== ======================== =========================
 Net   Layer     Width  Pitch    Count West edges of stripes    Extent
@@ -288,21 +286,21 @@ layer. VDDARRAY! of the macros is joined to VDD inside the block.
 
 The limit is 3% of the supply on each rail, 36 mV at the typical 1.2 V
 corner, and it covers the block and the chip's grid together, because their
-drops add. The block's own drop was measured by the sign-off run of run 17
+drops add. The block's own drop was measured by the sign-off run of run 20
 with ideal supplies at the TopMetal1 pins (30 VDD and 31 VSS stripes), on
-the workload run at the typical corner (80.5 mW). It is listed below with
+the workload run at the typical corner (80.4 mW). It is listed below with
 the share left for the chip, rounded down. The figures rest on the typical
 corner alone and are an estimate.
 
 ===== ==================== ========================
-Rail  Block drop (run 17)  Left for the chip's grid
+Rail  Block drop (run 20)  Left for the chip's grid
 ===== ==================== ========================
-VDD   0.180% (2.16 mV)     2.81% (33.8 mV)
-VSS   0.151% (1.81 mV)     2.84% (34.1 mV)
+VDD   0.097% (1.16 mV)     2.90% (34.8 mV)
+VSS   0.152% (1.82 mV)     2.84% (34.1 mV)
 ===== ==================== ========================
 
-The largest drops lie at (2026.8, 1035.2) um on VDD and (1026.2, 895.6) um
-on VSS. The chip's grid may therefore drop up to 33.8 mV on VDD and
+The largest drops lie at (2026.3, 877.5) um on VDD and (1028.9, 1107.2) um
+on VSS. The chip's grid may therefore drop up to 34.8 mV on VDD and
 34.1 mV on VSS between its supply and the block's TopMetal1 pins.
 
 8 Layers and keep-outs
@@ -314,16 +312,16 @@ on VSS. The chip's grid may therefore drop up to 33.8 mV on VDD and
 The block routes its signals on Metal2 to Metal5. Metal1 carries the cell
 rails, and Metal5 also carries the supply stripes over the macros.
 TopMetal1 is used only by the supply stripes of section 7.1, and TopMetal2
-holds no shape of the block. The routed signal wire of run 17, as sign-off
+holds no shape of the block. The routed signal wire of run 20, as sign-off
 counted it, is listed below by layer.
 
 ========== ==============
 Layer      Signal wire
 ========== ==============
-Metal2     479 mm
-Metal3     784 mm
-Metal4     396 mm
-Metal5     469 mm
+Metal2     493 mm
+Metal3     814 mm
+Metal4     386 mm
+Metal5     451 mm
 TopMetal1  none
 TopMetal2  none
 ========== ==============
@@ -344,31 +342,36 @@ judge the wire that the chip routes to the pin. ANTENNAGATEAREA is the sum
 of the gate areas of the cell inputs on the net, and ANTENNADIFFAREA the
 sum of the diffusion areas of the cell outputs and antenna diodes on it.
 Both come from the cells' LEF views, and neither names a layer, so they
-hold on every layer. The abstracts that commit b6b1772 wrote from the
-databases of run 17 give the areas below.
+hold on every layer. The areas below are read from the abstracts that the
+views scripts write from the two revisions of run 20.
 
-============================ ===================== =====================
-Pins                         Base                  ECO
-============================ ===================== =====================
-clk_core, clk_fab            gate 2.9016 um2       gate 2.9016 um2
-other inputs (142)           gate 0.1092 to        gate 0.1092 to
-                             0.3146 um2            0.3146 um2
-inputs with a diode          ip_req_valid          ip_req_valid,
-                             (diffusion 2.0154)    ip_req_x[1]
-outputs (111)                diffusion 0.7068 or   diffusion 0.7068 or
-                             0.7086 um2            0.7086 um2
-inputs the block does not    none                  none
+============================ ======================== ========================
+Pins                         Base                     ECO
+============================ ======================== ========================
+clk_core, clk_fab            gate 2.9016 um2          gate 2.9016 um2
+other inputs (142)           gate 0.1092 to 0.2132    gate 0.1092 to 0.7254
+                             um2, scan_en 2.4908 um2  um2, scan_en 2.4908 um2
+inputs with a diode          ip_req_valid,            as in the base
+                             ip_req_x[0], ip_req_x[5]
+                             and six fab_rd_data
+                             bits (diffusion 2.0154),
+                             fab_rd_data[54] (4.0308)
+outputs (111)                diffusion 0.7068 or      diffusion 0.7068 or
+                             0.7086 um2               0.7086 um2
+inputs the block does not    none                     none
 read (30)
-============================ ===================== =====================
+============================ ======================== ========================
 
-The 30 inputs without areas are fab_rd_last and the me_data bits that the
-interface specification marks as ignored: they reach no cell inside the
-block. The ECO revision resized the first cell behind 25 input pins and
-added a diode on one of them, ip_req_x[1], so those 25 pins give other
-areas than in the base; the chip must read the abstract of the revision
-that it builds. The abstract gives
-no partial metal area for the block's own wire from each pin to its
-cells, so the chip's check counts only the chip's wire on each pin.
+The six fab_rd_data bits with one diode are bits 16, 21, 47, 49, 52 and
+53. scan_en drives three buffers directly, up to sg13g2_buf_16, which
+gives it the largest gate area of the inputs. The 30 inputs without areas
+are fab_rd_last and the me_data bits that the interface specification
+marks as ignored: they reach no cell inside the block. The ECO revision
+resized the first cell behind 22 input pins and added no diode on an input,
+so those 22 pins give other areas than in the base. The chip must read the
+abstract of the revision that it builds. The abstract gives no partial
+metal area for the block's own wire from each pin to its cells, so the
+chip's check counts only the chip's wire on each pin.
 
 9 Timing views
 ==============
@@ -404,18 +407,13 @@ chip times the block's inputs and clock pins with its own drivers. Clock
 source latency is set to zero when a model is written, and the insertion
 delay inside the block is part of every clocked arc.
 
-``make signoff`` of run 17 wrote the views of both revisions, and their
-comparison found the pin order files and the abstracts alike (285 pins in
-the pin order file, 287 in the abstract, 2330 x 1552 um). The pins of
-section 2.2 and the obstruction of section 8.1 were read from a pin order
-file and an abstract written the same way from the base database of run 17.
-Run 17 wrote abstracts without antenna areas. ``make views`` at commit
-b6b1772, with run 17's databases and extractions named on its command line,
-wrote both revisions' views again, with the antenna areas of section 8.2;
-their comparison found the pins alike as before and antenna areas on the
-same 255 pins of both abstracts, with other values on 25, and
-``make views-compare-bad`` failed, as it must, on a moved pin and on an
-abstract whose pin me_valid had lost its areas.
+The pins of section 2.2, the obstruction of section 8.1 and the antenna
+areas of section 8.2 were read from the pin order files and abstracts that
+the views scripts wrote from both revisions of run 20. The comparison
+script of ``make views-compare`` found them alike (285 pins in the pin order
+file, 287 in the abstract, 2330 x 1552 um), with antenna areas on the same
+255 pins of both abstracts and other values on 22. No Liberty model of
+run 20 was read for these figures.
 
 9.2 Use by mode and corner
 --------------------------
@@ -436,7 +434,7 @@ be timed flat, on the netlist with the SPEF of each corner, and so must any
 chip path that needs the block's internal clock skew.
 
 The block's own hold margin is small in the base revision: sign-off of run
-17 gives +0.007 ns at the slow corner and +0.013 ns at the fast corner,
+20 gives +0.116 ns at the slow corner and +0.036 ns at the fast corner,
 at 40 ps of hold uncertainty (section 10). Those figures assume an ideal
 edge driven by sg13g2_buf_2 at each clock pin and the block's extraction
 alone. A chip that drives the clock pins with a slower edge, or whose
@@ -444,7 +442,7 @@ flat extraction couples other wires to the block's boundary nets, can
 read the block's internal hold paths a few picoseconds worse. The Liberty
 models hold no internal path, so the chip should time the block flat at
 the fast and slow corners once, with its own clock drivers, to see them.
-The ECO revision leaves more (+0.049 ns at the fast corner, at 60 ps).
+The ECO revision leaves +0.022 ns at the fast corner, at 60 ps.
 
 10 Revisions
 ============
@@ -471,24 +469,33 @@ differ in the netlist, GDS, SPEF and Liberty views, and the chip must load
 the set of the revision that it builds. The view names and the choice of
 views in section 9 are the same for both.
 
-The ECO revision of run 17 added 476 cells and moved 176 (1.84% of the
-placed cells) and resized 333. Its timing at its own limits is listed below
-(sign-off of run 17), beside the base at the base limits.
+The ECO revision of run 20 added 675 cells, antenna diodes included,
+moved 176 and resized 376, the moved ones among them, and sign-off counts
+1.97% of its cells as changed. The timing of each revision at its own
+limits is listed below (sign-off of run 20).
 
 =========================== ======================== ========================
 Item                        Base                     ECO
 =========================== ======================== ========================
-Setup WNS, slow             +0.048 ns                +0.061 ns
-Hold WNS, slow / typ / fast +0.007 / +0.087 /        +0.161 / +0.095 /
-                            +0.013 ns                +0.049 ns
-Worst transition            under 1.2 ns             0.773 ns
-Clock pin slew, typical     57.2 ps                  52.6 ps
-Port skew, clk_core, slow   0.337 ns                 0.342 ns
-Mean clock arrival, slow    2.368 ns clk_core,       2.342 ns clk_core,
-(sg13g2_buf_2 at the pin)   1.151 ns clk_fab         1.155 ns clk_fab
-Power, workload             80.5 mW                  80.8 mW
+Setup WNS, slow             +0.032 ns                +0.076 ns
+Hold WNS, slow / typ / fast +0.116 / +0.076 /        +0.091 / +0.078 /
+                            +0.036 ns                +0.022 ns
+Worst transition            1.349 ns (16 pins over   0.781 ns
+                            1.2 ns)
+Clock pin slew, typical     56.9 ps                  56.5 ps
+Port skew, clk_core, slow   0.454 ns                 0.410 ns
+Mean clock arrival, slow    2.552 ns clk_core,       2.534 ns clk_core,
+(sg13g2_buf_2 at the pin)   1.186 ns clk_fab         1.186 ns clk_fab
+Power, workload             80.4 mW                  81.0 mW
 =========================== ======================== ========================
 
+The base of run 20 breaks the 1.2 ns transition limit at the slow corner on
+16 pins of two nets, each driven by an sg13g2_buf_1 and loaded with two or
+three antenna diodes: a branch of the output of u_project.req_addr[28] and
+one of the core reset into scatter banks 2 and 3. Sign-off fails the base
+on that check alone.
+
 The insertion delays of section 3.2 were measured on the base. With the
-clock tree unchanged, sign-off puts the mean clk_core arrival at the slow
-corner 26 ps earlier in the ECO revision than in the base.
+clock tree unchanged, the mean clk_core arrival at the flip-flops at the
+slow corner, measured as in section 3.2, is 19 ps earlier in the ECO
+revision than in the base.
