@@ -34,7 +34,7 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 17   cf38196  closed, ECO      +0.048              0             +0.007   0        none  0.634 mm2, 57.3%
 18   5838a40  closed, ECO      +0.102              0             +0.008   0        none  0.634 mm2, 57.2%
 19   c356ef9  closed           +0.024              0             +0.016   0        none  0.637 mm2, 57.3%
-20   a389a31  global route     +0.46 (tree step)   n.r.          +0.05    18       n.r.  0.512 mm2 placed, 53.7%
+20   a6885db  closed, ECO      +0.032              0             +0.036   18 (grt) none  0.636 mm2, 57.3%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
@@ -71,10 +71,13 @@ routing on and at the tree step, and their globally routed databases were
 equal in content (record r19_machines). runs/signoff.csv holds run 19's
 base figures (SIGNOFF PASS with --record, and SIGNOFF PASS against it in
 19b), and the ECO revision's that 19a recorded at b53440e. Run 20 is the
-layout of the RTL of aa574ee; its tree step stopped in repair until
-a389a31, and its global routing ends with 18 overflows at scatter bank
-1's pin channel, so it reached no routed database (record r20_rtl_mend;
-its timing is the tree step's on placement parasitics). The table gives
+layout of the RTL of aa574ee, made with the flow fixes of a389a31 to
+ad72336 (the tree step's emptied leaves destroyed after its repair, and
+global routing allowed to end with its 18 overflows at scatter bank 1's
+pin channel, which detailed routing cleared). Its ECO revision gives
+SIGNOFF PASS, and its base fails sign-off on 16 pins over the transition
+limit (record r20_rtl_mend); runs/signoff.csv holds run 20's figures of
+both. The table gives
 the base's figures.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,

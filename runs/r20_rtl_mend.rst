@@ -162,8 +162,10 @@ The base's sign-off inside `make signoff`, with the record:
   N/A   record       16 figures were written to runs/signoff.csv, not compared
   SIGNOFF FAIL bvt (not signed off): 29 passed; failed: electrical
 
-The two diodes sit on net16035, driven by fanout16036 (sg13g2_buf_1, five
-loads). The closure's last round saw no pin over the limit on the
+The 16 pins lie on two nets, each driven by a sg13g2_buf_1 and loaded
+with antenna diodes: a branch of u_project.req_addr[28] and a branch of
+the core reset into scatter banks 2 and 3; the two worst diodes sit on
+net16035, driven by fanout16036 (five loads). The closure's last round saw no pin over the limit on the
 extraction of the database before it, and it does not time its own result
 again, so the pins over the limit appeared after it. Every other check
 passed: setup +0.032 ns (slow corner, me_valid to the ingress buffer),
@@ -175,9 +177,53 @@ workload, cell area 635,555 um2 (57.29%), routed wire 2.145 m, 5,184 of
 clean, coverage 99.8% of lines and 99.2% of branches, and mutants 29 of 30
 and 18 of 20. The miss stands in signoff/pending.
 
-Not run or not finished
-=======================
+The ECO revision
+================
 
-The ECO revision's rounds were running when this was written. The kit's
-extra DRC rules, the diode-only antenna deck, `--release` and a rebuild on
-a second machine were not run on run 20.
+The ECO's three rounds on the closed base:
+
+::
+
+  round   added  resized  moved  changed  largest move, new cells over 20 um
+  eco_1   119    253      115    0.66%    168.3 um (wire16116), 26
+  eco_2   280    120      61     0.96%    247.2 um (wire16286), 132
+  eco     193    11       7      0.56%    pass 1 93.6 um, 31; pass 2 66.8 um (a guard diode), 0
+
+In the last round the 31 far-moved cells were timed and repaired again at
+their legal places (FLW-0996), after which no pin was over the limits and
+no endpoint missed. Antenna repair put no diode on a reset net in any
+round (FLW-0994).
+
+The ECO revision's sign-off inside `make signoff`, with the record:
+
+::
+
+  PASS  electrical   19 of 19 items passed
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS bvt_eco: 31 passed; not applicable: rebuilt, levels, record
+
+Setup +0.076 ns, hold +0.091 / +0.078 / +0.022 ns (slow, typical, fast,
+at 60 ps), worst transition 0.781 ns against 0.8 ns, clock pin slew
+56.5 ps, port skew 0.410 ns, IR drop 0.097% and 0.148%, 81.0 mW, 1.97%
+of the cells changed by sign-off's count, ports, pins, pin order,
+outline, clock tree and logic unchanged.
+
+Own checks and views
+====================
+
+Every own check of `make signoff` passed: the four-state reset check
+(1,153 and 1,139 cycles), the scan shift test on both revisions (nine
+chains of 570 to 571 and 227 flip-flops, 4,788 in all), the floorplan
+check on the placed database (53.7% within 50.3 to 55.0%), the macro
+driver check, utilization of the closed base (57.29%, hold buffers 4.94%
+with 1,925 cells), the clock check on both revisions (port-register
+spread 0.121, 0.044 and 0.064 ns on the base, 0.131, 0.045 and 0.063 ns
+on the ECO revision, for the estimator, interpolator and fabric) and the
+frozen-macro check. `make signoff` ended with the base's sign-off as its
+only failed step.
+
+Not run
+=======
+
+The kit's extra DRC rules, the diode-only antenna deck, `--release` and a
+rebuild on a second machine were not run on run 20.

@@ -18,17 +18,17 @@ bvt,wire_length_um,2.14486e+06
 bvt_eco,bench_cycles_per_block,2
 bvt_eco,bench_lookup_latency_cycles,6
 bvt_eco,bench_lookups_per_cycle,1
-bvt_eco,cell_area_um2,648044
+bvt_eco,cell_area_um2,647490
 bvt_eco,core_area_um2,3.46188e+06
 bvt_eco,die_area_um2,3.61616e+06
-bvt_eco,eco_changed_cells_pct,1.92576
-bvt_eco,excepted_endpoints,5392
+bvt_eco,eco_changed_cells_pct,1.96748
+bvt_eco,excepted_endpoints,5282
 bvt_eco,exceptions,10
-bvt_eco,hold_slack_ns,0.04674
+bvt_eco,hold_slack_ns,0.022076
 bvt_eco,max_delays_ns,27
 bvt_eco,period_ns,7.407
-bvt_eco,power_mw,80.7454
-bvt_eco,setup_slack_ns,0.475862
-bvt_eco,synth_cells,22248
-bvt_eco,timed_endpoints,25698
-bvt_eco,wire_length_um,2.14187e+06
+bvt_eco,power_mw,80.9624
+bvt_eco,setup_slack_ns,0.075866
+bvt_eco,synth_cells,22373
+bvt_eco,timed_endpoints,25643
+bvt_eco,wire_length_um,2.16968e+06

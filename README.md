@@ -32,9 +32,12 @@ tag exists in this repository.
 Run 20 laid this RTL out: `make signoff SIGNOFF_RECORD=--record` in a
 clean checkout, restarted at the stages that the flow fixes of record
 r20_rtl_mend changed. Its results come from the files of commit a6885db.
-The base was routed, closed and signed off inside that run (SIGNOFF
-FAIL on one check, below); the ECO revision's rounds were still running
-at this commit, so it has no figures here.
+Both sign-off runs inside it wrote runs/signoff.csv. The ECO revision
+is signed off (SIGNOFF PASS, 31 checks). The base is not: 29 checks
+pass and the electrical check fails on 16 pins over the 1.2 ns transition
+limit (signoff/pending). Every own check passed on both revisions, and the
+views of both were written. The kit's extra DRC rules, the diode-only
+antenna deck and `--release` were not run.
 
 ## Targets and results
 
@@ -44,25 +47,25 @@ into runs/signoff.csv inside run 20's `make signoff`.
 
 | Target | Base limit | Base, run 20 | ECO limit | ECO revision, run 20 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 29 checks pass, electrical fails (16 pins over the transition limit) | SIGNOFF PASS | not finished |
-| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.032 ns (me_valid to the ingress buffer) | WNS >= 0 | not finished |
-| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.116 / +0.076 / +0.036 ns | WNS >= 0 at 60 ps | not finished |
-| Max transition | 1.2 ns, SRAM inputs 0.595 ns | **16 pins over**, worst 1.349 ns (two antenna diodes on net16035) | 0.8 ns, SRAM inputs 0.595 ns | not finished |
-| Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | not finished |
-| Clock pin slew, typical corner | 150 ps | 56.9 ps | 150 ps | not finished |
-| Port skew from the mean (sign-off) | 0.5 ns | 0.454 ns clk_core, 0.041 ns clk_fab | 0.5 ns | not finished |
-| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | not finished |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF FAIL**: 29 checks pass, electrical fails (16 pins over the transition limit) | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks |
+| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.032 ns (me_valid to the ingress buffer) | WNS >= 0 | +0.076 ns |
+| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.116 / +0.076 / +0.036 ns | WNS >= 0 at 60 ps | +0.091 / +0.078 / +0.022 ns |
+| Max transition | 1.2 ns, SRAM inputs 0.595 ns | **16 pins over**, worst 1.349 ns (antenna diodes on two nets driven by sg13g2_buf_1) | 0.8 ns, SRAM inputs 0.595 ns | 0 pins over; worst 0.781 ns |
+| Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | 0 pins over |
+| Clock pin slew, typical corner | 150 ps | 56.9 ps | 150 ps | 56.5 ps |
+| Port skew from the mean (sign-off) | 0.5 ns | 0.454 ns clk_core, 0.041 ns clk_fab | 0.5 ns | 0.410 ns clk_core, 0.043 ns clk_fab |
+| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 1.97% (sign-off's count) |
 | Throughput, lookups, lookup latency | 2 cycles a block, 1 a cycle, 6 cycles | 2, 1, 6 | same | same RTL |
 | Die area | 3,616,160 um2 | 2330 x 1552 um | frozen | same outline |
 | Utilization, cells and macros over the core | 56% (53 to 59) | 57.29% (sign-off's cell area 635,555 um2); placed 53.7% | not a target | not measured |
-| Static IR drop, each rail | 3% (36 mV) | VDD 0.097% (1.16 mV), VSS 0.152% (1.82 mV) | 3% | not finished |
-| Power, workload, typical corner | not a limit | 80.4 mW | not a limit | not finished |
-| DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | not finished |
+| Static IR drop, each rail | 3% (36 mV) | VDD 0.097% (1.16 mV), VSS 0.152% (1.82 mV) | 3% | VDD 0.097% (1.16 mV), VSS 0.148% (1.78 mV) |
+| Power, workload, typical corner | not a limit | 80.4 mW | not a limit | 81.0 mW |
+| DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
 | DRC, the kit's extra rules; diode-only antenna deck | clean | not run on run 20 | clean | not run on run 20 |
 | Bench (11 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines (1,418 of 1,421), 99.2% branches (468 of 472) | same | same RTL |
 | Mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
-| Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | not finished |
-| Own checks: scan shift test, four-state reset check, floorplan, utilization, clocks, views | pass | pass: scan 9 chains (570 to 571, and 227), four-state check, placed 53.7%, closed 57.29% with 4.94% hold buffers (1,925 cells), port-register spread 0.121 / 0.044 / 0.064 ns (estimator, interpolator, fabric; limits 0.148, 0.148, 0.150), macro clock pins within 0.084 ns of their registers (limit 0.100) | pass | not finished |
+| Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged (frozen check) |
+| Own checks: scan shift test, four-state reset check, floorplan, utilization, clocks, views | pass | pass: scan 9 chains (570 to 571, and 227), four-state check, placed 53.7%, closed 57.29% with 4.94% hold buffers (1,925 cells), port-register spread 0.121 / 0.044 / 0.064 ns (estimator, interpolator, fabric; limits 0.148, 0.148, 0.150), macro clock pins within 0.084 ns of their registers (limit 0.100) | pass | pass: scan 9 chains, the same lengths; port-register spread 0.131 / 0.045 / 0.063 ns; macro clock pins within their limit; macros in the base's places (frozen-macro check) |
 
 The specification planned about 30,000 instances; synthesis gives 22,373
 cells, 20,561 without buffers and ties (sign-off's size check), and
@@ -72,11 +75,16 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
 
 - The base of run 20 is not signed off: sign-off's electrical check finds
   16 pins over the 1.2 ns transition limit at the slow corner, worst
-  1.349 ns at two antenna diodes on net16035, driven by a sg13g2_buf_1
-  (signoff/pending). The closure's last round does not time its own
-  result again, so it did not see them; an extra closure round or a
-  timing pass after each round's routing would. Every other check passes.
-not finished
+  1.349 ns, on two nets each driven by a sg13g2_buf_1 and loaded with
+  antenna diodes (signoff/pending). The closure's last round does not
+  time its own result again, so it did not see them; an extra closure
+  round or a timing pass after each round's routing would. Every other
+  check passes.
+- In the ECO's rounds before the last, legalization moves new cells far
+  (run 20: 29 cells over 20 um in the first round, 141 in the second, the
+  farthest 247.2 um); the next round repairs from their new places, and
+  the last round times and repairs again until no new cell other than a
+  diode lies more than 20 um from where the repair put it.
 - Global routing of this placement ends with 18 one-track overflows at
   both ends of scatter bank 1's pin channel, under the supply stripes'
   via stacks. The flow lets global routing end with overflow and leaves
@@ -88,8 +96,8 @@ not finished
   were not run on run 20, and run 20 was built on one machine; rebuilds
   were shown to repeat across machines for run 19 (records r18_repeat,
   r19_machines), not for the flow at this commit.
-- The integration notes give run 20's figures where they were measured
-  again and say which are release 1.0's.
+- The integration notes give run 20's figures; the Liberty models that
+  `make views` wrote for run 20 were not read for them.
 - make rebuilds a stage when the stock flow's own inputs change, not when
   a hook (for example flow/post_cts.tcl) changes, and it follows dates,
   not content; a changed hook needs the stage's results removed by hand.
