@@ -78,7 +78,7 @@ define closure_round
 	  ECO_SPEF_SLOW=$(3)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(3)/fast_1p32V_m40C.spef \
 	  BVT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit eco/eco.tcl \
 	  > $(CLOSED_LOGS)/$(4)/closure.log 2>&1 || (tail -20 $(CLOSED_LOGS)/$(4)/closure.log; false)
-	grep 'FLW-097[12]' $(CLOSED_LOGS)/$(4)/closure.log
+	grep 'FLW-097[12]\|FLW-0999' $(CLOSED_LOGS)/$(4)/closure.log
 endef
 
 # The stock flow's finish step writes the base GDS again at every call, since

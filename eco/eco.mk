@@ -69,7 +69,7 @@ define eco_round
 	  ECO_SPEF_SLOW=$(3)/$(CORNER_NAME_slow).spef ECO_SPEF_FAST=$(3)/$(CORNER_NAME_fast).spef \
 	  $(ECO_OPENROAD) -threads 4 -exit eco/eco.tcl > $(ECO_LOGS)/$(4)/eco.log 2>&1 \
 	  || (tail -20 $(ECO_LOGS)/$(4)/eco.log; false)
-	grep 'FLW-097[12]' $(ECO_LOGS)/$(4)/eco.log
+	grep 'FLW-097[12]\|FLW-0999' $(ECO_LOGS)/$(4)/eco.log
 endef
 
 $(ECO_FIRST)/6_1_fill.odb: $(ECO_BASE_RESULTS)/6_final.odb $(ECO_ROUND_INPUTS) \

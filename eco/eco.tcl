@@ -80,6 +80,15 @@ if {$round > 1} {
   unset -nocomplain ::env(FLOW_SCAN_FREE)
 }
 set ::clock_tree_built 1
+# The design's transition limit, as the constraints set it, for the check
+# of the routed layout at the end of the last round.
+rename set_max_transition bvt_set_max_transition
+proc set_max_transition {args} {
+  if {[string is double -strict [lindex $args 0]]} {
+    set ::design_max_transition [lindex $args 0]
+  }
+  uplevel 1 [list bvt_set_max_transition {*}$args]
+}
 # The base's closure stage runs the same repair on its own constraints.
 if {[info exists ::env(ECO_SDC)]} {
   read_sdc $::env(ECO_SDC)
@@ -243,8 +252,10 @@ repair_step repair_design -slew_margin 20 -cap_margin 20
 # at 0.84 ns). The last round puts a strong buffer next to the driver of
 # each net still over the limit, so that the routed wire hangs on the buffer.
 set driver_buffers 0
+# the cells that this round adds take the flow variant's name
+set guard_tag [file tail [file dirname $output]]
 proc buffer_slow_nets {when} {
-  global block reports driver_buffers
+  global block reports driver_buffers guard_tag
   set report $reports/eco_${when}_slow_nets.rpt
   report_check_types -max_slew -max_capacitance -violators > $report
   set stream [open $report]
@@ -278,9 +289,12 @@ proc buffer_slow_nets {when} {
     set net [sta::sta_to_db_net $net]
     if {![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
       dict set nets [$net getName] $net
+    } elseif {![dict exists $nets [$net getName]]} {
+      utl::warn FLW 997 "$when: [$net getName] is kept or not a signal net, left as it is"
     }
   }
   set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set buffers {}
   foreach net [dict values $nets] {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -289,11 +303,12 @@ proc buffer_slow_nets {when} {
       }
     }
     if {$driver eq "NULL" || [llength [$net getBTerms]] > 0} {
+      utl::warn FLW 997 "$when: [$net getName] has no driving cell pin, left as it is"
       continue
     }
     incr driver_buffers
-    set buffer [odb::dbInst_create $block $master eco_driver_buffer_$driver_buffers]
-    set input [odb::dbNet_create $block eco_driver_net_$driver_buffers]
+    set buffer [odb::dbInst_create $block $master ${guard_tag}_driver_buffer_$driver_buffers]
+    set input [odb::dbNet_create $block ${guard_tag}_driver_net_$driver_buffers]
     $driver disconnect
     $driver connect $input
     [$buffer findITerm A] connect $input
@@ -301,8 +316,10 @@ proc buffer_slow_nets {when} {
     lassign [$driver getAvgXY] found x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend buffers $buffer
     utl::info FLW 979 "$when: [$net getName] buffered at its driver [$driver getName]"
   }
+  return $buffers
 }
 if {$last_eco_round} {
   buffer_slow_nets first
@@ -367,7 +384,6 @@ set legalization_limit_um 20.0
 # the repair has made into an SRAM input or a long reset net, before each
 # legalization.
 source $::env(BVT_ROOT)/flow/antenna_guard.tcl
-set guard_tag [file tail [file dirname $output]]
 
 proc legalize {pass} {
   global block cells_before closure_stage legalization_limit_um reports round guard_tag
@@ -577,6 +593,94 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
   repair_antennas
   detailed_route {*}$route_args
 }
+# ----------------------------------------------------------------------------
+# Routed transitions of the last round
+# ----------------------------------------------------------------------------
+
+# No round follows the last one of the closure stage or of the ECO, and
+# each round times the nets that it changes from their placement until
+# they are routed. In run 20 the closure's last round split a branch of
+# u_project.req_addr[28], whose eight antenna diodes the repair counts as
+# fanout, with a sg13g2_buf_1 whose routed branch sign-off read at
+# 1.349 ns, and routed a core reset branch again with one more guard diode
+# (1.28 ns): the base missed its 1.2 ns limit on 16 pins. The last round
+# therefore extracts its own routed layout with the kit's OpenRCX rules,
+# times it, puts a sg13g2_buf_8 at the driver of each net over 80% of the
+# design's transition limit or over a capacitance limit, legalizes the new
+# buffers alone, routes their nets and times the layout again, up to three
+# times. This extraction read run 20's closed base and ECO revision 10 to
+# 12% under sign-off's slow corner (1.21 ns for 1.349, 0.70 for 0.781),
+# and at 80% of the limit it picks exactly the two nets of the base's miss.
+set routed_check_fraction 0.8
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+proc time_routed_layout {when} {
+  global reports rcx_rules
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  set spef $reports/eco_${when}.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+proc place_new_cells {cells} {
+  global block
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+if {$round == 3} {
+  if {![info exists ::design_max_transition]} {
+    utl::error FLW 998 "the constraints set no transition limit on the design"
+  }
+  set routed_limit [expr {$routed_check_fraction * $::design_max_transition}]
+  for {set pass 1} {1} {incr pass} {
+    time_routed_layout routed_$pass
+    bvt_set_max_transition $routed_limit [current_design]
+    set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    utl::info FLW 999 "routed layout, pass $pass: $over pins over $routed_limit ns or a capacitance limit"
+    if {$over == 0 || $pass > 3} {
+      bvt_set_max_transition $::design_max_transition [current_design]
+      break
+    }
+    global_route -start_incremental
+    set buffers [buffer_slow_nets routed_$pass]
+    bvt_set_max_transition $::design_max_transition [current_design]
+    if {[llength $buffers] == 0} {
+      global_route -end_incremental
+      break
+    }
+    place_new_cells $buffers
+    global_connect
+    foreach buffer $buffers {
+      foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    for {set antenna_pass 0} {$antenna_pass < 3 && [check_antennas]} {incr antenna_pass} {
+      repair_antennas
+      detailed_route {*}$route_args
+    }
+  }
+  report_state routed
+}
+
 check_antennas -report_file $reports/eco_antennas.rpt
 bvt_antenna_guard::report_reset_repair_diodes
 
