@@ -14,6 +14,45 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
 
+# ----------------------------------------------------------------------------
+# Content dates
+# ----------------------------------------------------------------------------
+
+# make and the stock flow follow dates. Before anything else, the top make
+# gives each committed file the date at which the build first saw its
+# present content (scripts/content_dates.py, manifest in build/), so that a
+# new checkout over a kept build folder rebuilds only what a change of
+# content reaches.
+ifndef BVT_CONTENT_DATES
+BVT_CONTENT_DATES := $(shell mkdir -p build && python3 scripts/content_dates.py build/content_dates.tsv 2>&1)
+ifneq ($(.SHELLSTATUS),0)
+$(error scripts/content_dates.py failed: $(BVT_CONTENT_DATES))
+endif
+$(info $(BVT_CONTENT_DATES))
+export BVT_CONTENT_DATES
+endif
+
+# The stock flow lists only some hooks as inputs of its steps. A step's
+# result goes when one of the files below, which that step reads, is newer
+# than it; the stock flow then redoes the step and every step after it.
+# Settings and constraints reach synthesis and so every step.
+STEP_HOOKS_1_1_yosys_canonicalize.rtlil = flow/config.mk constraints/bvt_func.sdc constraints/bvt_common.tcl
+STEP_HOOKS_2_1_floorplan.odb = flow/tracks.tcl flow/scan_replace.tcl flow/floorplan.tcl
+STEP_HOOKS_2_4_floorplan_pdn.odb = flow/pdn.tcl flow/pdn_check.tcl
+STEP_HOOKS_3_3_place_gp.odb = flow/post_global_place.tcl flow/scan_stitch.tcl flow/fastroute.tcl
+STEP_HOOKS_3_5_place_dp.odb = flow/place_report.tcl
+STEP_HOOKS_4_1_cts.odb = flow/pre_cts.tcl flow/post_cts.tcl flow/macro_inputs.tcl \
+                         flow/port_clocks.tcl flow/port_registers.tcl
+STEP_HOOKS_5_1_grt.odb = flow/pre_global_route.tcl flow/fastroute.tcl flow/one_thread.tcl \
+                         flow/antenna_guard.tcl
+STEP_HOOKS_5_2_route.odb = flow/one_thread.tcl flow/post_route.tcl flow/macro_inputs.tcl
+HOOKED_STEPS = 1_1_yosys_canonicalize.rtlil 2_1_floorplan.odb 2_4_floorplan_pdn.odb \
+               3_3_place_gp.odb 3_5_place_dp.odb 4_1_cts.odb 5_1_grt.odb 5_2_route.odb
+
+.PHONY: stale-steps
+stale-steps:
+	@$(foreach step,$(HOOKED_STEPS),scripts/stale_step.sh $(RESULTS)/$(step) $(STEP_HOOKS_$(step)) &&) true
+
 .PHONY: drc-extra-rules antenna-strict synth synth-cells floorplan place cts route final \
         check-floorplan check-floorplan-bad ci-flow ci clean-flow \
         bench mutants xcheck early signoff scan-sim scan-sim-bad picture
@@ -22,7 +61,7 @@ CHECK_FLOORPLAN = openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_flo
 # Flow stages
 # ----------------------------------------------------------------------------
 
-synth:
+synth: stale-steps
 	$(ORFS) synth
 
 # cells at synthesis, with and without the buffers that the floorplan removes
@@ -31,19 +70,19 @@ synth-cells: synth
 	      END { printf "cells %d, without buffers %d\n", cells, cells - buffers }' \
 	      $(REPORTS)/synth_stat.txt
 
-floorplan:
+floorplan: stale-steps
 	$(ORFS) floorplan
 
-place:
+place: stale-steps
 	$(ORFS) place
 
-cts:
+cts: stale-steps
 	$(ORFS) cts
 
-route:
+route: stale-steps
 	$(ORFS) route
 
-final:
+final: stale-steps
 	$(ORFS) finish
 
 # ----------------------------------------------------------------------------
@@ -65,7 +104,8 @@ CLOSED_REPORTS := $(FLOW_BUILD)/reports/ihp-sg13g2/bvt
 CLOSED_LOGS    := $(FLOW_BUILD)/logs/ihp-sg13g2/bvt
 ROUTED_SPEF    := $(FLOW_BUILD)/routed_parasitics/parasitics
 FIRST_SPEF     := $(FLOW_BUILD)/closed_1_parasitics/parasitics
-CLOSURE_INPUTS  = eco/eco.tcl constraints/bvt_func.sdc constraints/bvt_common.tcl
+CLOSURE_INPUTS  = eco/eco.tcl constraints/bvt_func.sdc constraints/bvt_common.tcl \
+                  flow/one_thread.tcl flow/fastroute.tcl flow/antenna_guard.tcl
 
 .PHONY: closure
 closure: $(CLOSED)/6_final.gds
@@ -133,7 +173,7 @@ check-floorplan-bad:
 
 # Continuous integration runs the flow through global placement and its
 # legalization, because the keep-outs can only be judged on legal places.
-ci-flow:
+ci-flow: stale-steps
 	$(ORFS) place
 	CHECK_DATABASE=$(RESULTS)/3_place.odb CHECK_SETTINGS=$(DESIGN_CONFIG) $(CHECK_FLOORPLAN)
 	$(MAKE) check-macro-drivers
@@ -268,6 +308,7 @@ antenna-strict:
 # ----------------------------------------------------------------------------
 
 ci:
+	scripts/test_content_dates.sh
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage -j 4 --out build/signoff_ci
 	scripts/run_xcheck.sh
 	$(MAKE) ci-flow

@@ -60,7 +60,9 @@ eco: $(ECO_RESULTS)/6_final.gds
 # writes its variant's 6_1_fill.odb; the stock flow's last steps then write
 # the database, netlist, DEF, SPEF and GDS. The first round starts from the
 # base, each other from the one before, and the third is the revision.
-ECO_ROUND_INPUTS = eco/eco.tcl constraints/eco/bvt_func.sdc constraints/eco/bvt_limits.tcl
+ECO_ROUND_INPUTS = eco/eco.tcl constraints/eco/bvt_func.sdc constraints/eco/bvt_limits.tcl \
+                   constraints/bvt_func.sdc constraints/bvt_common.tcl \
+                   flow/one_thread.tcl flow/fastroute.tcl flow/antenna_guard.tcl
 
 # round, database, parasitics folder, variant
 define eco_round
