@@ -105,7 +105,7 @@ CLOSED_LOGS    := $(FLOW_BUILD)/logs/ihp-sg13g2/bvt
 ROUTED_SPEF    := $(FLOW_BUILD)/routed_parasitics/parasitics
 FIRST_SPEF     := $(FLOW_BUILD)/closed_1_parasitics/parasitics
 CLOSURE_INPUTS  = eco/eco.tcl constraints/bvt_func.sdc constraints/bvt_common.tcl \
-                  flow/one_thread.tcl flow/fastroute.tcl flow/antenna_guard.tcl
+                  eco/extract.tcl flow/one_thread.tcl flow/fastroute.tcl flow/antenna_guard.tcl
 
 .PHONY: closure
 closure: $(CLOSED)/6_final.gds

@@ -62,7 +62,7 @@ eco: $(ECO_RESULTS)/6_final.gds
 # base, each other from the one before, and the third is the revision.
 ECO_ROUND_INPUTS = eco/eco.tcl constraints/eco/bvt_func.sdc constraints/eco/bvt_limits.tcl \
                    constraints/bvt_func.sdc constraints/bvt_common.tcl \
-                   flow/one_thread.tcl flow/fastroute.tcl flow/antenna_guard.tcl
+                   eco/extract.tcl flow/one_thread.tcl flow/fastroute.tcl flow/antenna_guard.tcl
 
 # round, database, parasitics folder, variant
 define eco_round

@@ -604,7 +604,8 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
 # fanout, with a sg13g2_buf_1 whose routed branch sign-off read at
 # 1.349 ns, and routed a core reset branch again with one more guard diode
 # (1.28 ns): the base missed its 1.2 ns limit on 16 pins. The last round
-# therefore extracts its own routed layout with the kit's OpenRCX rules,
+# therefore extracts its own routed layout with the kit's OpenRCX rules
+# (from a copy, in a session of its own: eco/extract.tcl),
 # times it, puts a sg13g2_buf_8 at the driver of each net over 80% of the
 # design's transition limit or over a capacitance limit, legalizes the new
 # buffers alone, routes their nets and times the layout again, up to three
@@ -616,10 +617,15 @@ set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_pa
 
 proc time_routed_layout {when} {
   global reports rcx_rules
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
+  set copy $reports/eco_${when}.odb
   set spef $reports/eco_${when}.spef
-  write_spef $spef
+  write_db $copy
+  set ::env(EXTRACT_DATABASE) $copy
+  set ::env(EXTRACT_RULES) $rcx_rules
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -threads 1 -exit $::env(BVT_ROOT)/eco/extract.tcl \
+    >& $reports/eco_${when}_extract.log
+  file delete $copy
   read_spef -corner slow $spef
   read_spef -corner fast $spef
 }
