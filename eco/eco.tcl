@@ -306,6 +306,11 @@ proc buffer_slow_nets {when} {
       utl::warn FLW 997 "$when: [$net getName] has no driving cell pin, left as it is"
       continue
     }
+    if {[regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 997 "$when: [$net getName] is driven by [[[$driver getInst] getMaster] getName]\
+        [$driver getName], left as it is"
+      continue
+    }
     incr driver_buffers
     set buffer [odb::dbInst_create $block $master ${guard_tag}_driver_buffer_$driver_buffers]
     set input [odb::dbNet_create $block ${guard_tag}_driver_net_$driver_buffers]
@@ -606,13 +611,21 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
 # (1.28 ns): the base missed its 1.2 ns limit on 16 pins. The last round
 # therefore extracts its own routed layout with the kit's OpenRCX rules
 # (from a copy, in a session of its own: eco/extract.tcl),
-# times it, puts a sg13g2_buf_8 at the driver of each net over 80% of the
+# times it, puts a sg13g2_buf_8 at the driver of each net over 88% of the
 # design's transition limit or over a capacitance limit, legalizes the new
 # buffers alone, routes their nets and times the layout again, up to three
-# times. This extraction read run 20's closed base and ECO revision 10 to
-# 12% under sign-off's slow corner (1.21 ns for 1.349, 0.70 for 0.781),
-# and at 80% of the limit it picks exactly the two nets of the base's miss.
-set routed_check_fraction 0.8
+# times. This extraction read run 20's closed base and ECO revision 9 to
+# 12% under sign-off's slow corner, which takes the kit's nominal rules'
+# capacitance 1.12 times at maximum RC (1.17 ns for 1.28, 1.21 for 1.349,
+# 0.70 for 0.781): at 88% of the limit it picks the two nets of the base's
+# miss and none of the ECO revision's nets, which all passed. At 80%, run
+# 21's first ECO picked 16 nets that sign-off would have passed, and
+# buffered one of them twice behind the sg13g2_buf_8 that already drove it,
+# on the path from me_valid into the ingress buffer, which then missed
+# setup by 0.099 ns. A net that a buffer of drive 8 or more already drives
+# is therefore left as it is and reported: its slew is that of its wire,
+# and another buffer at the driver would only add delay.
+set routed_check_fraction 0.88
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 proc time_routed_layout {when} {
