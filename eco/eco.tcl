@@ -252,6 +252,8 @@ repair_step repair_design -slew_margin 20 -cap_margin 20
 # at 0.84 ns). The last round puts a strong buffer next to the driver of
 # each net still over the limit, so that the routed wire hangs on the buffer.
 set driver_buffers 0
+set reroute_strong_nets 0
+set rerouted_nets {}
 # the cells that this round adds take the flow variant's name
 set guard_tag [file tail [file dirname $output]]
 proc buffer_slow_nets {when} {
@@ -307,8 +309,16 @@ proc buffer_slow_nets {when} {
       continue
     }
     if {[regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]} {
-      utl::warn FLW 997 "$when: [$net getName] is driven by [[[$driver getInst] getMaster] getName]\
-        [$driver getName], left as it is"
+      # on the routed layout such a net is routed again instead
+      if {$::reroute_strong_nets && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend ::rerouted_nets $net
+        utl::info FLW 979 "$when: [$net getName], driven by\
+          [[[$driver getInst] getMaster] getName] [$driver getName], routed again"
+      } else {
+        utl::warn FLW 997 "$when: [$net getName] is driven by\
+          [[[$driver getInst] getMaster] getName] [$driver getName], left as it is"
+      }
       continue
     }
     incr driver_buffers
@@ -622,9 +632,11 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
 # 21's first ECO picked 16 nets that sign-off would have passed, and
 # buffered one of them twice behind the sg13g2_buf_8 that already drove it,
 # on the path from me_valid into the ingress buffer, which then missed
-# setup by 0.099 ns. A net that a buffer of drive 8 or more already drives
-# is therefore left as it is and reported: its slew is that of its wire,
-# and another buffer at the driver would only add delay.
+# setup by 0.099 ns. A buffer of drive 8 or more at the driver can't be
+# helped by another, so such a net is routed again instead: in run 21's
+# ECO the round's routing had taken that net to 405 fF, where the same
+# connection routed afresh came to 77 fF (0.504 ns of setup missed on the
+# path from me_valid when it was left as it was).
 set routed_check_fraction 0.88
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
@@ -674,14 +686,19 @@ if {$round == 3} {
       break
     }
     global_route -start_incremental
+    set reroute_strong_nets 1
+    set rerouted_nets {}
     set buffers [buffer_slow_nets routed_$pass]
+    set reroute_strong_nets 0
     bvt_set_max_transition $::design_max_transition [current_design]
-    if {[llength $buffers] == 0} {
+    if {[llength $buffers] == 0 && [llength $rerouted_nets] == 0} {
       global_route -end_incremental
       break
     }
-    place_new_cells $buffers
-    global_connect
+    if {[llength $buffers] > 0} {
+      place_new_cells $buffers
+      global_connect
+    }
     foreach buffer $buffers {
       foreach iterm [$buffer getITerms] {
         set net [$iterm getNet]
