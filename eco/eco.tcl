@@ -254,6 +254,7 @@ repair_step repair_design -slew_margin 20 -cap_margin 20
 set driver_buffers 0
 set reroute_strong_nets 0
 set rerouted_nets {}
+set routed_again [dict create]
 # the cells that this round adds take the flow variant's name
 set guard_tag [file tail [file dirname $output]]
 proc buffer_slow_nets {when} {
@@ -308,11 +309,14 @@ proc buffer_slow_nets {when} {
       utl::warn FLW 997 "$when: [$net getName] has no driving cell pin, left as it is"
       continue
     }
-    if {[regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]} {
-      # on the routed layout such a net is routed again instead
+    # on the routed layout a net that such a buffer drives is routed again
+    # instead, once; if it stays slow, it is buffered like any other
+    if {[regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]
+        && !($::reroute_strong_nets && [dict exists $::routed_again [$net getName]])} {
       if {$::reroute_strong_nets && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         lappend ::rerouted_nets $net
+        dict set ::routed_again [$net getName] 1
         utl::info FLW 979 "$when: [$net getName], driven by\
           [[[$driver getInst] getMaster] getName] [$driver getName], routed again"
       } else {
@@ -636,7 +640,9 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
 # helped by another, so such a net is routed again instead: in run 21's
 # ECO the round's routing had taken that net to 405 fF, where the same
 # connection routed afresh came to 77 fF (0.504 ns of setup missed on the
-# path from me_valid when it was left as it was).
+# path from me_valid when it was left as it was). Routed again, it came
+# back under the limit, and two others stayed over it; those are buffered
+# in the next pass, as the first ECO did, which sign-off then passed.
 set routed_check_fraction 0.88
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
