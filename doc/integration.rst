@@ -18,15 +18,15 @@ interpolator on the east edge, and the memory fabric, clocks, resets and
 scan on the south edge. The ports and protocols are given in the interface
 specification, and the function in the specification.
 
-Unless stated otherwise, the figures below come from run 20, the layout of
-the RTL of commit aa574ee, made from the layout files of commit a6885db.
+Unless stated otherwise, the figures below come from run 21, the layout of
+the RTL of commit aa574ee, made from the layout files of commit 400eff4.
 They were measured on the base revision, which is the database of the
 closure stage (flow variant ``closed``), and on sign-off's extraction of it,
 one corner per timing session. Figures quoted from sign-off come from the
-sign-off run of the base inside ``make signoff`` of run 20, which passes the
-base on every check but the transition limit (section 10). The ECO
-revision of run 20 was measured in the same way, with the ECO constraints,
-on sign-off's extraction of it, and its own sign-off run passes it.
+sign-off run of the base inside ``make signoff`` of run 21, which passes the
+base on every check. The ECO revision of run 21 was measured in the same
+way, with the ECO constraints, on sign-off's extraction of it. Its own
+sign-off run fails it on setup at the slow corner alone (section 10).
 
 2 Outline and pins
 ==================
@@ -45,8 +45,8 @@ core      (20.16, 18.9) to (2309.76, 1530.9)    2289.6 x 1512
 ========= ===================================== ==================
 
 The die area is 3.616 mm2 and the core area 3.462 mm2. The outline was fixed
-at RTL freeze and is the same in both revisions. In run 20 the core holds
-the 14 macros and 35,361 placed standard cells (fill not counted), with
+at RTL freeze and is the same in both revisions. In run 21 the core holds
+the 14 macros and 35,363 placed standard cells (fill not counted), with
 0.636 mm2 of standard-cell area and a utilization of 57.29% (sign-off).
 
 2.2 Pin edges
@@ -56,7 +56,7 @@ Every signal pin is a rectangle that touches the die edge. Pins on the south
 edge are on Metal2 and measure 0.2 x 0.72 um, and pins on the west and east
 edges are on Metal3 and measure 0.72 x 0.2 um. Each pin is centred on a
 routing track of its layer (0.48 um on Metal2, 0.42 um on Metal3). The port
-groups are placed as follows in run 20.
+groups are placed as follows in run 21.
 
 ============== ===== ====== ===== ====================== ===================
 Group          Edge  Layer  Pins  Span along edge (um)   Pin pitch (um)
@@ -105,7 +105,7 @@ port.
 ----------------------------
 
 The insertion delay is the arrival of the clock edge at the sinks, measured
-from the clock pin of the block on the run 20 database. The table gives the
+from the clock pin of the block on the run 21 database. The table gives the
 figures for an ideal edge at the pin, without the 5% on-chip variation
 derate of the constraints, at each corner in a session of its own with
 sign-off's extraction of that corner.
@@ -135,7 +135,7 @@ The skew inside the block is closed by the block, and the chip needs to
 plan only for the port registers. The port budgets of section 6 are counted
 from the mean arrival at the registers, so the chip should balance its own
 clock at the far registers to that mean. The clock arrives at every port
-register within the distance listed below of that mean (sign-off of run 20).
+register within the distance listed below of that mean (sign-off of run 21).
 
 ======== ============== ======== ======== ========
 Clock    Port registers Slow     Typical  Fast
@@ -144,7 +144,7 @@ clk_core 226            0.454 ns 0.313 ns 0.222 ns
 clk_fab  134            0.041 ns 0.025 ns 0.012 ns
 ======== ============== ======== ======== ========
 
-The project's own clock check of run 20 compares the port registers of each
+The project's own clock check of run 21 compares the port registers of each
 interface among themselves, at the slow corner with the derate of the
 constraints. The 121 port registers of the interpolator spread over
 0.044 ns, the 44 of the estimator over 0.121 ns and the 132 of the fabric
@@ -202,7 +202,7 @@ therefore held off by me_ready or fab_rd_ready until the block is ready.
 ---------------
 
 Every flip-flop is on one of nine scan chains, stitched by location after
-placement. No chain mixes the two clocks. The chains of run 20 are listed
+placement. No chain mixes the two clocks. The chains of run 21 are listed
 below, from its scan shift test on the base revision.
 
 ====== ========== ========= ============= ==============
@@ -231,7 +231,7 @@ are sg13g2_slgcp_1 with their scan enable on scan_en.
 
 In shift mode both clocks run at 25 MHz (40 ns). The scan ports carry an
 external delay of 40% of the period (16 ns) on each side, with the driver
-and load of section 6. Run 20 met shift-mode setup with 4.721 ns (slow
+and load of section 6. Run 21 met shift-mode setup with 4.721 ns (slow
 corner) and hold with 0.036 ns (fast corner) in sign-off. The macros are not
 scanned, and their BIST ports are tied inactive inside the block.
 
@@ -242,7 +242,8 @@ The block was closed to the external delays listed below, counted from the
 mean clock arrival at the registers (section 3.2). Every input is driven
 from sg13g2_buf_2 and every output drives 20 fF, as the chip is expected to
 do at most. The chip must deliver inputs and take outputs within these
-budgets at every corner.
+budgets at every corner. The ECO revision of run 21 misses the estimator's
+input budget on me_valid by 0.099 ns at the slow corner (section 10).
 
 ============ ========= ============== =============== ======== ======
 Group        Clock     Input delay    Output delay    Driver   Load
@@ -267,7 +268,7 @@ in sign-off.
 ---------------
 
 VDD and VSS are vertical TopMetal1 stripes, which are the block's supply
-pins. The stripes of run 20 are listed below.
+pins. The stripes of run 21 are listed below.
 
 ===== ========= ====== ======== ===== ======================== =========================
 Net   Layer     Width  Pitch    Count West edges of stripes    Extent
@@ -286,14 +287,14 @@ layer. VDDARRAY! of the macros is joined to VDD inside the block.
 
 The limit is 3% of the supply on each rail, 36 mV at the typical 1.2 V
 corner, and it covers the block and the chip's grid together, because their
-drops add. The block's own drop was measured by the sign-off run of run 20
+drops add. The block's own drop was measured by the sign-off run of run 21
 with ideal supplies at the TopMetal1 pins (30 VDD and 31 VSS stripes), on
 the workload run at the typical corner (80.4 mW). It is listed below with
 the share left for the chip, rounded down. The figures rest on the typical
 corner alone and are an estimate.
 
 ===== ==================== ========================
-Rail  Block drop (run 20)  Left for the chip's grid
+Rail  Block drop (run 21)  Left for the chip's grid
 ===== ==================== ========================
 VDD   0.097% (1.16 mV)     2.90% (34.8 mV)
 VSS   0.152% (1.82 mV)     2.84% (34.1 mV)
@@ -312,7 +313,7 @@ on VSS. The chip's grid may therefore drop up to 34.8 mV on VDD and
 The block routes its signals on Metal2 to Metal5. Metal1 carries the cell
 rails, and Metal5 also carries the supply stripes over the macros.
 TopMetal1 is used only by the supply stripes of section 7.1, and TopMetal2
-holds no shape of the block. The routed signal wire of run 20, as sign-off
+holds no shape of the block. The routed signal wire of run 21, as sign-off
 counted it, is listed below by layer.
 
 ========== ==============
@@ -343,7 +344,7 @@ of the gate areas of the cell inputs on the net, and ANTENNADIFFAREA the
 sum of the diffusion areas of the cell outputs and antenna diodes on it.
 Both come from the cells' LEF views, and neither names a layer, so they
 hold on every layer. The areas below are read from the abstracts that the
-views scripts write from the two revisions of run 20.
+views scripts write from the two revisions of run 21.
 
 ============================ ======================== ========================
 Pins                         Base                     ECO
@@ -409,11 +410,11 @@ delay inside the block is part of every clocked arc.
 
 The pins of section 2.2, the obstruction of section 8.1 and the antenna
 areas of section 8.2 were read from the pin order files and abstracts that
-the views scripts wrote from both revisions of run 20. The comparison
+the views scripts wrote from both revisions of run 21. The comparison
 script of ``make views-compare`` found them alike (285 pins in the pin order
 file, 287 in the abstract, 2330 x 1552 um), with antenna areas on the same
 255 pins of both abstracts and other values on 22. No Liberty model of
-run 20 was read for these figures.
+run 21 was read for these figures.
 
 9.2 Use by mode and corner
 --------------------------
@@ -434,7 +435,7 @@ be timed flat, on the netlist with the SPEF of each corner, and so must any
 chip path that needs the block's internal clock skew.
 
 The block's own hold margin is small in the base revision: sign-off of run
-20 gives +0.116 ns at the slow corner and +0.036 ns at the fast corner,
+21 gives +0.116 ns at the slow corner and +0.036 ns at the fast corner,
 at 40 ps of hold uncertainty (section 10). Those figures assume an ideal
 edge driven by sg13g2_buf_2 at each clock pin and the block's extraction
 alone. A chip that drives the clock pins with a slower edge, or whose
@@ -442,7 +443,7 @@ flat extraction couples other wires to the block's boundary nets, can
 read the block's internal hold paths a few picoseconds worse. The Liberty
 models hold no internal path, so the chip should time the block flat at
 the fast and slow corners once, with its own clock drivers, to see them.
-The ECO revision leaves +0.022 ns at the fast corner, at 60 ps.
+The ECO revision leaves +0.026 ns at the fast corner, at 60 ps.
 
 10 Revisions
 ============
@@ -469,33 +470,40 @@ differ in the netlist, GDS, SPEF and Liberty views, and the chip must load
 the set of the revision that it builds. The view names and the choice of
 views in section 9 are the same for both.
 
-The ECO revision of run 20 added 675 cells, antenna diodes included,
-moved 176 and resized 376, the moved ones among them, and sign-off counts
-1.97% of its cells as changed. The timing of each revision at its own
-limits is listed below (sign-off of run 20).
+The ECO revision of run 21 added 781 cells, antenna diodes included,
+moved 182 and resized 383, the moved ones among them, and sign-off counts
+2.15% of its cells as changed. The timing of each revision at its own
+limits is listed below (sign-off of run 21).
 
 =========================== ======================== ========================
 Item                        Base                     ECO
 =========================== ======================== ========================
-Setup WNS, slow             +0.032 ns                +0.076 ns
-Hold WNS, slow / typ / fast +0.116 / +0.076 /        +0.091 / +0.078 /
-                            +0.036 ns                +0.022 ns
-Worst transition            1.349 ns (16 pins over   0.781 ns
-                            1.2 ns)
-Clock pin slew, typical     56.9 ps                  56.5 ps
-Port skew, clk_core, slow   0.454 ns                 0.410 ns
-Mean clock arrival, slow    2.552 ns clk_core,       2.534 ns clk_core,
-(sg13g2_buf_2 at the pin)   1.186 ns clk_fab         1.186 ns clk_fab
-Power, workload             80.4 mW                  81.0 mW
+Setup WNS, slow             +0.032 ns                -0.099 ns (1 endpoint)
+Hold WNS, slow / typ / fast +0.116 / +0.076 /        +0.102 / +0.082 /
+                            +0.036 ns                +0.026 ns
+Worst transition, slow      1.055 ns                 0.724 ns
+Clock pin slew, typical     56.9 ps                  57.2 ps
+Port skew, clk_core, slow   0.454 ns                 0.424 ns
+Mean clock arrival, slow    2.552 ns clk_core,       2.547 ns clk_core,
+(sg13g2_buf_2 at the pin)   1.186 ns clk_fab         1.187 ns clk_fab
+Power, workload             80.4 mW                  81.1 mW
 =========================== ======================== ========================
 
-The base of run 20 breaks the 1.2 ns transition limit at the slow corner on
-16 pins of two nets, each driven by an sg13g2_buf_1 and loaded with two or
-three antenna diodes: a branch of the output of u_project.req_addr[28] and
-one of the core reset into scatter banks 2 and 3. Sign-off fails the base
-on that check alone.
+Both revisions meet their own transition limits at every corner. The
+largest transition of the base, 1.055 ns at the slow corner, is at the
+input of the buffer wire15912 and was measured on sign-off's extraction.
+Sign-off ranks each pin against its own limit and names the A_MEN input of
+background memory 3 instead, at 0.500 ns against the SRAM's 0.595 ns. The
+largest transition of the ECO revision is at the input of the clk_core
+leaf buffer clkbuf_leaf_40_clk_core_regs.
+
+Sign-off passes the base on every check. It fails the ECO revision on
+setup alone, on one endpoint at the slow corner: the path from me_valid to
+u_ingress.buffer_head[7] misses by 0.099 ns with the 3.0 ns input delay of
+section 6. Every other setup and hold endpoint of the ECO revision is met
+in both modes at every corner.
 
 The insertion delays of section 3.2 were measured on the base. With the
-clock tree unchanged, the mean clk_core arrival at the flip-flops at the
-slow corner, measured as in section 3.2, is 19 ps earlier in the ECO
-revision than in the base.
+cells of the clock tree unchanged, the mean clk_core arrival at the
+flip-flops at the slow corner, measured as in section 3.2, is 14 ps earlier
+in the ECO revision than in the base.
