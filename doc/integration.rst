@@ -19,14 +19,15 @@ scan on the south edge. The ports and protocols are given in the interface
 specification, and the function in the specification.
 
 Unless stated otherwise, the figures below come from run 21, the layout of
-the RTL of commit aa574ee, made from the layout files of commit 400eff4.
+the RTL of commit aa574ee, made from the layout files of commit 9ccefe9.
 They were measured on the base revision, which is the database of the
 closure stage (flow variant ``closed``), and on sign-off's extraction of it,
 one corner per timing session. Figures quoted from sign-off come from the
 sign-off run of the base inside ``make signoff`` of run 21, which passes the
-base on every check. The ECO revision of run 21 was measured in the same
-way, with the ECO constraints, on sign-off's extraction of it. Its own
-sign-off run fails it on setup at the slow corner alone (section 10).
+base on every check. The figures of the ECO revision of run 21 are quoted
+from its own sign-off run inside the same ``make signoff``, which fails it
+on setup at the slow corner alone (section 10); apart from its abstract
+(section 8.2) it was not measured otherwise for these notes.
 
 2 Outline and pins
 ==================
@@ -243,7 +244,7 @@ mean clock arrival at the registers (section 3.2). Every input is driven
 from sg13g2_buf_2 and every output drives 20 fF, as the chip is expected to
 do at most. The chip must deliver inputs and take outputs within these
 budgets at every corner. The ECO revision of run 21 misses the estimator's
-input budget on me_valid by 0.099 ns at the slow corner (section 10).
+input budget on me_valid by 0.497 ns at the slow corner (section 10).
 
 ============ ========= ============== =============== ======== ======
 Group        Clock     Input delay    Output delay    Driver   Load
@@ -409,12 +410,12 @@ source latency is set to zero when a model is written, and the insertion
 delay inside the block is part of every clocked arc.
 
 The pins of section 2.2, the obstruction of section 8.1 and the antenna
-areas of section 8.2 were read from the pin order files and abstracts that
-the views scripts wrote from both revisions of run 21. The comparison
-script of ``make views-compare`` found them alike (285 pins in the pin order
-file, 287 in the abstract, 2330 x 1552 um), with antenna areas on the same
-255 pins of both abstracts and other values on 22. No Liberty model of
-run 21 was read for these figures.
+areas of section 8.2 were read from the pin order file and abstract that
+the views scripts wrote from both revisions of run 21 in its ``make
+signoff``. The comparison script of ``make views-compare`` found them alike
+(285 pins in the pin order file, 287 in the abstract, 2330 x 1552 um), with
+antenna areas on the same 255 pins of both abstracts and other values on
+22. No Liberty model of run 21 was read for these figures.
 
 9.2 Use by mode and corner
 --------------------------
@@ -470,21 +471,20 @@ differ in the netlist, GDS, SPEF and Liberty views, and the chip must load
 the set of the revision that it builds. The view names and the choice of
 views in section 9 are the same for both.
 
-The ECO revision of run 21 added 781 cells, antenna diodes included,
-moved 182 and resized 383, the moved ones among them, and sign-off counts
-2.15% of its cells as changed. The timing of each revision at its own
+Sign-off counts 2.13% of the cells of run 21's ECO revision as changed
+(added or moved), against the 3% allowed. The timing of each revision at its own
 limits is listed below (sign-off of run 21).
 
 =========================== ======================== ========================
 Item                        Base                     ECO
 =========================== ======================== ========================
-Setup WNS, slow             +0.032 ns                -0.099 ns (1 endpoint)
+Setup WNS, slow             +0.032 ns                -0.497 ns (1 endpoint)
 Hold WNS, slow / typ / fast +0.116 / +0.076 /        +0.102 / +0.082 /
                             +0.036 ns                +0.026 ns
-Worst transition, slow      1.055 ns                 0.724 ns
+Worst transition, slow      1.055 ns                 0.780 ns
 Clock pin slew, typical     56.9 ps                  57.2 ps
 Port skew, clk_core, slow   0.454 ns                 0.424 ns
-Mean clock arrival, slow    2.552 ns clk_core,       2.547 ns clk_core,
+Mean clock arrival, slow    2.552 ns clk_core,       2.548 ns clk_core,
 (sg13g2_buf_2 at the pin)   1.186 ns clk_fab         1.187 ns clk_fab
 Power, workload             80.4 mW                  81.1 mW
 =========================== ======================== ========================
@@ -494,16 +494,16 @@ largest transition of the base, 1.055 ns at the slow corner, is at the
 input of the buffer wire15912 and was measured on sign-off's extraction.
 Sign-off ranks each pin against its own limit and names the A_MEN input of
 background memory 3 instead, at 0.500 ns against the SRAM's 0.595 ns. The
-largest transition of the ECO revision is at the input of the clk_core
-leaf buffer clkbuf_leaf_40_clk_core_regs.
+largest transition of the ECO revision, 0.780 ns at the slow corner in
+sign-off's electrical check, is at the input of the buffer wire16404.
 
 Sign-off passes the base on every check. It fails the ECO revision on
 setup alone, on one endpoint at the slow corner: the path from me_valid to
-u_ingress.buffer_head[7] misses by 0.099 ns with the 3.0 ns input delay of
+u_ingress.buffer_head[7] misses by 0.497 ns with the 3.0 ns input delay of
 section 6. Every other setup and hold endpoint of the ECO revision is met
 in both modes at every corner.
 
 The insertion delays of section 3.2 were measured on the base. With the
-cells of the clock tree unchanged, the mean clk_core arrival at the
-flip-flops at the slow corner, measured as in section 3.2, is 14 ps earlier
-in the ECO revision than in the base.
+cells of the clock tree unchanged, the mean clk_core arrival at the port
+registers at the slow corner, as sign-off's clock check gives it, is 4 ps
+earlier in the ECO revision than in the base (2.548 against 2.552 ns).

@@ -35,6 +35,7 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 18   5838a40  closed, ECO      +0.102              0             +0.008   0        none  0.634 mm2, 57.2%
 19   c356ef9  closed           +0.024              0             +0.016   0        none  0.637 mm2, 57.3%
 20   a6885db  closed, ECO      +0.032              0             +0.036   18 (grt) none  0.636 mm2, 57.3%
+21   9ccefe9  closed, ECO      +0.032              0             +0.036   18 (grt) none  0.636 mm2, 57.3%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
@@ -76,8 +77,12 @@ ad72336 (the tree step's emptied leaves destroyed after its repair, and
 global routing allowed to end with its 18 overflows at scatter bank 1's
 pin channel, which detailed routing cleared). Its ECO revision gives
 SIGNOFF PASS, and its base fails sign-off on 16 pins over the transition
-limit (record r20_rtl_mend); runs/signoff.csv holds run 20's figures of
-both. The table gives
+limit (record r20_rtl_mend). Run 21 keeps run 20's layout up to routing
+and makes the closure's and the ECO's last round time their own routed
+layout, buffer or route again the nets over the transition limit, and
+repeat (record r21_routed_check); its base gives SIGNOFF PASS, and its
+ECO revision fails sign-off on one setup endpoint, 0.497 ns short;
+runs/signoff.csv holds run 21's figures of both. The table gives
 the base's figures.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,
