@@ -253,6 +253,29 @@ repair_step repair_design -slew_margin 20 -cap_margin 20
 # each net still over the limit, so that the routed wire hangs on the buffer.
 set driver_buffers 0
 set reroute_strong_nets 0
+
+# The incremental global router plans a net again only where its pins have
+# moved: a net whose wire is destroyed and whose pins stay put is routed
+# along its old guides. In run 21's ECO the net routed again so (net10691)
+# came back at the same length, 1,936 um (scratch reroutes of its final
+# database, record of run 22). A net to be routed afresh therefore hands
+# its pins to a new net, which the global router plans from the start.
+set fresh_nets 0
+proc route_afresh {net} {
+  global block guard_tag fresh_nets
+  incr fresh_nets
+  set fresh [odb::dbNet_create $block ${guard_tag}_fresh_net_$fresh_nets]
+  $fresh setSigType [$net getSigType]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  return $fresh
+}
 set rerouted_nets {}
 set routed_again [dict create]
 # the cells that this round adds take the flow variant's name
@@ -314,11 +337,12 @@ proc buffer_slow_nets {when} {
     if {[regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]
         && !($::reroute_strong_nets && [dict exists $::routed_again [$net getName]])} {
       if {$::reroute_strong_nets && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+        set old_name [$net getName]
+        set net [route_afresh $net]
         lappend ::rerouted_nets $net
         dict set ::routed_again [$net getName] 1
-        utl::info FLW 979 "$when: [$net getName], driven by\
-          [[[$driver getInst] getMaster] getName] [$driver getName], routed again"
+        utl::info FLW 979 "$when: $old_name, driven by\
+          [[[$driver getInst] getMaster] getName] [$driver getName], routed again as [$net getName]"
       } else {
         utl::warn FLW 997 "$when: [$net getName] is driven by\
           [[[$driver getInst] getMaster] getName] [$driver getName], left as it is"
@@ -353,7 +377,18 @@ if {$last_eco_round} {
 } else {
   set hold_margin 0.02
 }
-repair_step repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
+# The last round repairs setup to 0.1 ns. In run 21's ECO it repaired to
+# 0.0 ns, its own estimate then read 0.02 ns on the path from me_valid, and
+# sign-off, reading the routed layout, found 0.497 ns missing there; with
+# that path's net routed at its length, sign-off's extraction still read
+# the path 0.099 ns short in the first attempt at that ECO (record of run
+# 21). No round follows the last one.
+if {$last_eco_round} {
+  set setup_margin 0.1
+} else {
+  set setup_margin 0.0
+}
+repair_step repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 # The last round keeps 0.05 ns of setup slack through the hold repair: its
 # 0.06 ns hold margin left a macro enable path 0.027 ns short of setup at
 # sign-off in run 16's ECO (ECO record e07).
@@ -510,7 +545,7 @@ if {$last_eco_round} {
     if {[catch {repair_design -slew_margin 20 -cap_margin 20} message]} {
       utl::warn FLW 975 "transition repair after legalization left out: $message"
     }
-    repair_step repair_timing -setup -setup_margin 0.0 -skip_buffer_removal
+    repair_step repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     repair_step repair_timing -hold {*}$hold_args -skip_buffer_removal
     report_state "legalized_$pass"
     set far_new [legalize $pass]
@@ -640,9 +675,11 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
 # helped by another, so such a net is routed again instead: in run 21's
 # ECO the round's routing had taken that net to 405 fF, where the same
 # connection routed afresh came to 77 fF (0.504 ns of setup missed on the
-# path from me_valid when it was left as it was). Routed again, it came
-# back under the limit, and two others stayed over it; those are buffered
-# in the next pass, as the first ECO did, which sign-off then passed.
+# path from me_valid when it was left as it was). Routed again along its
+# old guides, it came back at 363 fF, just under 88% of the limit, and
+# sign-off found that path 0.497 ns short (run 21); such a net is now
+# routed afresh (route_afresh). A net that stays slow is buffered in the
+# next pass, as the first ECO did with two others, which sign-off passed.
 set routed_check_fraction 0.88
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
@@ -677,6 +714,87 @@ proc place_new_cells {cells} {
   check_placement
 }
 
+# The routed check of the ECO revision's last round also times setup. In
+# run 21's ECO, net10691 of the path from me_valid into the ingress buffer
+# ran from the left edge of the macro column into the pin channel of
+# scatter bank 1: 353 um apart, routed 1,936 um round the far end of the
+# macro (363 fF), and sign-off found the path 0.497 ns short. Each net on a
+# path under 0.1 ns of setup slack whose global route is over 2.5 times its
+# pins' half perimeter and 100 um is routed again, once. The base's
+# closure, which met setup at sign-off, keeps its check as it was.
+set routed_setup_guard 0.1
+proc detoured_setup_nets {when} {
+  global block reports routed_setup_guard
+  set dbu [$block getDbUnitsPerMicron]
+  set nets [dict create]
+  set lines {}
+  set ends 0
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100 \
+                      -endpoint_path_count 1 -slack_max $routed_setup_guard] {
+    incr ends
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set sta_net [get_nets -quiet -of_objects $pin]
+      if {$sta_net eq ""} {
+        continue
+      }
+      set net [sta::sta_to_db_net $sta_net]
+      set name [$net getName]
+      if {[dict exists $nets $name] || [dict exists $::routed_again $name]
+          || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"
+          || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs] < 2} {
+        continue
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set span [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0])
+                      / double($dbu)}]
+      # the global route's length, a guide a layer and stretch
+      set length 0
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set length [expr {$length + max([$box dx], [$box dy])}]
+      }
+      set length [expr {$length / double($dbu)}]
+      if {$length > 2.5 * $span + 100.0} {
+        dict set nets $name $net
+        lappend lines [format "%8.1f um routed, pins %6.1f um apart, slack %.3f ns  %s" \
+                         $length $span [get_property $path_end slack] $name]
+      }
+    }
+  }
+  set stream [open $reports/eco_${when}_detoured_nets.rpt w]
+  puts $stream "$ends endpoints under $routed_setup_guard ns of setup slack;\
+    [dict size $nets] nets on their paths routed round about"
+  if {[llength $lines] > 0} {
+    puts $stream [join $lines \n]
+  }
+  close $stream
+  return [dict keys $nets]
+}
+
 if {$round == 3} {
   if {![info exists ::design_max_transition]} {
     utl::error FLW 998 "the constraints set no transition limit on the design"
@@ -687,7 +805,14 @@ if {$round == 3} {
     bvt_set_max_transition $routed_limit [current_design]
     set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     utl::info FLW 999 "routed layout, pass $pass: $over pins over $routed_limit ns or a capacitance limit"
-    if {$over == 0 || $pass > 3} {
+    set detoured {}
+    if {$last_eco_round} {
+      set detoured [detoured_setup_nets routed_$pass]
+      utl::info FLW 999 "routed layout, pass $pass: [sta::endpoint_violation_count max] setup\
+        endpoints missing, [llength $detoured] nets on paths under $routed_setup_guard ns\
+        routed round about"
+    }
+    if {($over == 0 && [llength $detoured] == 0) || $pass > 3} {
       bvt_set_max_transition $::design_max_transition [current_design]
       break
     }
@@ -697,6 +822,18 @@ if {$round == 3} {
     set buffers [buffer_slow_nets routed_$pass]
     set reroute_strong_nets 0
     bvt_set_max_transition $::design_max_transition [current_design]
+    foreach old_name $detoured {
+      # a net that buffer_slow_nets has just routed afresh is gone
+      set net [$block findNet $old_name]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set net [route_afresh $net]
+      dict set routed_again [$net getName] 1
+      lappend rerouted_nets $net
+      utl::info FLW 979 "routed_$pass: $old_name, routed round about on a path\
+        under $routed_setup_guard ns of setup slack, routed again as [$net getName]"
+    }
     if {[llength $buffers] == 0 && [llength $rerouted_nets] == 0} {
       global_route -end_incremental
       break
