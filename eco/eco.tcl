@@ -258,23 +258,39 @@ set reroute_strong_nets 0
 # moved: a net whose wire is destroyed and whose pins stay put is routed
 # along its old guides. In run 21's ECO the net routed again so (net10691)
 # came back at the same length, 1,936 um (scratch reroutes of its final
-# database, record of run 22). A net to be routed afresh therefore hands
-# its pins to a new net, which the global router plans from the start.
-set fresh_nets 0
-proc route_afresh {net} {
-  global block guard_tag fresh_nets
-  incr fresh_nets
-  set fresh [odb::dbNet_create $block ${guard_tag}_fresh_net_$fresh_nets]
-  $fresh setSigType [$net getSigType]
+# database, record of run 22). A net to be routed afresh is therefore
+# released: its wire destroyed and its pins disconnected, so that global
+# routing drops its guides; a second incremental global route then plans it
+# from its pins again (reconnect_released). Handing its pins to a new net
+# and destroying the old one did the same in a scratch session, but in the
+# round, whose detailed router has already run, the next legalization
+# stopped with a segmentation fault in the router's pin access (run 22).
+set released [dict create]
+proc release_net {net} {
+  global released
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  foreach iterm [$net getITerms] {
+  set iterms [$net getITerms]
+  foreach iterm $iterms {
     $iterm disconnect
-    $iterm connect $fresh
   }
-  odb::dbNet_destroy $net
-  return $fresh
+  dict set released [$net getName] [list $net $iterms]
+}
+proc reconnect_released {} {
+  global released
+  if {[dict size $released] == 0} {
+    return
+  }
+  global_route -start_incremental
+  dict for {name entry} $released {
+    lassign $entry net iterms
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+  }
+  global_route -end_incremental
+  set released [dict create]
 }
 set rerouted_nets {}
 set routed_again [dict create]
@@ -337,12 +353,11 @@ proc buffer_slow_nets {when} {
     if {[regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]
         && !($::reroute_strong_nets && [dict exists $::routed_again [$net getName]])} {
       if {$::reroute_strong_nets && [$net getWire] ne "NULL"} {
-        set old_name [$net getName]
-        set net [route_afresh $net]
+        release_net $net
         lappend ::rerouted_nets $net
         dict set ::routed_again [$net getName] 1
-        utl::info FLW 979 "$when: $old_name, driven by\
-          [[[$driver getInst] getMaster] getName] [$driver getName], routed again as [$net getName]"
+        utl::info FLW 979 "$when: [$net getName], driven by\
+          [[[$driver getInst] getMaster] getName] [$driver getName], routed afresh"
       } else {
         utl::warn FLW 997 "$when: [$net getName] is driven by\
           [[[$driver getInst] getMaster] getName] [$driver getName], left as it is"
@@ -678,7 +693,7 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
 # path from me_valid when it was left as it was). Routed again along its
 # old guides, it came back at 363 fF, just under 88% of the limit, and
 # sign-off found that path 0.497 ns short (run 21); such a net is now
-# routed afresh (route_afresh). A net that stays slow is buffered in the
+# routed afresh (release_net). A net that stays slow is buffered in the
 # next pass, as the first ECO did with two others, which sign-off passed.
 set routed_check_fraction 0.88
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -822,17 +837,17 @@ if {$round == 3} {
     set buffers [buffer_slow_nets routed_$pass]
     set reroute_strong_nets 0
     bvt_set_max_transition $::design_max_transition [current_design]
-    foreach old_name $detoured {
-      # a net that buffer_slow_nets has just routed afresh is gone
-      set net [$block findNet $old_name]
-      if {$net eq "NULL"} {
+    foreach name $detoured {
+      # buffer_slow_nets may have released it already
+      if {[dict exists $released $name]} {
         continue
       }
-      set net [route_afresh $net]
-      dict set routed_again [$net getName] 1
+      set net [$block findNet $name]
+      release_net $net
+      dict set routed_again $name 1
       lappend rerouted_nets $net
-      utl::info FLW 979 "routed_$pass: $old_name, routed round about on a path\
-        under $routed_setup_guard ns of setup slack, routed again as [$net getName]"
+      utl::info FLW 979 "routed_$pass: $name, routed round about on a path\
+        under $routed_setup_guard ns of setup slack, routed afresh"
     }
     if {[llength $buffers] == 0 && [llength $rerouted_nets] == 0} {
       global_route -end_incremental
@@ -851,6 +866,7 @@ if {$round == 3} {
       }
     }
     global_route -end_incremental
+    reconnect_released
     detailed_route {*}$route_args
     for {set antenna_pass 0} {$antenna_pass < 3 && [check_antennas]} {incr antenna_pass} {
       repair_antennas
