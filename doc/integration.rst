@@ -19,15 +19,18 @@ scan on the south edge. The ports and protocols are given in the interface
 specification, and the function in the specification.
 
 Unless stated otherwise, the figures below come from run 21, the layout of
-the RTL of commit aa574ee, made from the layout files of commit 9ccefe9.
-They were measured on the base revision, which is the database of the
-closure stage (flow variant ``closed``), and on sign-off's extraction of it,
-one corner per timing session. Figures quoted from sign-off come from the
-sign-off run of the base inside ``make signoff`` of run 21, which passes the
-base on every check. The figures of the ECO revision of run 21 are quoted
-from its own sign-off run inside the same ``make signoff``, which fails it
-on setup at the slow corner alone (section 10); apart from its abstract
-(section 8.2) it was not measured otherwise for these notes.
+the RTL of commit aa574ee, made from the layout files of commit 9ccefe9,
+and from run 22, which keeps run 21's base revision and makes the ECO
+revision again from the files of commit eff0b47. The base figures were
+measured on the base revision, which is the database of the closure stage
+(flow variant ``closed``), and on sign-off's extraction of it, one corner
+per timing session; figures quoted from sign-off come from the sign-off
+run of the base inside ``make signoff`` of run 21, which passes the base
+on every check, and run 22's sign-off of the same base gave the same
+figures. The figures of the ECO revision are quoted from its own sign-off
+run inside ``make signoff`` of run 22, which passes it on every check
+(section 10); apart from its abstract (section 8.2) it was not measured
+otherwise for these notes.
 
 2 Outline and pins
 ==================
@@ -243,8 +246,7 @@ The block was closed to the external delays listed below, counted from the
 mean clock arrival at the registers (section 3.2). Every input is driven
 from sg13g2_buf_2 and every output drives 20 fF, as the chip is expected to
 do at most. The chip must deliver inputs and take outputs within these
-budgets at every corner. The ECO revision of run 21 misses the estimator's
-input budget on me_valid by 0.497 ns at the slow corner (section 10).
+budgets at every corner. Both revisions meet them (section 10).
 
 ============ ========= ============== =============== ======== ======
 Group        Clock     Input delay    Output delay    Driver   Load
@@ -345,7 +347,8 @@ of the gate areas of the cell inputs on the net, and ANTENNADIFFAREA the
 sum of the diffusion areas of the cell outputs and antenna diodes on it.
 Both come from the cells' LEF views, and neither names a layer, so they
 hold on every layer. The areas below are read from the abstracts that the
-views scripts write from the two revisions of run 21.
+views scripts write from the base of run 21 and the ECO revision of run
+22.
 
 ============================ ======================== ========================
 Pins                         Base                     ECO
@@ -411,11 +414,13 @@ delay inside the block is part of every clocked arc.
 
 The pins of section 2.2, the obstruction of section 8.1 and the antenna
 areas of section 8.2 were read from the pin order file and abstract that
-the views scripts wrote from both revisions of run 21 in its ``make
-signoff``. The comparison script of ``make views-compare`` found them alike
-(285 pins in the pin order file, 287 in the abstract, 2330 x 1552 um), with
-antenna areas on the same 255 pins of both abstracts and other values on
-22. No Liberty model of run 21 was read for these figures.
+the views scripts wrote from both revisions in ``make signoff`` of run
+22 (the base's are run 21's, from the same database). The comparison
+script of ``make views-compare`` found them alike (285 pins in the pin
+order file, 287 in the abstract, 2330 x 1552 um), with antenna areas on
+the same 255 pins of both abstracts and other values on 22. The antenna
+areas of both abstracts are the same as those that run 21 wrote. No
+Liberty model of run 21 or 22 was read for these figures.
 
 9.2 Use by mode and corner
 --------------------------
@@ -471,20 +476,22 @@ differ in the netlist, GDS, SPEF and Liberty views, and the chip must load
 the set of the revision that it builds. The view names and the choice of
 views in section 9 are the same for both.
 
-Sign-off counts 2.13% of the cells of run 21's ECO revision as changed
-(added or moved), against the 3% allowed. The timing of each revision at its own
-limits is listed below (sign-off of run 21).
+Sign-off counts 2.13% of the cells of run 22's ECO revision as changed
+(587 added and 184 moved of the base's placed cells; 387 resized), against
+the 3% allowed. The timing of each revision at its own limits is listed
+below (sign-off of run 21 for the base and of run 22 for the ECO
+revision).
 
 =========================== ======================== ========================
 Item                        Base                     ECO
 =========================== ======================== ========================
-Setup WNS, slow             +0.032 ns                -0.497 ns (1 endpoint)
-Hold WNS, slow / typ / fast +0.116 / +0.076 /        +0.102 / +0.082 /
+Setup WNS, slow             +0.032 ns                +0.124 ns
+Hold WNS, slow / typ / fast +0.116 / +0.076 /        +0.102 / +0.083 /
                             +0.036 ns                +0.026 ns
-Worst transition, slow      1.055 ns                 0.780 ns
+Worst transition, slow      1.055 ns                 0.757 ns
 Clock pin slew, typical     56.9 ps                  57.2 ps
-Port skew, clk_core, slow   0.454 ns                 0.424 ns
-Mean clock arrival, slow    2.552 ns clk_core,       2.548 ns clk_core,
+Port skew, clk_core, slow   0.454 ns                 0.426 ns
+Mean clock arrival, slow    2.552 ns clk_core,       2.547 ns clk_core,
 (sg13g2_buf_2 at the pin)   1.186 ns clk_fab         1.187 ns clk_fab
 Power, workload             80.4 mW                  81.1 mW
 =========================== ======================== ========================
@@ -494,16 +501,16 @@ largest transition of the base, 1.055 ns at the slow corner, is at the
 input of the buffer wire15912 and was measured on sign-off's extraction.
 Sign-off ranks each pin against its own limit and names the A_MEN input of
 background memory 3 instead, at 0.500 ns against the SRAM's 0.595 ns. The
-largest transition of the ECO revision, 0.780 ns at the slow corner in
-sign-off's electrical check, is at the input of the buffer wire16404.
+largest transition of the ECO revision, 0.757 ns at the slow corner in
+sign-off's electrical check, is at the input of the antenna diode
+ANTENNA_501.
 
-Sign-off passes the base on every check. It fails the ECO revision on
-setup alone, on one endpoint at the slow corner: the path from me_valid to
-u_ingress.buffer_head[7] misses by 0.497 ns with the 3.0 ns input delay of
-section 6. Every other setup and hold endpoint of the ECO revision is met
-in both modes at every corner.
+Sign-off passes both revisions on every check. The worst setup path of
+the ECO revision at the slow corner runs from me_valid to
+u_ingress.buffer_head[41], with 0.124 ns to spare against the 3.0 ns input
+delay of section 6.
 
 The insertion delays of section 3.2 were measured on the base. With the
 cells of the clock tree unchanged, the mean clk_core arrival at the port
-registers at the slow corner, as sign-off's clock check gives it, is 4 ps
-earlier in the ECO revision than in the base (2.548 against 2.552 ns).
+registers at the slow corner, as sign-off's clock check gives it, is 5 ps
+earlier in the ECO revision than in the base (2.547 against 2.552 ns).

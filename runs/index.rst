@@ -36,6 +36,7 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 19   c356ef9  closed           +0.024              0             +0.016   0        none  0.637 mm2, 57.3%
 20   a6885db  closed, ECO      +0.032              0             +0.036   18 (grt) none  0.636 mm2, 57.3%
 21   9ccefe9  closed, ECO      +0.032              0             +0.036   18 (grt) none  0.636 mm2, 57.3%
+22   eff0b47  closed, ECO      +0.032              0             +0.036   18 (grt) none  0.636 mm2, 57.3%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
@@ -81,9 +82,14 @@ limit (record r20_rtl_mend). Run 21 keeps run 20's layout up to routing
 and makes the closure's and the ECO's last round time their own routed
 layout, buffer or route again the nets over the transition limit, and
 repeat (record r21_routed_check); its base gives SIGNOFF PASS, and its
-ECO revision fails sign-off on one setup endpoint, 0.497 ns short;
-runs/signoff.csv holds run 21's figures of both. The table gives
-the base's figures.
+ECO revision fails sign-off on one setup endpoint, 0.497 ns short.
+Run 22 keeps run 21's closed base and first two ECO rounds and runs the
+ECO's last round again with eff0b47's script, which routes afresh a net
+that it routes again (a net whose pins stay put had kept its old global
+route) and times setup in its routed check (record r22_fresh_route); both
+revisions give SIGNOFF PASS, the ECO revision at +0.124 ns of setup, and
+runs/signoff.csv holds run 22's figures of both. The table gives the
+base's figures.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,
 r03_global_route.rst, r04_first_signoff.rst, r05_macro_clocks.rst,
@@ -91,7 +97,8 @@ r06_post_route_repair.rst, r07_side_halo.rst, r08_final.rst,
 r09_hold_after_slew.rst, r10_changed_rtl.rst, r11_flow_fixes.rst,
 r12_gated_macro_clocks.rst, r13_release.rst, r14_gates_free.rst,
 r15_port_clocks.rst, r16_release.rst, r17_release.rst, r18_repeat.rst,
-r19_machines.rst, r20_rtl_mend.rst, and
+r19_machines.rst, r20_rtl_mend.rst, r21_routed_check.rst,
+r22_fresh_route.rst, and
 r17_checks.rst for the checks made on run 17's databases after release
 1.0 (the kit's extra DRC rules on both revisions, a stricter antenna deck,
 the count of excepted endpoints and the abstracts' antenna areas). The ECO

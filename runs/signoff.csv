@@ -18,17 +18,17 @@ bvt,wire_length_um,2.14487e+06
 bvt_eco,bench_cycles_per_block,2
 bvt_eco,bench_lookup_latency_cycles,6
 bvt_eco,bench_lookups_per_cycle,1
-bvt_eco,cell_area_um2,648944
+bvt_eco,cell_area_um2,648911
 bvt_eco,core_area_um2,3.46188e+06
 bvt_eco,die_area_um2,3.61616e+06
-bvt_eco,eco_changed_cells_pct,2.13343
+bvt_eco,eco_changed_cells_pct,2.13355
 bvt_eco,excepted_endpoints,5284
 bvt_eco,exceptions,10
 bvt_eco,hold_slack_ns,0.025835
 bvt_eco,max_delays_ns,27
 bvt_eco,period_ns,7.407
-bvt_eco,power_mw,81.0998
-bvt_eco,setup_slack_ns,-0.497021
+bvt_eco,power_mw,81.0886
+bvt_eco,setup_slack_ns,0.123622
 bvt_eco,synth_cells,22373
 bvt_eco,timed_endpoints,25644
-bvt_eco,wire_length_um,2.1858e+06
+bvt_eco,wire_length_um,2.18534e+06

@@ -29,47 +29,48 @@ and the prefetch discards every frame that no later field can use
 aa574ee and was signed off on both revisions; it is superseded, and no
 tag exists in this repository.
 
-Run 21 is the layout at this commit: run 20's synthesis, placement, clock
-tree and routing (files of a6885db, unchanged since), closed and taken
-through the ECO again with the last round of each now timing its own
-routed layout (eco/eco.tcl). Its results come from the files of
-9ccefe9, and both sign-off runs inside its `make signoff
-SIGNOFF_RECORD=--record` wrote runs/signoff.csv. The base is signed off: SIGNOFF PASS on 30
-checks, and on 31 with `--release` in a run of its own. The ECO revision is not: sign-off
-fails it on setup alone, one endpoint 0.497 ns short at the slow corner
-(me_valid into the ingress buffer, see the open items); its other 30
-checks pass, the transition limit among them. Every own check of run
-21's `make signoff` passed on both revisions; `make views` wrote both revisions' views, and their comparison passed.
-`make signoff` itself ends failed, on the ECO revision's sign-off.
+Run 22 is the layout at this commit: run 20's synthesis, placement,
+clock tree and routing (files of a6885db, unchanged since), run 21's
+closure and first two ECO rounds, and the ECO's last round run again with
+eff0b47's eco/eco.tcl, which routes afresh a net that it routes again and
+times setup in its routed check. Its results come from the files of
+eff0b47, and both sign-off runs inside its `make signoff
+SIGNOFF_RECORD=--record` wrote runs/signoff.csv. Both revisions are
+signed off: the base gives SIGNOFF PASS on 30 checks, and on 31 with
+`--release` in a run of its own; the ECO revision gives SIGNOFF PASS on 31
+checks, and on 32 with `--release` in a run of its own. Every own check of run 22's `make signoff` passed on both
+revisions, `make views` wrote both revisions' views and their comparison
+passed, and `make signoff` ended with every step passed.
 
 ## Targets and results
 
 The base column is timed at the base limits and the ECO column at the ECO
 limits. The sign-off figures are those that `signoff run --record` wrote
-into runs/signoff.csv inside run 21's `make signoff`.
+into runs/signoff.csv inside run 22's `make signoff`; the base is run 21's
+database, and its figures repeat run 21's.
 
-| Target | Base limit | Base, run 21 | ECO limit | ECO revision, run 21 |
+| Target | Base limit | Base, run 22 | ECO limit | ECO revision, run 22 |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks; with `--release` 31 | SIGNOFF PASS | **SIGNOFF FAIL**: 30 checks pass, slack fails (one setup endpoint) |
-| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.032 ns (me_valid to the ingress buffer) | WNS >= 0 | **-0.497 ns**, one endpoint (me_valid to u_ingress.buffer_head[7]) |
-| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.116 / +0.076 / +0.036 ns | WNS >= 0 at 60 ps | +0.102 / +0.082 / +0.026 ns |
-| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over; nearest its limit an SRAM input at 0.500 ns | 0.8 ns, SRAM inputs 0.595 ns | 0 pins over; worst 0.780 ns (wire16404/A) |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks; with `--release` 31 | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks; with `--release` 32 |
+| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.032 ns (me_valid to the ingress buffer) | WNS >= 0 | +0.124 ns (me_valid to the ingress buffer) |
+| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.116 / +0.076 / +0.036 ns | WNS >= 0 at 60 ps | +0.102 / +0.083 / +0.026 ns |
+| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over; nearest its limit an SRAM input at 0.500 ns | 0.8 ns, SRAM inputs 0.595 ns | 0 pins over; worst 0.757 ns (ANTENNA_501/A) |
 | Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | 0 pins over |
 | Clock pin slew, typical corner | 150 ps | 56.9 ps | 150 ps | 57.2 ps |
-| Port skew from the mean (sign-off) | 0.5 ns | 0.454 ns clk_core, 0.041 ns clk_fab | 0.5 ns | 0.424 ns clk_core, 0.042 ns clk_fab |
-| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 2.13% (sign-off's count) |
+| Port skew from the mean (sign-off) | 0.5 ns | 0.454 ns clk_core, 0.041 ns clk_fab | 0.5 ns | 0.426 ns clk_core, 0.042 ns clk_fab |
+| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 2.13% (sign-off's count: 587 added, 184 moved, 387 resized) |
 | Throughput, lookups, lookup latency | 2 cycles a block, 1 a cycle, 6 cycles | 2, 1, 6 | same | same RTL |
 | Die area | 3,616,160 um2 | 2330 x 1552 um | frozen | same outline |
 | Utilization, cells and macros over the core | 56% (53 to 59) | 57.29% (sign-off's cell area 635,602 um2); placed 53.7% | not a target | not measured |
 | Static IR drop, each rail | 3% (36 mV) | VDD 0.097% (1.16 mV), VSS 0.152% (1.82 mV) | 3% | VDD 0.097% (1.16 mV), VSS 0.153% (1.83 mV) |
 | Power, workload, typical corner | not a limit | 80.4 mW | not a limit | 81.1 mW |
 | DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
-| DRC, the kit's extra rules | clean | clean (`make drc-extra-rules`) | clean | not run on run 21 |
-| Diode-only antenna deck (a report, no limit) | none | 2 gates over the ratio, both at 200.3 against 200 (`make antenna-strict`, base part) | none | not run on run 21 |
+| DRC, the kit's extra rules | clean | clean (`make drc-extra-rules` on run 21, the same GDS) | clean | not finished at this commit |
+| Diode-only antenna deck (a report, no limit) | none | 2 gates over the ratio, both at 200.3 against 200 (`make antenna-strict`) | none | the same 2 gates at 200.3 |
 | Bench (11 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines (1,418 of 1,421), 99.2% branches (468 of 472) | same | same RTL |
 | Mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
 | Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged (frozen check) |
-| Own checks: scan shift test, four-state reset check, floorplan, utilization, clocks, views | pass | pass: scan 9 chains (570 to 571, and 227), four-state check, placed 53.7%, closed 57.29% with 4.94% hold buffers (1,925 cells), port-register spread 0.121 / 0.044 / 0.064 ns (estimator, interpolator, fabric; limits 0.148, 0.148, 0.150), macro clock pins within 0.084 ns of their registers (limit 0.100) | pass | pass: scan 9 chains, the same lengths; port-register spread 0.126 / 0.045 / 0.064 ns; macro clock pins within their limit; macros in the base's places (frozen-macro check) |
+| Own checks: scan shift test, four-state reset check, floorplan, utilization, clocks, views | pass | pass: scan 9 chains (570 to 571, and 227), four-state check, placed 53.7%, closed 57.29% with 4.94% hold buffers (1,925 cells), port-register spread 0.121 / 0.044 / 0.064 ns (estimator, interpolator, fabric; limits 0.148, 0.148, 0.150), macro clock pins within 0.084 ns of their registers (limit 0.100) | pass | pass: scan 9 chains, the same lengths; port-register spread 0.127 / 0.045 / 0.064 ns; macro clock pins within 0.081 ns of their registers; macros in the base's places (frozen-macro check) |
 
 The specification planned about 30,000 instances; synthesis gives 22,373
 cells, 20,561 without buffers and ties (sign-off's size check), and
@@ -77,26 +78,26 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
 
 ## Open items
 
-- The ECO revision of run 21 fails sign-off on setup: the path from
-  me_valid to u_ingress.buffer_head[7] misses by 0.497 ns at the slow
-  corner. On it, the sg13g2_buf_8 that the last round puts at a slow
-  net's driver before routing (eco_driver_buffer_4, at 292.8, 767.3 um)
-  drives net10691 to wire16404 (486.2, 604.8 um), 355 um away, and
-  detailed routing takes that net to 363 fF, about five times its
-  distance; routing it again gave the same length. The connection
-  crosses x 309 to 338 um, where global routing overflows at scatter
-  bank 1's pin channel; the detour itself was not examined. In run 21's first ECO attempt the
-  same connection, behind two more buffers, came to 77 fF and the path
-  missed by 0.099 ns (record r21_routed_check). Not tried: placing such
-  a buffer by its loads, a keep-out or route guide at the channel's end,
-  or a setup repair after the routed check. The miss is the design's,
-  so signoff/pending holds no row for it.
 - The last closure and ECO round times its routed layout on its own
   extraction with the kit's nominal OpenRCX rules, which read 9 to 12%
   under sign-off's slow corner on run 20's nets, so it works 12% under
   the transition limit (eco/eco.tcl); that factor rests on three nets
-  of run 20 and is an estimate. The check repairs transitions only: a net
-  that it buffers or routes again is not timed for setup in the round.
+  of run 20 and is an estimate. In the ECO revision's last round the
+  check also times setup, and routes afresh a detoured net on a path
+  under 0.1 ns; it does not repair setup otherwise, and the closure's
+  last round does not time setup there (its base met setup at sign-off).
+- Global routing of the ECO rounds sees the mouth of scatter bank 1's pin
+  channel full (119 of 162 Metal3 tracks used, of which it counts 81 at
+  the flow's adjustment of 0.5), and routes new nets from the macro
+  column's left edge into that channel round the macros' far end: run
+  21's net10691 at 1,936 um for pins 353 um apart, routed again in run
+  22's last round the same way before the routed check routed it afresh
+  (363 um). Nets of the first two ECO rounds that take such a detour and
+  stay under the limits are not looked for.
+- Why the first form of the fresh route (a new net, 6f22f73) stopped the
+  last round with a segmentation fault in the detailed router's pin
+  access was not found; the round now keeps the net (record
+  r22_fresh_route).
 - In the ECO's rounds before the last, legalization moves new cells far
   (run 21: up to 247.2 um in the second round); the next round repairs
   from their new places, and the last round times and repairs again until no new cell
@@ -108,12 +109,14 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
   cleared the overflow (0 violations), and the repair after detailed
   routing and the closure rounds do that work. A change at the floorplan
   or the grid was not tried.
-- Not run on run 21: the kit's extra DRC rules, the diode-only antenna
-  deck and `--release` on the ECO revision, and a rebuild on a second
-  machine; rebuilds were shown to repeat across machines for run 19
-  (records r18_repeat and r19_machines), not for the flow at this commit.
-  The base's closure was restarted at its last round with the make steps
-  before it given new dates by hand (record r21_routed_check).
+- Not run on run 22: a rebuild on a second machine; rebuilds were shown
+  to repeat across machines for run 19 (records r18_repeat and
+  r19_machines), not for the flow at this commit. The kit's extra DRC
+  rules on the base were run on run 21, whose base GDS run 22 keeps. The
+  closure and the ECO's first two rounds were kept from run 21, with the
+  make steps before the ECO's last round given new dates by hand; the
+  closure's last round, run again at eff0b47 in a scratch folder, wrote
+  the same database (record r22_fresh_route).
 - The Liberty models that `make views` writes were not read for the
   integration notes' figures.
 - make follows dates; scripts/content_dates.py gives each committed file
@@ -137,15 +140,16 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
 ## Runs
 
 The run table and a record of every run that decided something are in
-[runs/index.rst](runs/index.rst), run 21 in runs/r21_routed_check.rst and
-run 20 in runs/r20_rtl_mend.rst. The base is closed by a closure stage on
+[runs/index.rst](runs/index.rst), run 22 in runs/r22_fresh_route.rst,
+run 21 in runs/r21_routed_check.rst and run 20 in runs/r20_rtl_mend.rst. The base is closed by a closure stage on
 the routed database (`make closure`): the ECO script's repair with the
 base constraints, on sign-off's extraction, in two rounds (run 12 and 13
 records), the last of which extracts its own routed layout and buffers or
 routes again each net that it finds near the transition limit (run 21
 record). The interpolator's port-register subtree is in the run 15
 record. The ECO revision's rounds are in the ECO records e01 to e09 and
-the run 21 record. Runs 18 and 19 made a rebuild repeat across machines
+the run 21 and 22 records; run 22's record says why a net routed again
+kept its detour and how the last round now routes such a net afresh. Runs 18 and 19 made a rebuild repeat across machines
 (records r18_repeat and r19_machines).
 
 ## Hand-off
