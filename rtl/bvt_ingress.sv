@@ -138,31 +138,27 @@ module bvt_ingress
   logic [6:0]  active_width;
   logic [6:0]  active_height;
 
-  logic [15:0] write_value;
-  logic [6:0]  clamped_width;
-  logic [6:0]  clamped_height;
   logic        config_write;
   logic        field_start;
 
-  assign write_value = buffer_head.background[15:0];
+  // A flush empties the buffer, so every configuration packet that it
+  // finds (the head, the entry behind it, one accepted at that edge) writes
+  // its register at once, in the order taken.
+  packet_t     write_packet [3];
+  logic [2:0]  write_enable;
 
-  always_comb begin
-    if (write_value < MIN_SIZE) begin
-      clamped_width = MIN_SIZE[6:0];
-    end else if (write_value > MAX_WIDTH_VALUE) begin
-      clamped_width = MAX_WIDTH_VALUE[6:0];
-    end else begin
-      clamped_width = write_value[6:0];
-    end
+  assign write_packet[0] = buffer_head;
+  assign write_packet[1] = buffer_spare;
+  assign write_packet[2] = incoming;
 
-    if (write_value < MIN_SIZE) begin
-      clamped_height = MIN_SIZE[6:0];
-    end else if (write_value > MAX_HEIGHT_VALUE) begin
-      clamped_height = MAX_HEIGHT_VALUE[6:0];
-    end else begin
-      clamped_height = write_value[6:0];
+  function automatic logic [6:0] clamp_size(input logic [15:0] value, input logic [15:0] limit);
+    if (value < MIN_SIZE) begin
+      return MIN_SIZE[6:0];
+    end else if (value > limit) begin
+      return limit[6:0];
     end
-  end
+    return value[6:0];
+  endfunction
 
   // pending copy, core reset only
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,17 +170,23 @@ module bvt_ingress
       pending_width     <= RESET_WIDTH;
       pending_height    <= RESET_HEIGHT;
       pending_previous  <= 1'b1;
-    end else if (config_write) begin
-      case (buffer_head.address)
-        ADDRESS_FG_HIGH   : pending_fg_high   <= write_value[6:0];
-        ADDRESS_BG_LOW    : pending_bg_low    <= write_value[6:0];
-        ADDRESS_AGE_LIMIT : pending_age_limit <= write_value[2:0];
-        ADDRESS_AGE_STEP  : pending_age_step  <= write_value[6:0];
-        ADDRESS_WIDTH     : pending_width     <= clamped_width;
-        ADDRESS_HEIGHT    : pending_height    <= clamped_height;
-        ADDRESS_PREVIOUS  : pending_previous  <= write_value[0];
-        default           : ;
-      endcase
+    end else begin
+      for (int i = 0; i < 3; i++) begin
+        if (write_enable[i]) begin
+          case (write_packet[i].address)
+            ADDRESS_FG_HIGH   : pending_fg_high   <= write_packet[i].background[6:0];
+            ADDRESS_BG_LOW    : pending_bg_low    <= write_packet[i].background[6:0];
+            ADDRESS_AGE_LIMIT : pending_age_limit <= write_packet[i].background[2:0];
+            ADDRESS_AGE_STEP  : pending_age_step  <= write_packet[i].background[6:0];
+            ADDRESS_WIDTH     : pending_width     <= clamp_size(write_packet[i].background[15:0],
+                                                                MAX_WIDTH_VALUE);
+            ADDRESS_HEIGHT    : pending_height    <= clamp_size(write_packet[i].background[15:0],
+                                                                MAX_HEIGHT_VALUE);
+            ADDRESS_PREVIOUS  : pending_previous  <= write_packet[i].background[0];
+            default           : ;
+          endcase
+        end
+      end
     end
   end
 
@@ -252,6 +254,9 @@ module bvt_ingress
   assign emit            = slot_free & (padding | head_emit);
   assign field_start     = slot_free & head_emit & buffer_head.start_of_field;
   assign config_write    = head_valid & ~padding & buffer_head.configuration;
+  assign write_enable[0] = head_valid & buffer_head.configuration & (~padding | flush);
+  assign write_enable[1] = flush & (buffer_count == 2'd2) & buffer_spare.configuration;
+  assign write_enable[2] = flush & push & incoming.configuration;
   assign drop_end_of_row = head_block & ~head_emit & field_open & buffer_head.end_of_row;
 
   assign pop = config_write | (head_block & (~head_emit | slot_free));
