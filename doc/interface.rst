@@ -114,12 +114,16 @@ It takes one block every two cycles, so an estimator that offers a block
 every two cycles is never held back within a field or across a field
 boundary, provided the fabric keeps up, with the following exceptions.
 
-* At W = 3 the drain has no spare slot, and the estimator is held back once
-  in every field for up to six cycles. At W = 2 and W = 5 with H = 3 or 4 it
+* At W = 3 the drain has no spare slot, and the estimator is held back for
+  up to six cycles in all in a field. At W = 2 and W = 5 with H = 3 or 4 it
   is held back once in a field for up to two cycles.
 * With the previous field present, a field of fewer than 21 blocks in rows 3
   to H-1 (W x (H - 3) < 21) is held back at its start while the first beats
   of the previous frame return (specification section 7).
+* After a size change the first field of the new size can be held back
+  while the rows of the field before it drain, and the next field that uses
+  its previous field waits at its start while frames that no field uses
+  leave fab_rd, one beat a clk_fab cycle (specification section 7).
 
 me_ready is
 low while a source row waits for its ring rows, while null blocks are

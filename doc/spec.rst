@@ -402,9 +402,16 @@ the fabric ready and the frame present, no pause occurs, also across a field bou
 header and the first beat are fetched during the previous field. Row 0 of the
 previous frame is complete only after source row 2 of that field, so this
 holds from a field size of W x (H - 3) >= 21 blocks, W not 3, with the fabric
-returning each beat within 12 clk_fab cycles. On smaller fields the update
-waits for the first beats, up to 42 cycles in a field at H = 3 (observed in
-simulation at fabric latencies of 2 to 12 cycles).
+returning each beat within 12 clk_fab cycles, and not in the first two
+fields after a size change. On smaller fields the update waits for the
+first beats, up to 42 cycles in a field at H = 3 (observed in simulation at
+fabric latencies of 2 to 12 cycles). After a size change the first field of
+the new size can be held back while the rows of the field before it drain,
+and the next field that uses its previous field waits at its start while
+frames that no field uses leave fab_rd, one beat a clk_fab cycle. The
+field before the change holds its rows in the ring until the drain has
+read them, and its frame comes back ahead of the new field's own, because
+the fabric returns frames in the order written.
 
 8 Background and lookup
 =======================

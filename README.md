@@ -129,9 +129,12 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
   rests on the growth from placement to the closed base of run 19, so it
   is an estimate; run 21 placed at 53.7% and closed at 57.29%, and
   `make signoff` holds the closed base to the target itself.
-- Interface 2.3 states two throughput exceptions that the design keeps:
-  at W = 3 the estimator is held back once a field for up to six cycles,
-  and fields with their previous field need W x (H - 3) >= 21 blocks.
+- Interface 2.3 states the throughput exceptions that the design keeps:
+  at W = 3 the estimator is held back for up to six cycles in all in a
+  field, fields with their previous field need W x (H - 3) >= 21 blocks,
+  and the first two fields after a size change can be held back while the
+  field before drains and unused frames leave fab_rd. The bench does not
+  measure the last case.
 - The abstracts give each pin's gate and diffusion areas but no partial
   metal area for the block's own wire to the pin.
 - The bench's known weaknesses and the three surviving mutants are listed
