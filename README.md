@@ -133,8 +133,7 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
   at W = 3 the estimator is held back for up to six cycles in all in a
   field, fields with their previous field need W x (H - 3) >= 21 blocks,
   and the first two fields after a size change can be held back while the
-  field before drains and unused frames leave fab_rd. The bench does not
-  measure the last case.
+  field before drains and unused frames leave fab_rd.
 - The abstracts give each pin's gate and diffusion areas but no partial
   metal area for the block's own wire to the pin.
 - The bench's known weaknesses and the three surviving mutants are listed
