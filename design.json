@@ -60,6 +60,7 @@
       "+test=stalls +seed=2",
       "+test=reset_core",
       "+test=reset_fab",
+      "+test=reset_fab_config",
       "+test=slots",
       "+test=markers",
       "+test=sizes",

@@ -25,36 +25,41 @@ smaller frames behind it (four frames in test=sizes).
 
 The runs are listed below.
 
-=================== ===========================================================
-Run                 Content
-=================== ===========================================================
-test=workload       three 120 x 68 fields back to back, a block every two cycles,
-                    a lookup every cycle, the fabric always ready; prints the
-                    throughput and latency figures and is the power workload
-test=stalls (2)     small random fields and configurations, random stalls on all
-                    three streams
-test=reset_core     core resets alone in mid-traffic at both release phases,
-                    then one with every stream idle
-test=reset_fab      the same for the fabric reset, then a reset of 700 to 2,500
-                    cycles at a random phase with fields offered throughout
-                    it, whose tags start at 1 after the release
-test=slots          gaps of 0 to 3 cycles, configuration between blocks, a stale
-                    forwarding register, the last insertion write of a row
-                    against the drain's first read of it
-test=markers        dropped blocks, early and late SOF, over-long and short rows,
-                    the right previous frame after a cut field
-test=sizes          size and PREVIOUS changes, bottom rows, 60 x 34 fields with
-                    fab_wr held off, four fields without previous field
-test=full_rate      24 x 12 fields at a block every two cycles that use their
-                    previous field after one without it (PREVIOUS 0, an early
-                    close, a size change), two fields without it after one
-                    with it, two idle cycles in a field without it, beats
-                    returned 2 to 12 cycles after they were written, a lookup
-                    every cycle, and no block held back
-test=edges          every edge and corner of the lookup, fields from 2 x 2
-test=limits         extreme vectors and errors, ageing to the limit, the second
-                    candidate winning, register limits
-=================== ===========================================================
+===================== ===========================================================
+Run                   Content
+===================== ===========================================================
+test=workload         three 120 x 68 fields back to back, a block every two cycles,
+                      a lookup every cycle, the fabric always ready; prints the
+                      throughput and latency figures and is the power workload
+test=stalls (2)       small random fields and configurations, random stalls on all
+                      three streams
+test=reset_core       core resets alone in mid-traffic at both release phases,
+                      then one with every stream idle
+test=reset_fab        the same for the fabric reset, then a reset of 700 to 2,500
+                      cycles at a random phase with fields offered throughout
+                      it, whose tags start at 1 after the release
+test=reset_fab_config 61 fabric resets with configuration packets in flight, an
+                      FG_HIGH write behind the null blocks of a short row, behind
+                      a block, and two writes back to back, each at falls of
+                      rst_fab_n spread over the edges at which the core can see
+                      it (section 1.2)
+test=slots            gaps of 0 to 3 cycles, configuration between blocks, a stale
+                      forwarding register, the last insertion write of a row
+                      against the drain's first read of it
+test=markers          dropped blocks, early and late SOF, over-long and short rows,
+                      the right previous frame after a cut field
+test=sizes            size and PREVIOUS changes, bottom rows, 60 x 34 fields with
+                      fab_wr held off, four fields without previous field
+test=full_rate        24 x 12 fields at a block every two cycles that use their
+                      previous field after one without it (PREVIOUS 0, an early
+                      close, a size change), two fields without it after one
+                      with it, two idle cycles in a field without it, beats
+                      returned 2 to 12 cycles after they were written, a lookup
+                      every cycle, and no block held back
+test=edges            every edge and corner of the lookup, fields from 2 x 2
+test=limits           extreme vectors and errors, ageing to the limit, the second
+                      candidate winning, register limits
+===================== ===========================================================
 
 1.1 Lookup window
 -----------------
@@ -81,21 +86,77 @@ The responses of the bench run at commit 57ff939 (``signoff run
 signoff/bvt.toml --only lock,design,bench -j 4 --out build/so_bench``, all
 eleven runs passing) are listed below.
 
-=================== ========= ================
-Run                 Checked   Window-dependent
-=================== ========= ================
-test=workload       50,022    0
-test=stalls seed 1  16,218    32
-test=stalls seed 2  15,122    35
-test=reset_core     7,548     0
-test=reset_fab      10,273    8
-test=slots          4,818     2
-test=markers        2,070     66
-test=sizes          14,335    0
-test=full_rate      7,332     0
-test=edges          10,010    0
-test=limits         2,466     3
-=================== ========= ================
+===================== ========= ================
+Run                   Checked   Window-dependent
+===================== ========= ================
+test=workload         50,022    0
+test=stalls seed 1    16,218    32
+test=stalls seed 2    15,122    35
+test=reset_core       7,548     0
+test=reset_fab        10,273    8
+test=reset_fab_config 25,856    60
+test=slots            4,818     2
+test=markers          2,070     66
+test=sizes            14,335    0
+test=full_rate        7,332     0
+test=edges            10,010    0
+test=limits           2,466     3
+===================== ========= ================
+
+The run test=reset_fab_config came later. Its figures are those of the RTL
+of cd11e32, on which it passes, and with the bench that added it the eleven
+other runs give the figures above unchanged, on that RTL and on the RTL
+before it.
+
+1.2 Configuration through a fabric reset
+----------------------------------------
+
+A fabric reset alone keeps the configuration registers, and every
+configuration packet that the block accepts before the core sees the reset,
+or that is still in the ingress then, writes its register in the order
+taken (specification 9.3). In test=reset_fab_config each episode writes
+FG_HIGH 100, BG_LOW 126 (0 for the pair kind), WIDTH 24, HEIGHT 4 and
+PREVIOUS 0, sends the packets of its kind from a known edge, and lets
+rst_fab_n fall at a set offset from the edge planned for the last packet.
+It stays low for 34 to 60 cycles and rises in mid-cycle. Two 24 x 4 fields
+follow the release, every block at foreground error 80 with a candidate of
+error 0 to 20, so they are confirmed only when every write of the episode
+is in force. The kinds are listed below.
+
+============== ============================================ ======================================== ========
+Kind           Packets                                      Fall of rst_fab_n                        Episodes
+============== ============================================ ======================================== ========
+short row      SOF block (0, 0), block (0, 1) with EOR,     0.15 to 35.85 cycles after the FG_HIGH   10
+               FG_HIGH 10                                   packet, while null blocks are inserted
+behind a block SOF block (0, 0), block (0, 1), FG_HIGH 10   3.9 cycles before the last packet's edge 17
+                                                            to 1.7 after, in steps of 0.35
+pair           FG_HIGH 10, BG_LOW 30                        as above                                 17
+repeat         FG_HIGH 127, FG_HIGH 10                      as above                                 17
+============== ============================================ ======================================== ========
+
+The core lowers me_ready at the edge at which it sees the reset, so in the
+pair and repeat episodes the last packet taken before me_ready falls is the
+one accepted at that edge. Each episode prints its fall, the edge of the
+last packet taken and the edge after which me_ready is low. The earliest
+falls leave the last packet to be taken after the release, ahead of the
+fields, and an SOF block taken after the fall opens no field, in the model
+as in the design.
+
+Beside the frame and lookup comparison, the bench checks at fab_wr that
+block (0, 0) of the first frame after each release holds the candidate of
+block (0, 0) at age 0, worked out without the model. Vectors in these
+fields lie from 0 to 63 quarter-pel in both components, so no other block
+projects into block (0, 0), and its candidate error is at least 1, so that
+BG_LOW 0 cannot confirm it.
+
+On the RTL before cd11e32 the run fails in its first episode, with a lookup
+that finds no background in the first field after the release, then at the
+check of block (0, 0). Run one episode at a time from power-up, in a
+temporary copy of the test, that RTL lost the write in all ten short-row
+episodes and in the three behind-a-block episodes in which the core saw the
+reset at the edge of the FG_HIGH packet (falls 2.85 to 2.15 cycles before
+it), at either slot phase. It kept the write in the other 48 episodes, the
+pair and repeat episodes included, and the RTL of cd11e32 passed all 61.
 
 2 Mutants
 =========

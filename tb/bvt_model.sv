@@ -364,6 +364,7 @@ package bvt_model_pkg;
     bit        field_open;
     int        next_row;
     int        next_column;
+    bit        fabric_held;
 
     // outputs to the testbench
     bvt_frame        frames [$];
@@ -392,6 +393,7 @@ package bvt_model_pkg;
       field_open       = 1'b0;
       next_row         = 0;
       next_column      = 0;
+      fabric_held      = 1'b0;
       blocks_processed = 0;
       null_blocks      = 0;
       blocks_dropped   = 0;
@@ -586,6 +588,13 @@ package bvt_model_pkg;
         return;
       end
 
+      // Blocks taken after rst_fab_n falls are dropped until its release, so
+      // an SOF block taken then opens no field.
+      if (fabric_held) begin
+        blocks_dropped++;
+        return;
+      end
+
       start      = packet[70];
       end_of_row = packet[69];
       candidate  = {packet[28:18], packet[17:7], packet[6:0], 3'd0};
@@ -636,9 +645,15 @@ package bvt_model_pkg;
       restore_registers();
     endfunction
 
+    // The configuration registers are kept, pending writes included.
     function void fabric_reset();
       abandon_field();
       tag_counter = '0;
+      fabric_held = 1'b1;
+    endfunction
+
+    function void fabric_release();
+      fabric_held = 1'b0;
     endfunction
 
   endclass

@@ -135,6 +135,8 @@ module bvt_tb;
   bit                me_ready_seen;
   longint            blocks_accepted;
   longint            configs_accepted;
+  longint            last_accept_edge;
+  longint            ready_low_edge;
 
   // lookups and the workload burst
   int                lookup_percent;
@@ -170,6 +172,11 @@ module bvt_tb;
   int                unusable_below;
   int                unusable_wait;
   int                unusable_wait_most;
+
+  // block (0, 0) of the first frame after a fabric reset
+  bit                first_block_armed;
+  bit                first_block_next;
+  bit [63:0]         first_block_expected;
 
   // --------------------------------------------------------------------------
   // Failure report
@@ -272,6 +279,8 @@ module bvt_tb;
         fail("me_ready high during rst_fab_n");
     end
     me_ready_seen = me_ready === 1'b1;
+    if (me_ready !== 1'b1 && rst_fab_n !== 1'b1 && ready_low_edge < 0)
+      ready_low_edge = at_edge;
 
     tracker.prune(tracker.oldest_request(at_edge));
 
@@ -320,6 +329,7 @@ module bvt_tb;
     longint late_writes [$];
     bit     present;
 
+    last_accept_edge = at_edge;
     if (packet[71])
       configs_accepted++;
     else
@@ -401,6 +411,24 @@ module bvt_tb;
     return return_delay_min;
   endfunction
 
+  // Checked at the port, apart from the model, because a model that lost
+  // the same configuration write would agree with the design.
+  function automatic string check_first_block(bit [63:0] beat, bit last);
+    bit header;
+    header = beat_is_header(beat) && beat[34:32] == 3'd7 && beat[2:0] == 3'd7;
+    if (first_block_next) begin
+      first_block_next  = 1'b0;
+      first_block_armed = 1'b0;
+      if ({beat, last} != {first_block_expected, 1'b0})
+        return $sformatf("block (0, 0) of the first frame after rst_fab_n: got %s, expected %s",
+                         frame_check.beat_text(beat, last),
+                         frame_check.beat_text(first_block_expected, 1'b0));
+    end
+    if (first_block_armed && header && !last && beat[31:16] == 16'd1)
+      first_block_next = 1'b1;
+    return "";
+  endfunction
+
   // The fabric is a loopback store: every beat written on fab_wr is returned
   // on fab_rd in order, once.
   function automatic void fabric_cycle();
@@ -422,6 +450,7 @@ module bvt_tb;
 
     if (write_valid_seen && write_ready_driven) begin
       stream_beat_t record;
+      fail(check_first_block(write_data_seen, write_last_seen));
       fail(frame_check.check(write_data_seen, write_last_seen));
       record.beat  = write_data_seen;
       record.last  = write_last_seen;
@@ -546,6 +575,7 @@ module bvt_tb;
   end
 
   always @(posedge rst_fab_n) begin
+    model.fabric_release();
     offer_after_release();
   end
 
@@ -864,6 +894,149 @@ module bvt_tb;
     stimulus.push_field(8, 6, STYLE_SCENE);
     stimulus.push_field(8, 6, STYLE_SCENE);
     wait_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Configuration through a fabric reset
+  // --------------------------------------------------------------------------
+
+  localparam int LEAD_CYCLES = 4;
+  localparam int KIND_NULLS  = 0;
+  localparam int KIND_BLOCK  = 1;
+  localparam int KIND_PAIR   = 2;
+  localparam int KIND_REPEAT = 3;
+
+  // Two 24 x 4 fields at foreground error 80 with candidates of error 0 to
+  // 20. Vectors are never negative, so block (0, 0) holds only its own
+  // candidate. Its error is at least 1, so that BG_LOW 0 cannot confirm it.
+  function automatic void push_exposed_fields();
+    for (int field = 0; field < 2; field++) begin
+      for (int row = 0; row < 4; row++) begin
+        for (int column = 0; column < 24; column++) begin
+          bit start;
+          int vx;
+          int vy;
+          int error;
+          start = row == 0 && column == 0;
+          vx    = stimulus_random.range(0, 63);
+          vy    = stimulus_random.range(0, 63);
+          error = stimulus_random.range(start ? 1 : 0, 20);
+          if (field == 0 && start)
+            first_block_expected = {EMPTY_ENTRY, 11'(vx), 11'(vy), 7'(error), 3'd0};
+          stimulus.push_block(start, column == 23, 80, vx, vy, error, 1);
+        end
+      end
+    end
+  endfunction
+
+  // Packets of one kind from a known edge, rst_fab_n falling offset cycles
+  // after the edge planned for the last of them, then two fields that are
+  // confirmed only with every write of the packets in force
+  task automatic fabric_reset_with_config(int episode, int kind, real offset);
+    string   name;
+    int      count;
+    int      low_cycles;
+    longint  start_edge;
+    longint  planned_edge;
+    longint  taken_edge;
+    realtime start_time;
+    realtime fall_time;
+
+    // registers before the packets
+    wait_idle();
+    stimulus.push_config(REGISTER_FG_HIGH, 100);
+    stimulus.push_config(REGISTER_BG_LOW, kind == KIND_PAIR ? 0 : 126);
+    stimulus.configure_field(24, 4, 1'b0);
+    wait_packets_sent();
+    repeat (4) @(posedge clk_core);
+
+    // packets
+    @(posedge clk_core);
+    #0.1;
+    start_edge = core_edge;
+    start_time = core_edge_time;
+    case (kind)
+      KIND_NULLS: begin
+        name  = "short row, FG_HIGH behind the null blocks";
+        count = 3;
+        stimulus.push_block(1'b1, 1'b0, 80, 8, 8, stimulus_random.range(0, 20), LEAD_CYCLES);
+        stimulus.push_block(1'b0, 1'b1, 80, 8, 8, stimulus_random.range(0, 20), 0);
+        stimulus.push_config(REGISTER_FG_HIGH, 10);
+      end
+      KIND_BLOCK: begin
+        name  = "FG_HIGH behind a block";
+        count = 3;
+        stimulus.push_block(1'b1, 1'b0, 80, 8, 8, stimulus_random.range(0, 20), LEAD_CYCLES);
+        stimulus.push_block(1'b0, 1'b0, 80, 8, 8, stimulus_random.range(0, 20), 0);
+        stimulus.push_config(REGISTER_FG_HIGH, 10);
+      end
+      KIND_PAIR: begin
+        name  = "FG_HIGH then BG_LOW";
+        count = 2;
+        stimulus.push(stimulus.config_packet(REGISTER_FG_HIGH, 10), LEAD_CYCLES);
+        stimulus.push_config(REGISTER_BG_LOW, 30);
+      end
+      default: begin
+        name  = "FG_HIGH twice";
+        count = 2;
+        stimulus.push(stimulus.config_packet(REGISTER_FG_HIGH, 127), LEAD_CYCLES);
+        stimulus.push_config(REGISTER_FG_HIGH, 10);
+      end
+    endcase
+    planned_edge = start_edge + LEAD_CYCLES + count;
+
+    // fabric reset
+    #(start_time + (real'(LEAD_CYCLES + count) + offset) * core_period - $realtime);
+    rst_fab_n         = 1'b0;
+    fall_time         = $realtime;
+    ready_low_edge    = -1;
+    first_block_armed = 1'b1;
+    first_block_next  = 1'b0;
+
+    low_cycles = stimulus_random.range(35, 59);
+    repeat (low_cycles) @(posedge clk_core);
+    taken_edge = last_accept_edge;
+
+    // An SOF block offered at the fall could be taken before me_ready falls,
+    // and would open no field, so the fields follow only now.
+    push_exposed_fields();
+    $display("episode %0d, %s: rst_fab_n fell %.2f cycles after edge %0d, last packet taken at edge %0d, me_ready low after edge %0d",
+             episode, name, offset, planned_edge, taken_edge, ready_low_edge);
+
+    // release in mid-cycle, clear of the clk_fab edges
+    #(core_period * real'(stimulus_random.range(20, 80)) / 100.0);
+    if ($realtime - fabric_edge_time < 0.3 || $realtime - fabric_edge_time > FABRIC_PERIOD - 0.3)
+      #0.6;
+    rst_fab_n = 1'b1;
+    $display("rst_fab_n released at %0t ps, %.2f cycles after it fell", $realtime,
+             ($realtime - fall_time) / core_period);
+
+    wait_idle();
+    if (first_block_armed)
+      fail("block (0, 0) of the first frame after rst_fab_n never written");
+  endtask
+
+  // The short-row case at falls of 0 to 36 cycles after the packet, then
+  // the other kinds at falls from 3.9 cycles before the edge of their last
+  // packet to 1.7 cycles after it, so that the core sees the reset at every
+  // edge from the first packet to past the last
+  task automatic test_reset_fab_config();
+    real short_row_offsets [10] = '{0.15, 1.4, 2.65, 4.9, 8.3, 12.55, 17.8, 23.45, 29.7, 35.85};
+    int  episode;
+    lookup_percent = 40;
+    power_up();
+
+    episode = 0;
+    foreach (short_row_offsets[index]) begin
+      fabric_reset_with_config(episode, KIND_NULLS, short_row_offsets[index]);
+      episode++;
+    end
+    for (int step = 0; step < 17; step++) begin
+      for (int kind = KIND_BLOCK; kind <= KIND_REPEAT; kind++) begin
+        fabric_reset_with_config(episode, kind, -3.9 + 0.35 * real'(step));
+        episode++;
+      end
+    end
   endtask
 
   // Two-cycle slots: odd gaps and configuration between blocks with the drain
@@ -1300,6 +1473,11 @@ module bvt_tb;
     me_ready_seen         = 1'b0;
     blocks_accepted       = 0;
     configs_accepted      = 0;
+    last_accept_edge      = 0;
+    ready_low_edge        = -1;
+    first_block_armed     = 1'b0;
+    first_block_next      = 1'b0;
+    first_block_expected  = '0;
     lookup_percent        = 0;
     measuring             = 1'b0;
     first_block_edge      = 0;
@@ -1346,9 +1524,10 @@ module bvt_tb;
     fab_wr_ready = 1'b0;
 
     case (test_name)
-      "workload": watchdog_us = 600;
-      "stalls":   watchdog_us = 500;
-      default:    watchdog_us = 250;
+      "workload":         watchdog_us = 600;
+      "stalls":           watchdog_us = 500;
+      "reset_fab_config": watchdog_us = 800;
+      default:            watchdog_us = 250;
     endcase
     fork
       begin
@@ -1364,17 +1543,18 @@ module bvt_tb;
 
     $display("test %s seed %0d", test_name, seed);
     case (test_name)
-      "workload":   test_workload();
-      "stalls":     test_stalls();
-      "reset_core": test_reset(1'b1);
-      "reset_fab":  test_reset(1'b0);
-      "slots":      test_slots();
-      "markers":    test_markers();
-      "sizes":      test_sizes();
-      "full_rate":  test_full_rate();
-      "edges":      test_edges();
-      "limits":     test_limits();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":         test_workload();
+      "stalls":           test_stalls();
+      "reset_core":       test_reset(1'b1);
+      "reset_fab":        test_reset(1'b0);
+      "reset_fab_config": test_reset_fab_config();
+      "slots":            test_slots();
+      "markers":          test_markers();
+      "sizes":            test_sizes();
+      "full_rate":        test_full_rate();
+      "edges":            test_edges();
+      "limits":           test_limits();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
     if (!frame_check.done())
