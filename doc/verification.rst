@@ -38,11 +38,11 @@ test=reset_core       core resets alone in mid-traffic at both release phases,
 test=reset_fab        the same for the fabric reset, then a reset of 700 to 2,500
                       cycles at a random phase with fields offered throughout
                       it, whose tags start at 1 after the release
-test=reset_fab_config 61 fabric resets with configuration packets in flight, an
-                      FG_HIGH write behind the null blocks of a short row, behind
-                      a block, and two writes back to back, each at falls of
-                      rst_fab_n spread over the edges at which the core can see
-                      it (section 1.2)
+test=reset_fab_config 105 fabric resets with configuration packets in flight, an
+                      FG_HIGH or HEIGHT write behind the null blocks of a short
+                      row, an FG_HIGH or WIDTH write behind a block, and two
+                      writes back to back, each at falls of rst_fab_n spread over
+                      the edges at which the core can see it (section 1.2)
 test=slots            gaps of 0 to 3 cycles, configuration between blocks, a stale
                       forwarding register, the last insertion write of a row
                       against the drain's first read of it
@@ -94,7 +94,7 @@ test=stalls seed 1    16,218    32
 test=stalls seed 2    15,122    35
 test=reset_core       7,548     0
 test=reset_fab        10,273    8
-test=reset_fab_config 25,856    60
+test=reset_fab_config 44,518    122
 test=slots            4,818     2
 test=markers          2,070     66
 test=sizes            14,335    0
@@ -114,33 +114,36 @@ before it.
 A fabric reset alone keeps the configuration registers, and every
 configuration packet that the block accepts before the core sees the reset,
 or that is still in the ingress then, writes its register in the order
-taken (specification 9.3). In test=reset_fab_config each episode writes
-FG_HIGH 100, BG_LOW 126 (0 for the pair kind), WIDTH 24, HEIGHT 4 and
-PREVIOUS 0, sends the packets of its kind from a known edge, and lets
-rst_fab_n fall at a set offset from the edge planned for the last packet.
-It stays low for 34 to 60 cycles and rises in mid-cycle. Two 24 x 4 fields
-follow the release, every block at foreground error 80 with a candidate of
-error 0 to 20, so they are confirmed only when every write of the episode
-is in force. The kinds are listed below.
+taken (specification 9.3). In test=reset_fab_config each episode first
+writes FG_HIGH 100, BG_LOW 126, WIDTH 24, HEIGHT 4 and PREVIOUS 0, with
+BG_LOW 0 in the pair kind, WIDTH 40 and HEIGHT 6 where its packets write
+them, and FG_HIGH 10 where they write only sizes. It then sends the packets
+of its kind from a known edge and lets rst_fab_n fall at a set offset from
+the edge planned for the last packet. The reset stays low for 34 to 60
+cycles and rises in mid-cycle. Two 24 x 4 fields follow the release, every
+block at foreground error 80 with a candidate of error 0 to 20, so they are
+confirmed and framed as 24 x 4 only when every write of the episode is in
+force. The kinds are listed below.
 
 ============== ============================================ ======================================== ========
 Kind           Packets                                      Fall of rst_fab_n                        Episodes
 ============== ============================================ ======================================== ========
-short row      SOF block (0, 0), block (0, 1) with EOR,     0.15 to 35.85 cycles after the FG_HIGH   10
-               FG_HIGH 10                                   packet, while null blocks are inserted
-behind a block SOF block (0, 0), block (0, 1), FG_HIGH 10   3.9 cycles before the last packet's edge 17
-                                                            to 1.7 after, in steps of 0.35
+short row      SOF block (0, 0), block (0, 1) with EOR,     0.15 to 35.85 cycles after the last      20
+               then FG_HIGH 10 or HEIGHT 4                  packet, while null blocks are inserted
+behind a block SOF block (0, 0), block (0, 1), then         3.9 cycles before the last packet's edge 34
+               FG_HIGH 10 or WIDTH 24                       to 1.7 after, in steps of 0.35
 pair           FG_HIGH 10, BG_LOW 30                        as above                                 17
 repeat         FG_HIGH 127, FG_HIGH 10                      as above                                 17
+size           WIDTH 24, HEIGHT 4                           as above                                 17
 ============== ============================================ ======================================== ========
 
 The core lowers me_ready at the edge at which it sees the reset, so in the
-pair and repeat episodes the last packet taken before me_ready falls is the
-one accepted at that edge. Each episode prints its fall, the edge of the
-last packet taken and the edge after which me_ready is low. The earliest
-falls leave the last packet to be taken after the release, ahead of the
-fields, and an SOF block taken after the fall opens no field, in the model
-as in the design.
+pair, repeat and size episodes the last packet taken before me_ready falls
+is the one accepted at that edge. Each episode prints its fall, the edge of
+the last packet taken and the edge after which me_ready is low. The
+earliest falls leave the last packet to be taken after the release, ahead
+of the fields, and an SOF block taken after the fall opens no field, in the
+model as in the design.
 
 Beside the frame and lookup comparison, the bench checks at fab_wr that
 block (0, 0) of the first frame after each release holds the candidate of
@@ -152,18 +155,18 @@ BG_LOW 0 cannot confirm it.
 On the RTL before cd11e32 the run fails in its first episode, with a lookup
 that finds no background in the first field after the release, then at the
 check of block (0, 0). Run one episode at a time from power-up, in a
-temporary copy of the test, that RTL lost the write in all ten short-row
-episodes and in the three behind-a-block episodes in which the core saw the
-reset at the edge of the FG_HIGH packet (falls 2.85 to 2.15 cycles before
-it), at either slot phase. It kept the write in the other 48 episodes, the
-pair and repeat episodes included, and the RTL of cd11e32 passed all 61.
+temporary copy of the test, that RTL lost the write in all 20 short-row
+episodes and in the six behind-a-block episodes in which the core saw the
+reset at the edge of the last packet (falls 2.85 to 2.15 cycles before it),
+at either slot phase. It kept the write in the other 79 episodes, the pair,
+repeat and size episodes included, and the RTL of cd11e32 passed all 105.
 
 2 Mutants
 =========
 
-The figures below come from ``signoff run signoff/bvt.toml --only
-lock,design,bench,mutants,coverage -j 4 --out build/so_mut`` at commit
-57ff939, on the RTL of aa574ee.
+The figures below come from ``make mutants`` (``signoff run
+signoff/bvt.toml --only mutants,coverage -j 4``) with the twelve runs of
+section 1, on the RTL of cd11e32.
 
 =================== ======== ==================================================
 Draw                Caught   Other
@@ -173,10 +176,16 @@ all modules         29 of 30 one proved equivalent, four set aside by rule as
 control logic       18 of 20 two survivors
 =================== ======== ==================================================
 
-The same run covers 99.8% of the 1,421 lines and 99.2% of the 472 branches.
+The same run covers 99.8% of the 1,414 lines and 99.1% of the 468 branches.
+Mutant 14, the lower width limit stuck true in one of the ingress's
+configuration write paths, gives width 2 only to a WIDTH packet in flight at
+a fabric reset, and only the size writes of test=reset_fab_config catch it.
+At commit 57ff939, on the RTL of aa574ee, the eleven runs then present
+caught 29 of 30 and 18 of 20 with the same three survivors (mutant 30 was
+numbered 27), and covered 99.8% of 1,421 lines and 99.2% of 472 branches.
 No test catches the three survivors, for the reasons below.
 
-* Mutant 27, the field height register of the update unit without reset.
+* Mutant 30, the field height register of the update unit without reset.
   After a core reset the window is empty and the lookup answers nothing
   until a write of the next field lands, and that field's SOF block loads
   the register first. The project unit reads the height only from that SOF

@@ -900,11 +900,14 @@ module bvt_tb;
   // Configuration through a fabric reset
   // --------------------------------------------------------------------------
 
-  localparam int LEAD_CYCLES = 4;
-  localparam int KIND_NULLS  = 0;
-  localparam int KIND_BLOCK  = 1;
-  localparam int KIND_PAIR   = 2;
-  localparam int KIND_REPEAT = 3;
+  localparam int LEAD_CYCLES     = 4;
+  localparam int KIND_NULLS      = 0;
+  localparam int KIND_NULLS_SIZE = 1;
+  localparam int KIND_BLOCK      = 2;
+  localparam int KIND_BLOCK_SIZE = 3;
+  localparam int KIND_PAIR       = 4;
+  localparam int KIND_REPEAT     = 5;
+  localparam int KIND_SIZE       = 6;
 
   // Two 24 x 4 fields at foreground error 80 with candidates of error 0 to
   // 20. Vectors are never negative, so block (0, 0) holds only its own
@@ -934,6 +937,7 @@ module bvt_tb;
   // confirmed only with every write of the packets in force
   task automatic fabric_reset_with_config(int episode, int kind, real offset);
     string   name;
+    bit      size_kind;
     int      count;
     int      low_cycles;
     longint  start_edge;
@@ -942,11 +946,14 @@ module bvt_tb;
     realtime start_time;
     realtime fall_time;
 
-    // registers before the packets
+    // Registers before the packets. Each kind's packets write the values
+    // that the fields after the release need.
+    size_kind = kind == KIND_NULLS_SIZE || kind == KIND_BLOCK_SIZE || kind == KIND_SIZE;
     wait_idle();
-    stimulus.push_config(REGISTER_FG_HIGH, 100);
+    stimulus.push_config(REGISTER_FG_HIGH, size_kind ? 10 : 100);
     stimulus.push_config(REGISTER_BG_LOW, kind == KIND_PAIR ? 0 : 126);
-    stimulus.configure_field(24, 4, 1'b0);
+    stimulus.configure_field(kind == KIND_BLOCK_SIZE || kind == KIND_SIZE ? 40 : 24,
+                             kind == KIND_NULLS_SIZE || kind == KIND_SIZE ? 6 : 4, 1'b0);
     wait_packets_sent();
     repeat (4) @(posedge clk_core);
 
@@ -956,19 +963,26 @@ module bvt_tb;
     start_edge = core_edge;
     start_time = core_edge_time;
     case (kind)
-      KIND_NULLS: begin
-        name  = "short row, FG_HIGH behind the null blocks";
+      KIND_NULLS, KIND_NULLS_SIZE: begin
+        name  = kind == KIND_NULLS ? "short row, FG_HIGH behind the null blocks" :
+                                     "short row, HEIGHT behind the null blocks";
         count = 3;
         stimulus.push_block(1'b1, 1'b0, 80, 8, 8, stimulus_random.range(0, 20), LEAD_CYCLES);
         stimulus.push_block(1'b0, 1'b1, 80, 8, 8, stimulus_random.range(0, 20), 0);
-        stimulus.push_config(REGISTER_FG_HIGH, 10);
+        if (kind == KIND_NULLS)
+          stimulus.push_config(REGISTER_FG_HIGH, 10);
+        else
+          stimulus.push_config(REGISTER_HEIGHT, 4);
       end
-      KIND_BLOCK: begin
-        name  = "FG_HIGH behind a block";
+      KIND_BLOCK, KIND_BLOCK_SIZE: begin
+        name  = kind == KIND_BLOCK ? "FG_HIGH behind a block" : "WIDTH behind a block";
         count = 3;
         stimulus.push_block(1'b1, 1'b0, 80, 8, 8, stimulus_random.range(0, 20), LEAD_CYCLES);
         stimulus.push_block(1'b0, 1'b0, 80, 8, 8, stimulus_random.range(0, 20), 0);
-        stimulus.push_config(REGISTER_FG_HIGH, 10);
+        if (kind == KIND_BLOCK)
+          stimulus.push_config(REGISTER_FG_HIGH, 10);
+        else
+          stimulus.push_config(REGISTER_WIDTH, 24);
       end
       KIND_PAIR: begin
         name  = "FG_HIGH then BG_LOW";
@@ -976,11 +990,17 @@ module bvt_tb;
         stimulus.push(stimulus.config_packet(REGISTER_FG_HIGH, 10), LEAD_CYCLES);
         stimulus.push_config(REGISTER_BG_LOW, 30);
       end
-      default: begin
+      KIND_REPEAT: begin
         name  = "FG_HIGH twice";
         count = 2;
         stimulus.push(stimulus.config_packet(REGISTER_FG_HIGH, 127), LEAD_CYCLES);
         stimulus.push_config(REGISTER_FG_HIGH, 10);
+      end
+      default: begin
+        name  = "WIDTH then HEIGHT";
+        count = 2;
+        stimulus.push(stimulus.config_packet(REGISTER_WIDTH, 24), LEAD_CYCLES);
+        stimulus.push_config(REGISTER_HEIGHT, 4);
       end
     endcase
     planned_edge = start_edge + LEAD_CYCLES + count;
@@ -1028,11 +1048,13 @@ module bvt_tb;
 
     episode = 0;
     foreach (short_row_offsets[index]) begin
-      fabric_reset_with_config(episode, KIND_NULLS, short_row_offsets[index]);
-      episode++;
+      for (int kind = KIND_NULLS; kind <= KIND_NULLS_SIZE; kind++) begin
+        fabric_reset_with_config(episode, kind, short_row_offsets[index]);
+        episode++;
+      end
     end
     for (int step = 0; step < 17; step++) begin
-      for (int kind = KIND_BLOCK; kind <= KIND_REPEAT; kind++) begin
+      for (int kind = KIND_BLOCK; kind <= KIND_SIZE; kind++) begin
         fabric_reset_with_config(episode, kind, -3.9 + 0.35 * real'(step));
         episode++;
       end
@@ -1526,7 +1548,7 @@ module bvt_tb;
     case (test_name)
       "workload":         watchdog_us = 600;
       "stalls":           watchdog_us = 500;
-      "reset_fab_config": watchdog_us = 800;
+      "reset_fab_config": watchdog_us = 1200;
       default:            watchdog_us = 250;
     endcase
     fork

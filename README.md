@@ -192,7 +192,7 @@ Yosys, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit under
 
 | Target | What it does |
 |---|---|
-| `make bench` | lock, design and the eleven bench runs |
+| `make bench` | lock, design and the twelve bench runs |
 | `make mutants` | mutants and coverage |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make ci-flow` | synthesis through placement and the floorplan check (placed utilization 50.3 to 55.0%, keep-outs, pins, macros, routing layers, scan chains) and the macro driver check |
