@@ -21,26 +21,32 @@ scripts/layout_picture.py (`make picture`).
 
 ## Status at this commit
 
-The RTL is that of aa574ee. It differs from release 1.0 in two rules of
+The RTL is that of cd11e32. It differs from release 1.0 in three rules of
 the specification: me_ready stays low until the core sees a fabric reset
 released, so the first field after it has tag 1 (sections 2.4 and 9.3),
-and the prefetch discards every frame that no later field can use
-(section 7). Release 1.0 (commit d778123, run 17) holds the RTL before
-aa574ee and was signed off on both revisions; it is superseded, and no
-tag exists in this repository.
+the prefetch discards every frame that no later field can use (section
+7), and every configuration packet that the ingress holds or accepts when
+the core sees a fabric reset writes its register (section 9.3). Release
+1.0 (commit d778123, run 17) holds the RTL before aa574ee and was signed
+off on both revisions; it is superseded, and no tag exists in this
+repository.
 
-Run 22 is the layout at this commit: run 20's synthesis, placement,
-clock tree and routing (files of a6885db, unchanged since), run 21's
-closure and first two ECO rounds, and the ECO's last round run again with
-eff0b47's eco/eco.tcl, which routes afresh a net that it routes again and
-times setup in its routed check. Its results come from the files of
-eff0b47, and both sign-off runs inside its `make signoff
-SIGNOFF_RECORD=--record` wrote runs/signoff.csv. Both revisions are
-signed off: the base gives SIGNOFF PASS on 30 checks, and on 31 with
-`--release` in a run of its own; the ECO revision gives SIGNOFF PASS on 31
-checks, and on 32 with `--release` in a run of its own. Every own check of run 22's `make signoff` passed on both
-revisions, `make views` wrote both revisions' views and their comparison
-passed, and `make signoff` ended with every step passed.
+The layout of this RTL is not made yet, so this commit is not signed off.
+Run 22 is the layout of the RTL of aa574ee, which lacks only the last of
+the three rules (rtl/bvt_ingress.sv): run 20's synthesis, placement, clock
+tree and routing (files of a6885db), run 21's closure and first two ECO
+rounds, and the ECO's last round run again with eff0b47's eco/eco.tcl,
+which routes afresh a net that it routes again and times setup in its
+routed check. Its results come from the files of eff0b47, and both
+sign-off runs inside its `make signoff SIGNOFF_RECORD=--record` wrote
+runs/signoff.csv. Both of its revisions are signed off: the base gives
+SIGNOFF PASS on 30 checks, and on 31 with `--release` in a run of its
+own; the ECO revision gives SIGNOFF PASS on 31 checks, and on 32 with
+`--release` in a run of its own. Every own check of run 22's `make
+signoff` passed on both revisions, `make views` wrote both revisions'
+views and their comparison passed, and `make signoff` ended with every
+step passed. The figures below are run 22's. Run 23, `make signoff` of
+this RTL from a clean build folder, had not finished at this commit.
 
 ## Targets and results
 
