@@ -181,7 +181,7 @@ its own:
 - `signoff run signoff/bvt_eco.toml --release` on the ECO revision:
   SIGNOFF PASS, 32 checks.
 - The kit's extra DRC rules on the ECO revision's GDS (`make
-  drc-extra-rules-eco`): not finished when this record was written.
+  drc-extra-rules-eco`): PASS, 3 of 3 items, 3,004 s.
 - The diode-only antenna deck on both revisions' GDS (`make
   antenna-strict`): 2 gates over the ratio on each revision, the same
   two at 200.3 against 200 (around 1,959.5, 1,313 um), as on run 21's

@@ -71,7 +71,7 @@ database, and its figures repeat run 21's.
 | Static IR drop, each rail | 3% (36 mV) | VDD 0.097% (1.16 mV), VSS 0.152% (1.82 mV) | 3% | VDD 0.097% (1.16 mV), VSS 0.153% (1.83 mV) |
 | Power, workload, typical corner | not a limit | 80.4 mW | not a limit | 81.1 mW |
 | DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
-| DRC, the kit's extra rules | clean | clean (`make drc-extra-rules` on run 21, the same GDS) | clean | not finished at this commit |
+| DRC, the kit's extra rules | clean | clean (`make drc-extra-rules` on run 21, the same GDS) | clean | clean (`make drc-extra-rules-eco`) |
 | Diode-only antenna deck (a report, no limit) | none | 2 gates over the ratio, both at 200.3 against 200 (`make antenna-strict`) | none | the same 2 gates at 200.3 |
 | Bench (11 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines (1,418 of 1,421), 99.2% branches (468 of 472) | same | same RTL |
 | Mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
