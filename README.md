@@ -84,6 +84,11 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
 
 ## Open items
 
+- The layout of the RTL at this commit is not made: run 23 (`make signoff
+  SIGNOFF_RECORD=--record` from a clean build folder, RTL of cd11e32) was
+  in placement and clock tree synthesis when this commit was written, so
+  neither revision of this RTL is signed off. Run 22 signs off both
+  revisions of the RTL of aa574ee.
 - The last closure and ECO round times its routed layout on its own
   extraction with the kit's nominal OpenRCX rules, which read 9 to 12%
   under sign-off's slow corner on run 20's nets, so it works 12% under
