@@ -37,6 +37,7 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 20   a6885db  closed, ECO      +0.032              0             +0.036   18 (grt) none  0.636 mm2, 57.3%
 21   9ccefe9  closed, ECO      +0.032              0             +0.036   18 (grt) none  0.636 mm2, 57.3%
 22   eff0b47  closed, ECO      +0.032              0             +0.036   18 (grt) none  0.636 mm2, 57.3%
+23   cd11e32  closed           +0.175              0             +0.022   10 (grt) none  0.642 mm2, 57.5%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
@@ -88,8 +89,11 @@ ECO's last round again with eff0b47's script, which routes afresh a net
 that it routes again (a net whose pins stay put had kept its old global
 route) and times setup in its routed check (record r22_fresh_route); both
 revisions give SIGNOFF PASS, the ECO revision at +0.124 ns of setup, and
-runs/signoff.csv holds run 22's figures of both. The table gives the
-base's figures.
+runs/signoff.csv holds run 22's figures of both. Run 23 lays out the RTL
+of cd11e32, which writes the configuration packets that a fabric reset
+finds in the ingress, from a clean build folder; its base gives SIGNOFF
+PASS, and its ECO revision was not finished (record r23_config_flush).
+The table gives the base's figures.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,
 r03_global_route.rst, r04_first_signoff.rst, r05_macro_clocks.rst,
@@ -98,7 +102,7 @@ r09_hold_after_slew.rst, r10_changed_rtl.rst, r11_flow_fixes.rst,
 r12_gated_macro_clocks.rst, r13_release.rst, r14_gates_free.rst,
 r15_port_clocks.rst, r16_release.rst, r17_release.rst, r18_repeat.rst,
 r19_machines.rst, r20_rtl_mend.rst, r21_routed_check.rst,
-r22_fresh_route.rst, and
+r22_fresh_route.rst, r23_config_flush.rst, and
 r17_checks.rst for the checks made on run 17's databases after release
 1.0 (the kit's extra DRC rules on both revisions, a stricter antenna deck,
 the count of excepted endpoints and the abstracts' antenna areas). The ECO

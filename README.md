@@ -45,8 +45,11 @@ own; the ECO revision gives SIGNOFF PASS on 31 checks, and on 32 with
 `--release` in a run of its own. Every own check of run 22's `make
 signoff` passed on both revisions, `make views` wrote both revisions'
 views and their comparison passed, and `make signoff` ended with every
-step passed. The figures below are run 22's. Run 23, `make signoff` of
-this RTL from a clean build folder, had not finished at this commit.
+step passed. The figures below are run 22's. Run 23 is `make signoff` of
+this RTL (cd11e32) from a clean build folder: its base gives SIGNOFF PASS
+on 30 checks (setup +0.175 ns, hold +0.022 ns at the fast corner), with
+the bench of cd11e32, which lacks the bench run that checks this RTL's
+change; its ECO revision was not finished (record r23_config_flush).
 
 ## Targets and results
 
@@ -84,11 +87,12 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
 
 ## Open items
 
-- The layout of the RTL at this commit is not made: run 23 (`make signoff
-  SIGNOFF_RECORD=--record` from a clean build folder, RTL of cd11e32) was
-  in placement and clock tree synthesis when this commit was written, so
-  neither revision of this RTL is signed off. Run 22 signs off both
-  revisions of the RTL of aa574ee.
+- The layout of the RTL at this commit is not finished: run 23 closed and
+  signed off its base, but its ECO revision, the ECO's sign-off, the own
+  checks and the views were not run, and its base's sign-off ran with the
+  bench of cd11e32 (eleven runs) and must be run again with the twelve
+  runs of this commit. This commit is therefore not signed off. Run 22
+  signs off both revisions of the RTL of aa574ee.
 - The last closure and ECO round times its routed layout on its own
   extraction with the kit's nominal OpenRCX rules, which read 9 to 12%
   under sign-off's slow corner on run 20's nets, so it works 12% under
@@ -153,7 +157,8 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
 ## Runs
 
 The run table and a record of every run that decided something are in
-[runs/index.rst](runs/index.rst), run 22 in runs/r22_fresh_route.rst,
+[runs/index.rst](runs/index.rst), run 23 in runs/r23_config_flush.rst,
+run 22 in runs/r22_fresh_route.rst,
 run 21 in runs/r21_routed_check.rst and run 20 in runs/r20_rtl_mend.rst. The base is closed by a closure stage on
 the routed database (`make closure`): the ECO script's repair with the
 base constraints, on sign-off's extraction, in two rounds (run 12 and 13
