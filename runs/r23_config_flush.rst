@@ -84,11 +84,18 @@ The bench of this run is that of cd11e32, eleven runs: the run that
 checks configuration packets at a fabric reset (test=reset_fab_config)
 came later, so sign-off's bench, coverage, mutants and gate-level checks
 of this base did not include it, and its mutant figure (28 of 30, 18 of
-20) counts a survivor in the flush's write path that that run kills. The
-base's sign-off must be run again with the later bench; at 12415e8 the
-gate-level runs of all twelve bench runs passed on this run's synthesized
-netlist (`signoff run --only gatesim`, final netlist not yet there).
-runs/signoff.csv still holds run 22's figures.
+20) counts a survivor in the flush's write path that that run kills.
+
+The base's sign-off was therefore run again on the same databases with
+the files of 785a8e5 (twelve bench runs), in a checkout and a folder of
+its own, without the record (`signoff run signoff/bvt.toml -D
+flow=... -j 6`). Every check passed (bench 16 of 16 items, gate-level
+runs 24 of 24, mutants 29 of 30 and 18 of 20, coverage 99.8% of lines and
+99.1% of branches, and the same timing) except the record, which it held
+to run 22's figures in runs/signoff.csv (excepted endpoints 5,206 against
+5,184). runs/signoff.csv now holds this run's base figures, as its
+`make signoff` wrote them, and still run 22's figures of the ECO
+revision.
 
 Not finished
 ============

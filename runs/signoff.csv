@@ -2,19 +2,19 @@ name,figure,value
 bvt,bench_cycles_per_block,2
 bvt,bench_lookup_latency_cycles,6
 bvt,bench_lookups_per_cycle,1
-bvt,cell_area_um2,635602
+bvt,cell_area_um2,641507
 bvt,core_area_um2,3.46188e+06
 bvt,die_area_um2,3.61616e+06
-bvt,excepted_endpoints,5184
+bvt,excepted_endpoints,5206
 bvt,exceptions,10
-bvt,hold_slack_ns,0.03557
+bvt,hold_slack_ns,0.021562
 bvt,max_delays_ns,27
 bvt,period_ns,7.407
-bvt,power_mw,80.4148
-bvt,setup_slack_ns,0.032461
-bvt,synth_cells,22373
-bvt,timed_endpoints,25594
-bvt,wire_length_um,2.14487e+06
+bvt,power_mw,80.8743
+bvt,setup_slack_ns,0.174839
+bvt,synth_cells,22552
+bvt,timed_endpoints,25605
+bvt,wire_length_um,2.1838e+06
 bvt_eco,bench_cycles_per_block,2
 bvt_eco,bench_lookup_latency_cycles,6
 bvt_eco,bench_lookups_per_cycle,1

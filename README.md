@@ -49,14 +49,15 @@ step passed. The figures below are run 22's. Run 23 is `make signoff` of
 this RTL (cd11e32) from a clean build folder: its base gives SIGNOFF PASS
 on 30 checks (setup +0.175 ns, hold +0.022 ns at the fast corner), with
 the bench of cd11e32, which lacks the bench run that checks this RTL's
-change; its ECO revision was not finished (record r23_config_flush).
+change, and every check but the record passed again with this commit's
+bench; its ECO revision was not finished (record r23_config_flush).
 
 ## Targets and results
 
 The base column is timed at the base limits and the ECO column at the ECO
 limits. The sign-off figures are those that `signoff run --record` wrote
-into runs/signoff.csv inside run 22's `make signoff`; the base is run 21's
-database, and its figures repeat run 21's.
+inside run 22's `make signoff`; the base is run 21's database, and its
+figures repeat run 21's. Run 23's base figures are in its record.
 
 | Target | Base limit | Base, run 22 | ECO limit | ECO revision, run 22 |
 |---|---|---|---|---|
@@ -89,10 +90,13 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
 
 - The layout of the RTL at this commit is not finished: run 23 closed and
   signed off its base, but its ECO revision, the ECO's sign-off, the own
-  checks and the views were not run, and its base's sign-off ran with the
-  bench of cd11e32 (eleven runs) and must be run again with the twelve
-  runs of this commit. This commit is therefore not signed off. Run 22
-  signs off both revisions of the RTL of aa574ee.
+  checks and the views were not run. This commit is therefore not signed
+  off. The base's sign-off inside run 23 ran with the bench of cd11e32
+  (eleven runs); run again with the twelve runs of this commit it passed
+  every check but the record, which it held to run 22's figures before
+  runs/signoff.csv took run 23's base figures. runs/signoff.csv holds run
+  23's base figures and run 22's ECO figures. Run 22 signs off both
+  revisions of the RTL of aa574ee.
 - The last closure and ECO round times its routed layout on its own
   extraction with the kit's nominal OpenRCX rules, which read 9 to 12%
   under sign-off's slow corner on run 20's nets, so it works 12% under
