@@ -142,14 +142,25 @@ module bvt_ingress
   logic        field_start;
 
   // A flush empties the buffer, so every configuration packet that it
-  // finds (the head, the entry behind it, one accepted at that edge) writes
-  // its register at once, in the order taken.
+  // finds writes its register, in the order taken: the head and the entry
+  // behind it at once, and one accepted at that edge a cycle later from the
+  // spare, which every push writes. Writing that one straight from me_data
+  // would put the configuration registers behind the estimator's ports.
   packet_t     write_packet [3];
   logic [2:0]  write_enable;
+  logic        late_write;
 
   assign write_packet[0] = buffer_head;
   assign write_packet[1] = buffer_spare;
-  assign write_packet[2] = incoming;
+  assign write_packet[2] = buffer_spare;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      late_write <= 1'b0;
+    end else begin
+      late_write <= flush & push & incoming.configuration;
+    end
+  end
 
   function automatic logic [6:0] clamp_size(input logic [15:0] value, input logic [15:0] limit);
     if (value < MIN_SIZE) begin
@@ -256,7 +267,7 @@ module bvt_ingress
   assign config_write    = head_valid & ~padding & buffer_head.configuration;
   assign write_enable[0] = head_valid & buffer_head.configuration & (~padding | flush);
   assign write_enable[1] = flush & (buffer_count == 2'd2) & buffer_spare.configuration;
-  assign write_enable[2] = flush & push & incoming.configuration;
+  assign write_enable[2] = late_write;
   assign drop_end_of_row = head_block & ~head_emit & field_open & buffer_head.end_of_row;
 
   assign pop = config_write | (head_block & (~head_emit | slot_free));
