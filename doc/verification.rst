@@ -104,9 +104,9 @@ test=limits           2,466     3
 ===================== ========= ================
 
 The run test=reset_fab_config came later. Its figures are those of the RTL
-of cd11e32, on which it passes, and with the bench that added it the eleven
-other runs give the figures above unchanged, on that RTL and on the RTL
-before it.
+of cd11e32, on which it passes, and of fbbae59, which gives the same, and
+with the bench that added it the eleven other runs give the figures above
+unchanged, on the RTL of cd11e32 and on the RTL before it.
 
 1.2 Configuration through a fabric reset
 ----------------------------------------
@@ -160,6 +160,9 @@ episodes and in the six behind-a-block episodes in which the core saw the
 reset at the edge of the last packet (falls 2.85 to 2.15 cycles before it),
 at either slot phase. It kept the write in the other 79 episodes, the pair,
 repeat and size episodes included, and the RTL of cd11e32 passed all 105.
+The RTL of fbbae59, which writes a packet accepted at the flush's edge a
+cycle later, passes the whole run; its episodes were not run one at a
+time.
 
 2 Mutants
 =========

@@ -92,7 +92,9 @@ revisions give SIGNOFF PASS, the ECO revision at +0.124 ns of setup, and
 runs/signoff.csv holds run 22's figures of both. Run 23 lays out the RTL
 of cd11e32, which writes the configuration packets that a fabric reset
 finds in the ingress, from a clean build folder; its base gives SIGNOFF
-PASS, and its ECO revision was not finished (record r23_config_flush).
+PASS but fails the project's clock check (estimator port-register spread
+0.204 ns), and its ECO revision was stopped unfinished when the RTL of
+fbbae59 removed the cause (record r23_config_flush).
 The table gives the base's figures.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,

@@ -97,10 +97,41 @@ to run 22's figures in runs/signoff.csv (excepted endpoints 5,206 against
 `make signoff` wrote them, and still run 22's figures of the ECO
 revision.
 
+The project's own checks on the base
+====================================
+
+Run by hand on the closed base while the ECO was built, each as `make
+signoff` runs it (the four-state check and the scan test in folders of
+their own):
+
+::
+
+  XCHECK PASS 1153 core and 1139 fabric cycles
+  SCAN PASS chains 9, lengths 570 570 570 571 570 570 570 570 227, 4788 flip-flops
+  check_floorplan: pass (placed 53.8%)
+  PASS  every register drives the inputs of macros within 150.0 um
+  check_utilization: pass (57.46%, hold buffers 5.02%)
+  FAIL  estimator      clk_core         51    2.337    2.540    0.204    0.148
+  ok    interpolator   clk_core        121    2.500    2.543    0.043    0.148
+  ok    fabric         clk_fab         132    1.151    1.233    0.082    0.150
+  check_clocks: 1 failures
+
+The estimator's port registers were 51 against run 22's 44. The seven
+new ones are configuration register bits (u_ingress.pending_height[2] to
+[5], pending_width[3] and [5], pending_previous): the mend of cd11e32
+writes a packet accepted at the edge of the flush straight from me_data,
+so those bits lie one gate behind the estimator's ports, and the clock
+tree does not balance them with the port registers. The RTL of fbbae59
+registers that packet in the ingress's spare entry, as every push does,
+and writes it a cycle later, while me_ready is low; the bench passes with
+the same figures. The layout of run 23 no longer matches the RTL, and run
+24 lays it out again.
+
 Not finished
 ============
 
-The ECO revision: its first round had written its database (150 cells
-added, 226 resized, 101 moved, 0.70%) when this record was written, and
-the run stopped with the session. The ECO's sign-off, the project's own
-checks on both revisions and the views of run 23 were not run.
+The ECO revision: its first two rounds had written their databases (the
+second: 295 cells added, 178 resized, 97 moved, 1.09%) and the last round
+had started when the run was stopped for the RTL of fbbae59. The ECO's
+sign-off, the own checks on the ECO revision and the views of run 23 were
+not run.

@@ -21,7 +21,7 @@ scripts/layout_picture.py (`make picture`).
 
 ## Status at this commit
 
-The RTL is that of cd11e32. It differs from release 1.0 in three rules of
+The RTL is that of fbbae59. It differs from release 1.0 in three rules of
 the specification: me_ready stays low until the core sees a fabric reset
 released, so the first field after it has tag 1 (sections 2.4 and 9.3),
 the prefetch discards every frame that no later field can use (section
@@ -45,12 +45,16 @@ own; the ECO revision gives SIGNOFF PASS on 31 checks, and on 32 with
 `--release` in a run of its own. Every own check of run 22's `make
 signoff` passed on both revisions, `make views` wrote both revisions'
 views and their comparison passed, and `make signoff` ended with every
-step passed. The figures below are run 22's. Run 23 is `make signoff` of
-this RTL (cd11e32) from a clean build folder: its base gives SIGNOFF PASS
-on 30 checks (setup +0.175 ns, hold +0.022 ns at the fast corner), with
-the bench of cd11e32, which lacks the bench run that checks this RTL's
-change, and every check but the record passed again with this commit's
-bench; its ECO revision was not finished (record r23_config_flush).
+step passed. The figures below are run 22's.
+
+Run 23 laid out the RTL of cd11e32, which wrote a packet accepted at the
+flush's edge straight from me_data: its base gives SIGNOFF PASS on 30
+checks, but the project's clock check failed it, since that path made
+seven configuration register bits estimator port registers (spread 0.204
+ns against 0.148 ns). The RTL of fbbae59 writes that packet a cycle later
+from the ingress's buffer, and run 24, `make signoff` of this commit
+from a clean build folder, had not finished at this commit (record
+r23_config_flush).
 
 ## Targets and results
 
@@ -88,15 +92,11 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
 
 ## Open items
 
-- The layout of the RTL at this commit is not finished: run 23 closed and
-  signed off its base, but its ECO revision, the ECO's sign-off, the own
-  checks and the views were not run. This commit is therefore not signed
-  off. The base's sign-off inside run 23 ran with the bench of cd11e32
-  (eleven runs); run again with the twelve runs of this commit it passed
-  every check but the record, which it held to run 22's figures before
-  runs/signoff.csv took run 23's base figures. runs/signoff.csv holds run
-  23's base figures and run 22's ECO figures. Run 22 signs off both
-  revisions of the RTL of aa574ee.
+- The layout of the RTL at this commit is not made: run 24 (`make signoff
+  SIGNOFF_RECORD=--record` of fbbae59 from a clean build folder) had not
+  finished, so this commit is not signed off. runs/signoff.csv holds run
+  23's base figures and run 22's ECO figures; run 24 with the record
+  replaces both. Run 22 signs off both revisions of the RTL of aa574ee.
 - The last closure and ECO round times its routed layout on its own
   extraction with the kit's nominal OpenRCX rules, which read 9 to 12%
   under sign-off's slow corner on run 20's nets, so it works 12% under
