@@ -124,7 +124,9 @@ so those bits lie one gate behind the estimator's ports, and the clock
 tree does not balance them with the port registers. The RTL of fbbae59
 registers that packet in the ingress's spare entry, as every push does,
 and writes it a cycle later, while me_ready is low; the bench passes with
-the same figures. The layout of run 23 no longer matches the RTL, and run
+the same figures, and continuous integration's placed database of
+fbbae59 has 43 estimator port registers, none of them a configuration
+register (run 23's placed database: seven). The layout of run 23 no longer matches the RTL, and run
 24 lays it out again.
 
 Not finished
