@@ -169,7 +169,7 @@ time.
 
 The figures below come from ``make mutants`` (``signoff run
 signoff/bvt.toml --only mutants,coverage -j 4``) with the twelve runs of
-section 1, on the RTL of cd11e32.
+section 1, on the RTL of fbbae59 (commit 39a52ea).
 
 =================== ======== ==================================================
 Draw                Caught   Other
@@ -179,8 +179,10 @@ all modules         29 of 30 one proved equivalent, four set aside by rule as
 control logic       18 of 20 two survivors
 =================== ======== ==================================================
 
-The same run covers 99.8% of the 1,414 lines and 99.1% of the 468 branches.
-Mutant 14, the lower width limit stuck true in one of the ingress's
+The same run covers 99.8% of the lines (1,416 of 1,419) and 99.1% of the
+branches (466 of 470); on the RTL of cd11e32 the figures were 29 of 30 and
+18 of 20 with the same survivors, and 99.8% of 1,414 lines and 99.1% of
+468 branches. Mutant 14, the lower width limit stuck true in one of the ingress's
 configuration write paths, gives width 2 only to a WIDTH packet in flight at
 a fabric reset, and only the size writes of test=reset_fab_config catch it.
 At commit 57ff939, on the RTL of aa574ee, the eleven runs then present
