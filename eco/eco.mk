@@ -34,7 +34,7 @@ CORNER_NAME_typ  = typ_1p20V_25C
 CORNER_NAME_fast = fast_1p32V_m40C
 
 .PHONY: eco eco-base-parasitics eco-parasitics eco-measure-base eco-measure eco-signoff \
-        check-macros check-macros-bad views views-base views-eco views-compare views-compare-bad \
+        check-macros check-macros-bad views views-base views-eco views-compare views-compare-bad views-summary views-summary-bad \
         drc-extra-rules-eco
 
 # ----------------------------------------------------------------------------
@@ -227,6 +227,19 @@ views-compare: $(addprefix $(REVISION_VIEWS)/,base/bvt.lef base/bvt_pins.csv eco
 	tclsh scripts/compare_views.tcl $(REVISION_VIEWS)/base $(REVISION_VIEWS)/eco
 
 views: views-base views-eco views-compare
+
+# per-clock figures of the six timing models (integration notes, section 10)
+views-summary: $(foreach revision,base eco,$(foreach corner,slow typ fast,$(REVISION_VIEWS)/$(revision)/bvt_$(corner).lib))
+	python3 scripts/liberty_summary.py $^ > $(REVISION_VIEWS)/summary.txt
+	cat $(REVISION_VIEWS)/summary.txt
+
+# a model whose hold arcs were taken out must stop the summary
+views-summary-bad: $(REVISION_VIEWS)/base/bvt_fast.lib
+	mkdir -p $(CHECKS)/no_hold
+	sed 's/timing_type : hold_rising;/timing_type : hold_rising_removed;/' $< > $(CHECKS)/no_hold/bvt_fast.lib
+	! python3 scripts/liberty_summary.py $(CHECKS)/no_hold/bvt_fast.lib > $(CHECKS)/no_hold.log 2>&1
+	cat $(CHECKS)/no_hold.log
+	grep -q 'timing_type hold_rising_removed not expected' $(CHECKS)/no_hold.log
 
 # one port moved along its edge must fail the comparison, and so must an
 # abstract that lost one pin's antenna areas
