@@ -105,7 +105,8 @@ CLOSED_LOGS    := $(FLOW_BUILD)/logs/ihp-sg13g2/bvt
 ROUTED_SPEF    := $(FLOW_BUILD)/routed_parasitics/parasitics
 FIRST_SPEF     := $(FLOW_BUILD)/closed_1_parasitics/parasitics
 CLOSURE_INPUTS  = eco/eco.tcl constraints/bvt_func.sdc constraints/bvt_common.tcl \
-                  eco/extract.tcl flow/one_thread.tcl flow/fastroute.tcl flow/antenna_guard.tcl
+                  eco/extract.tcl flow/one_thread.tcl flow/fastroute.tcl flow/antenna_guard.tcl \
+                  eco/clock_balance.tcl flow/port_registers.tcl
 
 .PHONY: closure
 closure: $(CLOSED)/6_final.gds
@@ -118,7 +119,7 @@ define closure_round
 	  ECO_SPEF_SLOW=$(3)/slow_1p08V_125C.spef ECO_SPEF_FAST=$(3)/fast_1p32V_m40C.spef \
 	  BVT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -threads 4 -exit eco/eco.tcl \
 	  > $(CLOSED_LOGS)/$(4)/closure.log 2>&1 || (tail -20 $(CLOSED_LOGS)/$(4)/closure.log; false)
-	grep 'FLW-097[12]\|FLW-0999' $(CLOSED_LOGS)/$(4)/closure.log
+	grep 'FLW-097[12]\|FLW-0999\|FLW-093[89]' $(CLOSED_LOGS)/$(4)/closure.log
 endef
 
 # The stock flow's finish step writes the base GDS again at every call, since

@@ -224,6 +224,19 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+# The base's last closure round evens out the clock arrivals of each
+# interface's port registers and of each macro read port's capture
+# registers first (eco/clock_balance.tcl), from sign-off's extraction of
+# the layout it reads, so that the repair below sees the new arrivals. The
+# buffers that it adds are kept like the rest of the tree.
+set balance_round [expr {$closure_stage && $round == 3}]
+if {$balance_round} {
+  source $::env(BVT_ROOT)/eco/clock_balance.tcl
+  set balance_buffers [bvt_clock_balance::balance $block $reports/eco_clock_balance.rpt closed]
+  utl::info FLW 938 "clock balance: [llength $balance_buffers] buffers added"
+  lappend frozen_cells {*}$balance_buffers
+}
+
 # Transitions first, 20% under the limits, because a net that the repair
 # changes is timed from its global route until it is extracted again.
 # The third round keeps the kit's wire RC throughout. Its transition repair
@@ -820,6 +833,14 @@ if {$round == 3} {
     bvt_set_max_transition $routed_limit [current_design]
     set over [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     utl::info FLW 999 "routed layout, pass $pass: $over pins over $routed_limit ns or a capacitance limit"
+    # the clock arrivals that the project's clock check judges, on this
+    # extraction; a group beyond the routed check's limits is evened out
+    # again
+    set clock_over 0
+    if {$balance_round} {
+      set clock_over [bvt_clock_balance::failing $block $reports/eco_routed_${pass}_clocks.rpt]
+      utl::info FLW 939 "routed layout, pass $pass: $clock_over clock groups beyond the routed check's limits"
+    }
     set detoured {}
     if {$last_eco_round} {
       set detoured [detoured_setup_nets routed_$pass]
@@ -827,7 +848,7 @@ if {$round == 3} {
         endpoints missing, [llength $detoured] nets on paths under $routed_setup_guard ns\
         routed round about"
     }
-    if {($over == 0 && [llength $detoured] == 0) || $pass > 3} {
+    if {($over == 0 && [llength $detoured] == 0 && $clock_over == 0) || $pass > 3} {
       bvt_set_max_transition $::design_max_transition [current_design]
       break
     }
@@ -837,6 +858,10 @@ if {$round == 3} {
     set buffers [buffer_slow_nets routed_$pass]
     set reroute_strong_nets 0
     bvt_set_max_transition $::design_max_transition [current_design]
+    if {$clock_over > 0} {
+      lappend buffers {*}[bvt_clock_balance::balance $block \
+                            $reports/eco_routed_${pass}_clock_balance.rpt routed_$pass]
+    }
     foreach name $detoured {
       # buffer_slow_nets may have released it already
       if {[dict exists $released $name]} {
@@ -856,6 +881,11 @@ if {$round == 3} {
     if {[llength $buffers] > 0} {
       place_new_cells $buffers
       global_connect
+      # the clock balance keeps its buffers from the repair; no repair
+      # follows here
+      foreach buffer $buffers {
+        $buffer setDoNotTouch 0
+      }
     }
     foreach buffer $buffers {
       foreach iterm [$buffer getITerms] {
