@@ -85,7 +85,9 @@ Bench runs are named by their plusargs.
      - Read data registered beside DOUT with no logic, skew under 100 ps
        (spec 5.3, 10.4).
      - SRAM read capture slack 0.97 ns at placement (run 02); routed
-       slow-corner setup met (runs 04 to 07)
+       slow-corner setup met (runs 04 to 07); make check-clocks holds each
+       read port's clock pin within 0.100 ns of its capture registers
+       (run 25: 0.075 ns base, 0.082 ns ECO revision)
    * - DR-10
      - About 756 SRAM input hold endpoints would use the ECO's 3% allowance.
      - medium

@@ -18,19 +18,16 @@ interpolator on the east edge, and the memory fabric, clocks, resets and
 scan on the south edge. The ports and protocols are given in the interface
 specification, and the function in the specification.
 
-Unless stated otherwise, the figures below come from run 21, the layout of
-the RTL of commit aa574ee, made from the layout files of commit 9ccefe9,
-and from run 22, which keeps run 21's base revision and makes the ECO
-revision again from the files of commit eff0b47. The base figures were
-measured on the base revision, which is the database of the closure stage
-(flow variant ``closed``), and on sign-off's extraction of it, one corner
-per timing session; figures quoted from sign-off come from the sign-off
-run of the base inside ``make signoff`` of run 21, which passes the base
-on every check, and run 22's sign-off of the same base gave the same
-figures. The figures of the ECO revision are quoted from its own sign-off
-run inside ``make signoff`` of run 22, which passes it on every check
-(section 10); apart from its abstract (section 8.2) it was not measured
-otherwise for these notes.
+Unless stated otherwise, the figures below come from run 25, the layout of
+the RTL of commit fbbae59 made with the flow of commit 80091e5. The base
+figures were measured on the base revision, which is the database of the
+closure stage (flow variant ``closed``), and on sign-off's extraction of
+it, one corner per timing session; figures quoted from sign-off come from
+the sign-off run of the base inside ``make signoff`` of run 25. The
+figures of the ECO revision are quoted from its own sign-off run inside
+the same ``make signoff`` (section 10); apart from its abstract (section
+8.2) and its timing models (section 9.1) it was not measured otherwise
+for these notes.
 
 2 Outline and pins
 ==================
@@ -49,9 +46,9 @@ core      (20.16, 18.9) to (2309.76, 1530.9)    2289.6 x 1512
 ========= ===================================== ==================
 
 The die area is 3.616 mm2 and the core area 3.462 mm2. The outline was fixed
-at RTL freeze and is the same in both revisions. In run 21 the core holds
-the 14 macros and 35,363 placed standard cells (fill not counted), with
-0.636 mm2 of standard-cell area and a utilization of 57.29% (sign-off).
+at RTL freeze and is the same in both revisions. In run 25 the core holds
+the 14 macros and 35,702 placed standard cells (fill not counted), with
+0.640 mm2 of standard-cell area and a utilization of 57.41% (sign-off).
 
 2.2 Pin edges
 -------------
@@ -60,7 +57,7 @@ Every signal pin is a rectangle that touches the die edge. Pins on the south
 edge are on Metal2 and measure 0.2 x 0.72 um, and pins on the west and east
 edges are on Metal3 and measure 0.72 x 0.2 um. Each pin is centred on a
 routing track of its layer (0.48 um on Metal2, 0.42 um on Metal3). The port
-groups are placed as follows in run 21.
+groups are placed as follows in run 25.
 
 ============== ===== ====== ===== ====================== ===================
 Group          Edge  Layer  Pins  Span along edge (um)   Pin pitch (um)
@@ -101,7 +98,7 @@ clk_fab  7.5 ns      40 ns (25 MHz) x 1146.24 um Metal2, south edge
 ======== =========== ============== ============ =====================
 
 Both clocks enter under the middle region of the block, between the two
-macro columns. clk_core feeds 4,561 flip-flops and 26 macro clock pins.
+macro columns. clk_core feeds 4,562 flip-flops and 26 macro clock pins.
 clk_fab feeds 227 flip-flops and the two clock pins of the prefetch write
 port.
 
@@ -109,7 +106,7 @@ port.
 ----------------------------
 
 The insertion delay is the arrival of the clock edge at the sinks, measured
-from the clock pin of the block on the run 21 database. The table gives the
+from the clock pin of the block on the run 25 database. The table gives the
 figures for an ideal edge at the pin, without the 5% on-chip variation
 derate of the constraints, at each corner in a session of its own with
 sign-off's extraction of that corner.
@@ -117,20 +114,19 @@ sign-off's extraction of that corner.
 ======== ======= ==================== ==================== ====================
 Clock    Corner  Mean at flip-flops   Flip-flops, min/max  Macro pins, min/max
 ======== ======= ==================== ==================== ====================
-clk_core slow    2.075 ns             1.742 / 2.632 ns     1.302 / 2.306 ns
-clk_core typical 1.371 ns             1.149 / 1.747 ns     0.883 / 1.562 ns
-clk_core fast    0.973 ns             0.812 / 1.248 ns     0.641 / 1.173 ns
-clk_fab  slow    0.823 ns             0.795 / 0.864 ns     0.851 / 0.889 ns
-clk_fab  typical 0.539 ns             0.521 / 0.563 ns     0.559 / 0.585 ns
-clk_fab  fast    0.381 ns             0.366 / 0.393 ns     0.398 / 0.417 ns
+clk_core slow    2.071 ns             1.754 / 2.668 ns     1.672 / 2.678 ns
+clk_core typical 1.371 ns             1.157 / 1.802 ns     1.109 / 1.806 ns
+clk_core fast    0.974 ns             0.819 / 1.308 ns     0.797 / 1.310 ns
+clk_fab  slow    0.820 ns             0.792 / 0.855 ns     0.841 / 0.849 ns
+clk_fab  typical 0.535 ns             0.518 / 0.556 ns     0.550 / 0.552 ns
+clk_fab  fast    0.376 ns             0.360 / 0.394 ns     0.390 / 0.392 ns
 ======== ======= ==================== ==================== ====================
 
-The earliest clk_core macro clock pin is the write clock (B_CLK) of the
-first candidate memory of scatter bank 3, eight stages from the pin. The
-write clocks of the four background memories follow at 10 to 12 stages,
-against 14 to 16 for the other 21. Sign-off drives the clock pins from
-sg13g2_buf_2, which puts the mean arrival of clk_core at 2.552, 1.634 and
-1.113 ns, and that of clk_fab at 1.186, 0.745 and 0.496 ns, at the slow,
+The earliest clk_core macro clock pins are the write clocks (B_CLK) of the
+four background memories, 10 stages from the pin, against 15 to 17 stages
+for the other 22. Sign-off drives the clock pins from
+sg13g2_buf_2, which puts the mean arrival of clk_core at 2.560, 1.640 and
+1.116 ns, and that of clk_fab at 1.177, 0.738 and 0.492 ns, at the slow,
 typical and fast corners. The chip clock tree should treat each clock pin as
 one sink with the mean insertion delay above plus the delay of its own last
 driver.
@@ -139,26 +135,29 @@ The skew inside the block is closed by the block, and the chip needs to
 plan only for the port registers. The port budgets of section 6 are counted
 from the mean arrival at the registers, so the chip should balance its own
 clock at the far registers to that mean. The clock arrives at every port
-register within the distance listed below of that mean (sign-off of run 21).
+register within the distance listed below of that mean (sign-off of run 25).
 
 ======== ============== ======== ======== ========
 Clock    Port registers Slow     Typical  Fast
 ======== ============== ======== ======== ========
-clk_core 226            0.454 ns 0.313 ns 0.222 ns
-clk_fab  134            0.041 ns 0.025 ns 0.012 ns
+clk_core 226            0.356 ns 0.267 ns 0.213 ns
+clk_fab  134            0.030 ns 0.017 ns 0.015 ns
 ======== ============== ======== ======== ========
 
-The project's own clock check of run 21 compares the port registers of each
+The project's own clock check of run 25 compares the port registers of each
 interface among themselves, at the slow corner with the derate of the
 constraints. The 121 port registers of the interpolator spread over
-0.044 ns, the 44 of the estimator over 0.121 ns and the 132 of the fabric
-over 0.064 ns, within the check's limits of 0.148 ns on clk_core and
-0.150 ns on clk_fab. The block was timed against the budgets of section 6
-with these spreads included.
+0.071 ns, the 43 of the estimator over 0.062 ns and the 132 of the fabric
+over 0.058 ns, within the check's limits of 0.148 ns on clk_core and
+0.150 ns on clk_fab. The base's last closure round delays early port
+registers with buffers before their clock pins to keep them so, and the
+interpolator's registers arrive about 0.3 ns after the mean of section
+3.2. The block was timed against the budgets of section 6 with these
+arrivals included.
 
-The clk_core flip-flops as a whole spread over 0.890 ns at the slow corner
+The clk_core flip-flops as a whole spread over 0.917 ns at the slow corner
 (sign-off). The gated beat buffer registers of the drain are the earliest,
-and the update's write registers of background bank 2 are the latest. That
+and the read data registers of background memory 1 are the latest. That
 spread is inside the block's own timing and needs no action at the chip.
 
 4 Resets
@@ -206,17 +205,16 @@ therefore held off by me_ready or fab_rd_ready until the block is ready.
 ---------------
 
 Every flip-flop is on one of nine scan chains, stitched by location after
-placement. No chain mixes the two clocks. The chains of run 21 are listed
+placement. No chain mixes the two clocks. The chains of run 25 are listed
 below, from its scan shift test on the base revision.
 
-====== ========== ========= ============= ==============
-Chain  Clock      Length    Input port    Output port
-====== ========== ========= ============= ==============
-0 to 2 clk_core   570 each  scan_in[0:2]  scan_out[0:2]
-3      clk_core   571       scan_in[3]    scan_out[3]
-4 to 7 clk_core   570 each  scan_in[4:7]  scan_out[4:7]
-8      clk_fab    227       scan_in[8]    scan_out[8]
-====== ========== ========= ============= ==============
+================ ========== ========= ============= ==============
+Chain            Clock      Length    Input port    Output port
+================ ========== ========= ============= ==============
+0, 2, 3, 4, 6, 7 clk_core   570 each  scan_in[n]    scan_out[n]
+1, 5             clk_core   571 each  scan_in[n]    scan_out[n]
+8                clk_fab    227       scan_in[8]    scan_out[8]
+================ ========== ========= ============= ==============
 
 Chain n runs from scan_in[n] to scan_out[n]. The longest chain needs 571
 shift cycles, which take 22.8 us at 25 MHz.
@@ -235,8 +233,8 @@ are sg13g2_slgcp_1 with their scan enable on scan_en.
 
 In shift mode both clocks run at 25 MHz (40 ns). The scan ports carry an
 external delay of 40% of the period (16 ns) on each side, with the driver
-and load of section 6. Run 21 met shift-mode setup with 4.721 ns (slow
-corner) and hold with 0.036 ns (fast corner) in sign-off. The macros are not
+and load of section 6. Run 25 met shift-mode setup with 4.746 ns (slow
+corner) and hold with 0.019 ns (fast corner) in sign-off. The macros are not
 scanned, and their BIST ports are tied inactive inside the block.
 
 6 Port budgets
@@ -271,7 +269,7 @@ in sign-off.
 ---------------
 
 VDD and VSS are vertical TopMetal1 stripes, which are the block's supply
-pins. The stripes of run 21 are listed below.
+pins. The stripes of run 25 are listed below.
 
 ===== ========= ====== ======== ===== ======================== =========================
 Net   Layer     Width  Pitch    Count West edges of stripes    Extent
@@ -290,22 +288,22 @@ layer. VDDARRAY! of the macros is joined to VDD inside the block.
 
 The limit is 3% of the supply on each rail, 36 mV at the typical 1.2 V
 corner, and it covers the block and the chip's grid together, because their
-drops add. The block's own drop was measured by the sign-off run of run 21
+drops add. The block's own drop was measured by the sign-off run of run 25
 with ideal supplies at the TopMetal1 pins (30 VDD and 31 VSS stripes), on
-the workload run at the typical corner (80.4 mW). It is listed below with
+the workload run at the typical corner (80.8 mW). It is listed below with
 the share left for the chip, rounded down. The figures rest on the typical
 corner alone and are an estimate.
 
 ===== ==================== ========================
-Rail  Block drop (run 21)  Left for the chip's grid
+Rail  Block drop (run 25)  Left for the chip's grid
 ===== ==================== ========================
-VDD   0.097% (1.16 mV)     2.90% (34.8 mV)
-VSS   0.152% (1.82 mV)     2.84% (34.1 mV)
+VDD   0.124% (1.48 mV)     2.87% (34.5 mV)
+VSS   0.128% (1.53 mV)     2.87% (34.4 mV)
 ===== ==================== ========================
 
-The largest drops lie at (2026.3, 877.5) um on VDD and (1028.9, 1107.2) um
-on VSS. The chip's grid may therefore drop up to 34.8 mV on VDD and
-34.1 mV on VSS between its supply and the block's TopMetal1 pins.
+The largest drops lie at (2036.4, 1057.9) um on VDD and (1028.9, 1016.4) um
+on VSS. The chip's grid may therefore drop up to 34.5 mV on VDD and
+34.4 mV on VSS between its supply and the block's TopMetal1 pins.
 
 8 Layers and keep-outs
 ======================
@@ -316,16 +314,16 @@ on VSS. The chip's grid may therefore drop up to 34.8 mV on VDD and
 The block routes its signals on Metal2 to Metal5. Metal1 carries the cell
 rails, and Metal5 also carries the supply stripes over the macros.
 TopMetal1 is used only by the supply stripes of section 7.1, and TopMetal2
-holds no shape of the block. The routed signal wire of run 21, as sign-off
-counted it, is listed below by layer.
+holds no shape of the block. The routed signal wire of run 25's base, as
+sign-off counted it, is listed below by layer.
 
 ========== ==============
 Layer      Signal wire
 ========== ==============
-Metal2     493 mm
-Metal3     814 mm
-Metal4     386 mm
-Metal5     451 mm
+Metal2     495 mm
+Metal3     821 mm
+Metal4     385 mm
+Metal5     470 mm
 TopMetal1  none
 TopMetal2  none
 ========== ==============
@@ -346,34 +344,33 @@ judge the wire that the chip routes to the pin. ANTENNAGATEAREA is the sum
 of the gate areas of the cell inputs on the net, and ANTENNADIFFAREA the
 sum of the diffusion areas of the cell outputs and antenna diodes on it.
 Both come from the cells' LEF views, and neither names a layer, so they
-hold on every layer. The areas below are read from the abstracts that the
-views scripts write from the base of run 21 and the ECO revision of run
-22.
+hold on every layer. The areas below are read from the abstracts that
+``make views`` wrote from both revisions of run 25.
 
 ============================ ======================== ========================
 Pins                         Base                     ECO
 ============================ ======================== ========================
 clk_core, clk_fab            gate 2.9016 um2          gate 2.9016 um2
-other inputs (142)           gate 0.1092 to 0.2132    gate 0.1092 to 0.7254
-                             um2, scan_en 2.4908 um2  um2, scan_en 2.4908 um2
-inputs with a diode          ip_req_valid,            as in the base
-                             ip_req_x[0], ip_req_x[5]
-                             and six fab_rd_data
-                             bits (diffusion 2.0154),
-                             fab_rd_data[54] (4.0308)
+other inputs (142)           gate 0.1092 to 0.3146    gate 0.1092 to 0.2132
+                             um2, scan_en 1.4508 um2  um2, scan_en 1.4508 um2
+inputs with a diode          fab_rd_data[0], [49]     as in the base
+                             and [52], fab_wr_ready,
+                             ip_req_x[1], ip_req_x[8]
+                             and me_data[71]
+                             (diffusion 2.0154 um2)
 outputs (111)                diffusion 0.7068 or      diffusion 0.7068 or
                              0.7086 um2               0.7086 um2
 inputs the block does not    none                     none
 read (30)
 ============================ ======================== ========================
 
-The six fab_rd_data bits with one diode are bits 16, 21, 47, 49, 52 and
-53. scan_en drives three buffers directly, up to sg13g2_buf_16, which
-gives it the largest gate area of the inputs. The 30 inputs without areas
-are fab_rd_last and the me_data bits that the interface specification
-marks as ignored: they reach no cell inside the block. The ECO revision
-resized the first cell behind 22 input pins and added no diode on an input,
-so those 22 pins give other areas than in the base. The chip must read the
+Each of the seven inputs with a diode has one. scan_en drives one
+sg13g2_buf_16 directly, which gives it the largest gate area of the
+inputs. The 30 inputs without areas are fab_rd_last and the me_data bits
+that the interface specification marks as ignored: they reach no cell
+inside the block. The ECO revision resized the first cell behind 46 input
+pins and added no diode on an input, so those 46 pins give other areas
+than in the base. The chip must read the
 abstract of the revision that it builds. The abstract gives no partial
 metal area for the block's own wire from each pin to its cells, so the
 chip's check counts only the chip's wire on each pin.
@@ -414,13 +411,34 @@ delay inside the block is part of every clocked arc.
 
 The pins of section 2.2, the obstruction of section 8.1 and the antenna
 areas of section 8.2 were read from the pin order file and abstract that
-the views scripts wrote from both revisions in ``make signoff`` of run
-22 (the base's are run 21's, from the same database). The comparison
-script of ``make views-compare`` found them alike (285 pins in the pin
-order file, 287 in the abstract, 2330 x 1552 um), with antenna areas on
-the same 255 pins of both abstracts and other values on 22. The antenna
-areas of both abstracts are the same as those that run 21 wrote. No
-Liberty model of run 21 or 22 was read for these figures.
+``make views`` wrote from both revisions in ``make signoff`` of run 25.
+The comparison script of ``make views-compare`` found them alike (285
+pins in the pin order file, 287 in the abstract, 2330 x 1552 um), with
+antenna areas on the same 255 pins of both abstracts and other values on
+46.
+
+``make views-summary`` (scripts/liberty_summary.py) reads each Liberty
+model's arcs per clock. On run 25's models it gives the figures below
+(ns; clock to output at the tables' smallest load). Each model holds its
+own corner's arcs: the fast model's clock to output is less than half the
+slow one's.
+
+========= ======== ================ ================== ================== ==================
+Revision  Corner   clk_core         clk_core clock to  clk_fab            clk_fab clock to
+                   insertion        output             insertion          output
+========= ======== ================ ================== ================== ==================
+base      slow     1.672 to 2.752   2.935 to 3.741     0.780 to 0.896     1.331 to 2.107
+base      typical  1.109 to 1.876   1.906 to 2.400     0.510 to 0.591     0.854 to 1.286
+base      fast     0.797 to 1.345   1.335 to 1.653     0.352 to 0.412     0.583 to 0.821
+ECO       slow     1.699 to 2.759   2.960 to 3.766     0.787 to 0.914     1.337 to 1.806
+ECO       typical  1.128 to 1.883   1.927 to 2.421     0.516 to 0.603     0.859 to 1.122
+ECO       fast     0.810 to 1.350   1.351 to 1.669     0.356 to 0.423     0.587 to 0.748
+========= ======== ================ ================== ================== ==================
+
+The largest input hold constraint of clk_core is 1.476 ns at the slow
+corner and 0.797 ns at the fast corner in the base (0.731 ns fast in the
+ECO revision), since an input's hold is counted against the clock's
+insertion inside the block.
 
 9.2 Use by mode and corner
 --------------------------
@@ -441,7 +459,7 @@ be timed flat, on the netlist with the SPEF of each corner, and so must any
 chip path that needs the block's internal clock skew.
 
 The block's own hold margin is small in the base revision: sign-off of run
-21 gives +0.116 ns at the slow corner and +0.036 ns at the fast corner,
+25 gives +0.057 ns at the slow corner and +0.019 ns at the fast corner,
 at 40 ps of hold uncertainty (section 10). Those figures assume an ideal
 edge driven by sg13g2_buf_2 at each clock pin and the block's extraction
 alone. A chip that drives the clock pins with a slower edge, or whose
@@ -449,7 +467,7 @@ flat extraction couples other wires to the block's boundary nets, can
 read the block's internal hold paths a few picoseconds worse. The Liberty
 models hold no internal path, so the chip should time the block flat at
 the fast and slow corners once, with its own clock drivers, to see them.
-The ECO revision leaves +0.026 ns at the fast corner, at 60 ps.
+The ECO revision leaves +0.030 ns at the fast corner, at 60 ps.
 
 10 Revisions
 ============
@@ -476,41 +494,46 @@ differ in the netlist, GDS, SPEF and Liberty views, and the chip must load
 the set of the revision that it builds. The view names and the choice of
 views in section 9 are the same for both.
 
-Sign-off counts 2.13% of the cells of run 22's ECO revision as changed
-(587 added and 184 moved of the base's placed cells; 387 resized), against
+Sign-off counts 2.32% of the cells of run 25's ECO revision as changed
+(627 added and 217 moved of the base's placed cells; 429 resized), against
 the 3% allowed. The timing of each revision at its own limits is listed
-below (sign-off of run 21 for the base and of run 22 for the ECO
-revision).
+below (sign-off of both revisions of run 25).
 
 =========================== ======================== ========================
 Item                        Base                     ECO
 =========================== ======================== ========================
-Setup WNS, slow             +0.032 ns                +0.124 ns
-Hold WNS, slow / typ / fast +0.116 / +0.076 /        +0.102 / +0.083 /
-                            +0.036 ns                +0.026 ns
-Worst transition, slow      1.055 ns                 0.757 ns
-Clock pin slew, typical     56.9 ps                  57.2 ps
-Port skew, clk_core, slow   0.454 ns                 0.426 ns
-Mean clock arrival, slow    2.552 ns clk_core,       2.547 ns clk_core,
-(sg13g2_buf_2 at the pin)   1.186 ns clk_fab         1.187 ns clk_fab
-Power, workload             80.4 mW                  81.1 mW
+Setup WNS, slow             +0.542 ns                +0.563 ns
+Hold WNS, slow / typ / fast +0.057 / +0.064 /        +0.119 / +0.108 /
+                            +0.019 ns                +0.030 ns
+Worst transition, slow      1.107 ns                 0.737 ns
+Clock pin slew, typical     138.3 ps                 136.4 ps
+Port skew, clk_core, slow   0.356 ns                 0.392 ns
+Mean clock arrival, slow    2.560 ns clk_core,       2.559 ns clk_core,
+(sg13g2_buf_2 at the pin)   1.177 ns clk_fab         1.184 ns clk_fab
+Power, workload             80.8 mW                  81.1 mW
 =========================== ======================== ========================
 
 Both revisions meet their own transition limits at every corner. The
-largest transition of the base, 1.055 ns at the slow corner, is at the
-input of the buffer wire15912 and was measured on sign-off's extraction.
-Sign-off ranks each pin against its own limit and names the A_MEN input of
-background memory 3 instead, at 0.500 ns against the SRAM's 0.595 ns. The
-largest transition of the ECO revision, 0.757 ns at the slow corner in
-sign-off's electrical check, is at the input of the antenna diode
-ANTENNA_501.
+largest transition of the base, 1.107 ns at the slow corner, is at the
+input of the buffer wire16100 and was measured on sign-off's extraction.
+Sign-off ranks each pin against its own limit and names the A_ADDR[6]
+input of background memory 2 instead, at 0.554 ns against the SRAM's
+0.595 ns. The largest transition of the ECO revision, 0.737 ns at the
+slow corner in sign-off's electrical check, is at the D input of
+u_prefetch.buffer_beat[196].
 
 Sign-off passes both revisions on every check. The worst setup path of
-the ECO revision at the slow corner runs from me_valid to
-u_ingress.buffer_head[41], with 0.124 ns to spare against the 3.0 ns input
-delay of section 6.
+the base at the slow corner runs from an interpolator port register
+(u_lookup.gen_bank[1].bank_request_y[3]) to the A_MEN input of background
+memory 1, with 0.542 ns to spare, and that of the ECO revision from
+me_valid to u_ingress.buffer_head[40], with 0.563 ns to spare against the
+3.0 ns input delay of section 6.
 
 The insertion delays of section 3.2 were measured on the base. With the
-cells of the clock tree unchanged, the mean clk_core arrival at the port
-registers at the slow corner, as sign-off's clock check gives it, is 5 ps
-earlier in the ECO revision than in the base (2.547 against 2.552 ns).
+cells of the clock tree unchanged, the mean clk_core arrival at the
+registers at the slow corner, as sign-off's clock check gives it, is 1 ps
+earlier in the ECO revision than in the base (2.559 against 2.560 ns). The
+project's clock check gives the port registers of the ECO revision within
+0.069 ns (estimator), 0.080 ns (interpolator) and 0.067 ns (fabric) of
+each other, and each macro read pin within 0.082 ns of its capture
+registers.

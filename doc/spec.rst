@@ -764,6 +764,17 @@ port, so that pin and captures sit one buffer below one tree node. A clock net
 with more than eight loads is split, because the kit's fanout limit of 8
 holds on clocks too.
 
+Routing moves these arrivals: clock nets through the channels between the
+macro rows can be routed several times their length. The base's last
+closure round therefore times each interface's port registers and each
+read port's capture flip-flops on the extraction of the routed layout, and
+puts buffers between the clock net and the clock pins of those that arrive
+early, a stage at a time, until the port registers of each interface lie
+within 0.10 ns of each other and each read port's captures within
+0.05 ns of its clock pin; the check of the routed layout at the end of the
+round does the same again on its own extraction. The buffers belong to
+the base's tree, which the ECO revision keeps.
+
 10.5 Clock gating
 -----------------
 

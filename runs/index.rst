@@ -38,6 +38,8 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 21   9ccefe9  closed, ECO      +0.032              0             +0.036   18 (grt) none  0.636 mm2, 57.3%
 22   eff0b47  closed, ECO      +0.032              0             +0.036   18 (grt) none  0.636 mm2, 57.3%
 23   cd11e32  closed           +0.175              0             +0.022   10 (grt) none  0.642 mm2, 57.5%
+24   fbbae59  closed, ECO      +0.643              0             +0.022   81 (grt) none  0.639 mm2, 57.4%
+25   80091e5  closed, ECO      +0.542              0             +0.019   81 (grt) none  0.640 mm2, 57.4%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
@@ -64,14 +66,14 @@ and runs/signoff.csv held run 17's figures of both at the release. Run 18
 is `make signoff` at 5838a40, which runs the clock tree step and every
 repair at one thread, in two clean checkouts side by side (18a and 18b);
 their databases were byte-identical stage by stage, and its base is
-byte-identical to run 16's (record r18_repeat). runs/signoff.csv holds run
+byte-identical to run 16's (record r18_repeat). runs/signoff.csv then held run
 18's ECO revision's figures (SIGNOFF PASS with --record). Run 19 is two
 clean checkouts of c356ef9, which destroys the tree hooks' emptied leaves
 in name order and adds the flow's own antenna diodes: 19a, `make signoff`
 with the record, and 19b, the build under another path, masked AVX2 and
 FMA and 12 CPUs; their databases were byte-identical from detailed
 routing on and at the tree step, and their globally routed databases were
-equal in content (record r19_machines). runs/signoff.csv holds run 19's
+equal in content (record r19_machines). runs/signoff.csv then held run 19's
 base figures (SIGNOFF PASS with --record, and SIGNOFF PASS against it in
 19b), and the ECO revision's that 19a recorded at b53440e. Run 20 is the
 layout of the RTL of aa574ee, made with the flow fixes of a389a31 to
@@ -89,12 +91,21 @@ ECO's last round again with eff0b47's script, which routes afresh a net
 that it routes again (a net whose pins stay put had kept its old global
 route) and times setup in its routed check (record r22_fresh_route); both
 revisions give SIGNOFF PASS, the ECO revision at +0.124 ns of setup, and
-runs/signoff.csv holds run 22's figures of both. Run 23 lays out the RTL
+runs/signoff.csv then held run 22's figures of both. Run 23 lays out the RTL
 of cd11e32, which writes the configuration packets that a fabric reset
 finds in the ingress, from a clean build folder; its base gives SIGNOFF
 PASS but fails the project's clock check (estimator port-register spread
 0.204 ns), and its ECO revision was stopped unfinished when the RTL of
-fbbae59 removed the cause (record r23_config_flush).
+fbbae59 removed the cause (record r23_config_flush). Run 24 lays out the
+RTL of fbbae59 from a clean build folder; both revisions give SIGNOFF PASS,
+but the project's clock check fails on both, on arrivals that the routed
+tree sets (record r24_port_clocks). Run 25 keeps run 24's layout up to
+the routed base and closes it again with the clock balance of 80091e5 in
+the closure's last round, then makes the ECO revision again (record
+r25_clock_balance); runs/signoff.csv holds run 25's figures of both
+revisions.
+Both of run 25's revisions give SIGNOFF PASS, and every own check of its
+`make signoff` passes.
 The table gives the base's figures.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,
@@ -104,7 +115,8 @@ r09_hold_after_slew.rst, r10_changed_rtl.rst, r11_flow_fixes.rst,
 r12_gated_macro_clocks.rst, r13_release.rst, r14_gates_free.rst,
 r15_port_clocks.rst, r16_release.rst, r17_release.rst, r18_repeat.rst,
 r19_machines.rst, r20_rtl_mend.rst, r21_routed_check.rst,
-r22_fresh_route.rst, r23_config_flush.rst, and
+r22_fresh_route.rst, r23_config_flush.rst, r24_port_clocks.rst,
+r25_clock_balance.rst, and
 r17_checks.rst for the checks made on run 17's databases after release
 1.0 (the kit's extra DRC rules on both revisions, a stricter antenna deck,
 the count of excepted endpoints and the abstracts' antenna areas). The ECO

@@ -16,7 +16,7 @@ maximum transition, with the clock tree, macros, pins and outline frozen.
 
 ![Layout of the closed base revision: macros hatched, registers coloured by unit](runs/layout.png)
 
-The picture is drawn from the closed base database of run 21 by
+The picture is drawn from the closed base database of run 25 by
 scripts/layout_picture.py (`make picture`).
 
 ## Status at this commit
@@ -31,72 +31,82 @@ the core sees a fabric reset writes its register (section 9.3). Release
 off on both revisions; it is superseded, and no tag exists in this
 repository.
 
-The layout of this RTL is not made yet, so this commit is not signed off.
-Run 22 is the layout of the RTL of aa574ee, which lacks only the last of
-the three rules (rtl/bvt_ingress.sv): run 20's synthesis, placement, clock
-tree and routing (files of a6885db), run 21's closure and first two ECO
-rounds, and the ECO's last round run again with eff0b47's eco/eco.tcl,
-which routes afresh a net that it routes again and times setup in its
-routed check. Its results come from the files of eff0b47, and both
-sign-off runs inside its `make signoff SIGNOFF_RECORD=--record` wrote
-runs/signoff.csv. Both of its revisions are signed off: the base gives
-SIGNOFF PASS on 30 checks, and on 31 with `--release` in a run of its
-own; the ECO revision gives SIGNOFF PASS on 31 checks, and on 32 with
-`--release` in a run of its own. Every own check of run 22's `make
-signoff` passed on both revisions, `make views` wrote both revisions'
-views and their comparison passed, and `make signoff` ended with every
-step passed. The figures below are run 22's.
+Run 25 is the layout of this RTL and of the flow at 80091e5, whose files
+other than the records, notes and README are those of this commit:
+`make signoff SIGNOFF_RECORD=--record` of 80091e5, with a build folder
+that started as a copy of run 24's up to the routed base (synthesis to
+detailed routing of fbbae59, whose files for those stages are the same),
+so that make ran the closure, both sign-off runs, the ECO revision, the
+own checks and the views (record r25_clock_balance).
+Both revisions are signed off: the base gives SIGNOFF PASS on 30 checks,
+and on 31 with `--release` in a run of its own; the ECO revision gives
+SIGNOFF PASS on 31 checks, and on 32 with `--release` in a run of its
+own. Every own check of `make signoff` passed on both revisions, `make
+views` wrote both revisions' views and their comparison passed, and `make
+signoff` ended with every step passed. The kit's extra DRC rules passed on
+the base and on the ECO revision (density not checked, macros as black
+boxes), and the diode-only antenna deck found no gate over
+the ratio on either revision. The figures below are run 25's.
 
-Run 23 laid out the RTL of cd11e32, which wrote a packet accepted at the
-flush's edge straight from me_data: its base gives SIGNOFF PASS on 30
-checks, but the project's clock check failed it, since that path made
-seven configuration register bits estimator port registers (spread 0.204
-ns against 0.148 ns). The RTL of fbbae59 writes that packet a cycle later
-from the ingress's buffer, and run 24, `make signoff` of this commit
-from a clean build folder, had not finished at this commit (record
-r23_config_flush).
+Run 24 laid out the same RTL with the flow of fbbae59: both revisions gave
+SIGNOFF PASS, but the project's clock check failed on both, since clock
+nets routed round the macro rows left seven interpolator port registers
+0.25 ns late and one macro read port's capture registers 0.38 ns apart,
+and twelve estimator port registers in the middle of the die were
+clocked 0.18 ns early (record r24_port_clocks). The base's last closure
+round now evens those arrivals out with buffers before the early clock
+pins (eco/clock_balance.tcl).
+
+No ECO script or metal patch of an earlier layout is kept outside the
+flow: every ECO step is a round of eco/eco.tcl that `make signoff` runs.
 
 ## Targets and results
 
 The base column is timed at the base limits and the ECO column at the ECO
 limits. The sign-off figures are those that `signoff run --record` wrote
-inside run 22's `make signoff`; the base is run 21's database, and its
-figures repeat run 21's. Run 23's base figures are in its record.
+inside run 25's `make signoff` (runs/signoff.csv). Run 24's figures are in
+its record.
 
-| Target | Base limit | Base, run 22 | ECO limit | ECO revision, run 22 |
+| Target | Base limit | Base, run 25 | ECO limit | ECO revision, run 25 |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS**, 30 checks; with `--release` 31 | SIGNOFF PASS | **SIGNOFF PASS**, 31 checks; with `--release` 32 |
-| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.032 ns (me_valid to the ingress buffer) | WNS >= 0 | +0.124 ns (me_valid to the ingress buffer) |
-| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.116 / +0.076 / +0.036 ns | WNS >= 0 at 60 ps | +0.102 / +0.083 / +0.026 ns |
-| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over; nearest its limit an SRAM input at 0.500 ns | 0.8 ns, SRAM inputs 0.595 ns | 0 pins over; worst 0.757 ns (ANTENNA_501/A) |
+| Setup, slow corner, 5% OCV, both modes | WNS >= 0 | +0.542 ns (interpolator port register to a background memory's enable) | WNS >= 0 | +0.563 ns (me_valid to the ingress buffer) |
+| Hold, slow / typical / fast corner | WNS >= 0 at 40 ps | +0.057 / +0.064 / +0.019 ns | WNS >= 0 at 60 ps | +0.119 / +0.108 / +0.030 ns |
+| Max transition | 1.2 ns, SRAM inputs 0.595 ns | 0 pins over; nearest its limit an SRAM input at 0.554 ns | 0.8 ns, SRAM inputs 0.595 ns | 0 pins over; worst 0.737 ns (u_prefetch.buffer_beat[196]/D) |
 | Max capacitance, fanout | Liberty, 8 | 0 pins over | Liberty, 8 | 0 pins over |
-| Clock pin slew, typical corner | 150 ps | 56.9 ps | 150 ps | 57.2 ps |
-| Port skew from the mean (sign-off) | 0.5 ns | 0.454 ns clk_core, 0.041 ns clk_fab | 0.5 ns | 0.426 ns clk_core, 0.042 ns clk_fab |
-| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 2.13% (sign-off's count: 587 added, 184 moved, 387 resized) |
+| Clock pin slew, typical corner | 150 ps | 138.3 ps (u_lookup.gen_bank[2].bank_request_x[8]) | 150 ps | 136.4 ps (the same pin) |
+| Port skew from the mean (sign-off) | 0.5 ns | 0.356 ns clk_core, 0.030 ns clk_fab | 0.5 ns | 0.392 ns clk_core, 0.043 ns clk_fab |
+| Changed cells, (added + moved) / placed | not a target | not applicable | 3% | 2.32% (sign-off's count: 627 added, 217 moved, 429 resized) |
 | Throughput, lookups, lookup latency | 2 cycles a block, 1 a cycle, 6 cycles | 2, 1, 6 | same | same RTL |
 | Die area | 3,616,160 um2 | 2330 x 1552 um | frozen | same outline |
-| Utilization, cells and macros over the core | 56% (53 to 59) | 57.29% (sign-off's cell area 635,602 um2); placed 53.7% | not a target | not measured |
-| Static IR drop, each rail | 3% (36 mV) | VDD 0.097% (1.16 mV), VSS 0.152% (1.82 mV) | 3% | VDD 0.097% (1.16 mV), VSS 0.153% (1.83 mV) |
-| Power, workload, typical corner | not a limit | 80.4 mW | not a limit | 81.1 mW |
+| Utilization, cells and macros over the core | 56% (53 to 59) | 57.41% (sign-off's cell area 639,620 um2); placed 53.8% | not a target | 57.82% (653,893 um2) |
+| Static IR drop, each rail | 3% (36 mV) | VDD 0.124% (1.48 mV), VSS 0.128% (1.53 mV) | 3% | VDD 0.123% (1.48 mV), VSS 0.134% (1.61 mV) |
+| Power, workload, typical corner | not a limit | 80.8 mW | not a limit | 81.1 mW |
 | DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
-| DRC, the kit's extra rules | clean | clean (`make drc-extra-rules` on run 21, the same GDS) | clean | clean (`make drc-extra-rules-eco`) |
-| Diode-only antenna deck (a report, no limit) | none | 2 gates over the ratio, both at 200.3 against 200 (`make antenna-strict`) | none | the same 2 gates at 200.3 |
-| Bench (11 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines (1,418 of 1,421), 99.2% branches (468 of 472) | same | same RTL |
+| DRC, the kit's extra rules | clean | clean (sign-off's drc with the extra rules, as `make drc-extra-rules` runs it) | clean | clean (the same on the ECO revision, as `make drc-extra-rules-eco` runs it) |
+| Diode-only antenna deck (a report, no limit) | none | no gate over the ratio (`make antenna-strict`'s deck) | none | no gate over the ratio |
+| Bench (12 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines (1,416 of 1,419), 99.1% branches (466 of 470) | same | same RTL |
 | Mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
 | Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged (frozen check) |
-| Own checks: scan shift test, four-state reset check, floorplan, utilization, clocks, views | pass | pass: scan 9 chains (570 to 571, and 227), four-state check, placed 53.7%, closed 57.29% with 4.94% hold buffers (1,925 cells), port-register spread 0.121 / 0.044 / 0.064 ns (estimator, interpolator, fabric; limits 0.148, 0.148, 0.150), macro clock pins within 0.084 ns of their registers (limit 0.100) | pass | pass: scan 9 chains, the same lengths; port-register spread 0.127 / 0.045 / 0.064 ns; macro clock pins within 0.081 ns of their registers; macros in the base's places (frozen-macro check) |
+| Own checks: scan shift test, four-state reset check, floorplan, utilization, clocks, views | pass | pass: scan 9 chains (570 or 571, and 227), four-state check, placed 53.8%, closed 57.41% with 5.35% hold buffers, port-register spread 0.062 / 0.071 / 0.058 ns (estimator, interpolator, fabric; limits 0.148, 0.148, 0.150), macro read pins within 0.075 ns of their capture registers (limit 0.100) | pass | pass: scan 9 chains, the same lengths; port-register spread 0.069 / 0.080 / 0.067 ns; macro read pins within 0.082 ns; macros in the base's places (frozen-macro check); views alike in pins, outline and antenna pins |
 
-The specification planned about 30,000 instances; synthesis gives 22,373
-cells, 20,561 without buffers and ties (sign-off's size check), and
-timing covers 25,594 endpoints, 5,184 of them under a timing exception.
+The specification planned about 30,000 instances; synthesis gives 22,539
+cells, 20,715 without buffers and ties (sign-off's size check), and
+timing covers 25,615 endpoints, 5,216 of them under a timing exception
+(ECO revision: 25,699 and 5,384).
 
 ## Open items
 
-- The layout of the RTL at this commit is not made: run 24 (`make signoff
-  SIGNOFF_RECORD=--record` of fbbae59 from a clean build folder) had not
-  finished, so this commit is not signed off. runs/signoff.csv holds run
-  23's base figures and run 22's ECO figures; run 24 with the record
-  replaces both. Run 22 signs off both revisions of the RTL of aa574ee.
+- The clock balance of the closure's last round (eco/clock_balance.tcl)
+  can only delay a clock pin, so each group follows its latest register:
+  in run 25 the interpolator's port registers arrive about 0.3 ns after
+  the mean of the clk_core registers, set by one register
+  (u_lookup.gen_bank[2].bank_request_x[8]) that lies 180 um from its
+  leaf's other registers across a macro row. Sign-off's port skew of
+  clk_core is 0.356 ns against 0.5 ns. Its windows (0.10 ns for an
+  interface and 0.05 ns about a macro pin on sign-off's extraction, 0.13
+  and 0.085 ns in the routed check) were chosen below the clock check's
+  limits, not derived. The clock tree itself is not balanced better.
 - The last closure and ECO round times its routed layout on its own
   extraction with the kit's nominal OpenRCX rules, which read 9 to 12%
   under sign-off's slow corner on run 20's nets, so it works 12% under
@@ -121,23 +131,28 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
   (run 21: up to 247.2 um in the second round); the next round repairs
   from their new places, and the last round times and repairs again until no new cell
   other than a diode lies more than 20 um from where the repair put it.
-- Global routing of this placement ends with 18 one-track overflows at
-  both ends of scatter bank 1's pin channel, under the supply stripes'
-  via stacks. The flow lets global routing end with overflow and leaves
-  out the stock repair and antenna repair of that stage; detailed routing
-  cleared the overflow (0 violations), and the repair after detailed
-  routing and the closure rounds do that work. A change at the floorplan
-  or the grid was not tried.
-- Not run on run 22: a rebuild on a second machine; rebuilds were shown
+- Global routing of this placement ends with 81 overflows (4 on Metal2,
+  18 on Metal3, 19 on Metal4, 40 on Metal5) in the channels between the
+  macro rows, which the congestion map shows full, and 19 of the 1,759
+  clock nets of run 24's first closure round were routed more than twice
+  their half perimeter plus 60 um there. The flow lets global routing end
+  with overflow and leaves out the stock repair and antenna repair of
+  that stage; detailed routing cleared the overflow (0 violations), the
+  repair after detailed routing and the closure rounds do that work, and
+  the clock balance evens out the arrivals that the detours move. Clock
+  nets kept to Metal3 to Metal5, or Metal4 and Metal5, detoured as much or
+  more in scratch global routes (record r24_port_clocks). A change at the
+  floorplan or the grid was not tried.
+- Not run on run 25: a rebuild on a second machine; rebuilds were shown
   to repeat across machines for run 19 (records r18_repeat and
-  r19_machines), not for the flow at this commit. The kit's extra DRC
-  rules on the base were run on run 21, whose base GDS run 22 keeps. The
-  closure and the ECO's first two rounds were kept from run 21, with the
-  make steps before the ECO's last round given new dates by hand; the
-  closure's last round, run again at eff0b47 in a scratch folder, wrote
-  the same database (record r22_fresh_route).
-- The Liberty models that `make views` writes were not read for the
-  integration notes' figures.
+  r19_machines), not for the flow at this commit. Run 25's stages up to
+  the routed base come from run 24's build folder, made from an empty
+  folder at fbbae59, whose files for those stages are those of this
+  commit; the first closure round, run again, wrote the same database as
+  run 24's.
+- `make views-summary` reads only each timing model's arcs per clock
+  (insertion, clock to output at the smallest load, largest setup and
+  hold); the models were not loaded into a chip-level timer.
 - make follows dates; scripts/content_dates.py gives each committed file
   the date at which the build first saw its content, and the flow steps
   list the hooks they read (Makefile, STEP_HOOKS_*). A build folder made
@@ -146,8 +161,8 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
   reads and that is not listed changes nothing until its step is redone.
 - The placed utilization band of continuous integration (50.3 to 55.0%)
   rests on the growth from placement to the closed base of run 19, so it
-  is an estimate; run 21 placed at 53.7% and closed at 57.29%, and
-  `make signoff` holds the closed base to the target itself.
+  is an estimate; runs 24 and 25 placed at 53.8% and run 25 closed at
+  57.41%, and `make signoff` holds the closed base to the target itself.
 - Interface 2.3 states the throughput exceptions that the design keeps:
   at W = 3 the estimator is held back for up to six cycles in all in a
   field, fields with their previous field need W x (H - 3) >= 21 blocks,
@@ -161,18 +176,19 @@ timing covers 25,594 endpoints, 5,184 of them under a timing exception.
 ## Runs
 
 The run table and a record of every run that decided something are in
-[runs/index.rst](runs/index.rst), run 23 in runs/r23_config_flush.rst,
-run 22 in runs/r22_fresh_route.rst,
-run 21 in runs/r21_routed_check.rst and run 20 in runs/r20_rtl_mend.rst. The base is closed by a closure stage on
-the routed database (`make closure`): the ECO script's repair with the
-base constraints, on sign-off's extraction, in two rounds (run 12 and 13
-records), the last of which extracts its own routed layout and buffers or
-routes again each net that it finds near the transition limit (run 21
-record). The interpolator's port-register subtree is in the run 15
-record. The ECO revision's rounds are in the ECO records e01 to e09 and
-the run 21 and 22 records; run 22's record says why a net routed again
-kept its detour and how the last round now routes such a net afresh. Runs 18 and 19 made a rebuild repeat across machines
-(records r18_repeat and r19_machines).
+[runs/index.rst](runs/index.rst), run 25 in runs/r25_clock_balance.rst,
+run 24 in runs/r24_port_clocks.rst, run 23 in runs/r23_config_flush.rst
+and run 22 in runs/r22_fresh_route.rst. The base is closed by a closure
+stage on the routed database (`make closure`): the ECO script's repair
+with the base constraints, on sign-off's extraction, in two rounds (run
+12 and 13 records), the last of which first evens out the clock arrivals
+of each interface's port registers and each macro read port's capture
+registers (run 25 record), and at its end extracts its own routed layout
+and buffers or routes again each net that it finds near the transition
+limit (run 21 record). The interpolator's port-register subtree is in the
+run 15 record. The ECO revision's rounds are in the ECO records e01 to
+e09 and the run 21 and 22 records. Runs 18 and 19 made a rebuild repeat
+across machines (records r18_repeat and r19_machines).
 
 ## Hand-off
 
@@ -226,6 +242,7 @@ Yosys, Verilator, Icarus Verilog and KLayout, and the IHP SG13G2 kit under
 | `make drc-extra-rules`, `make drc-extra-rules-eco` | sign-off's DRC with the kit's extra rules, on the closed base and on the ECO revision |
 | `make antenna-strict` | a stricter copy of the kit's antenna deck (diodes only as protection) on both revisions' GDS, with a list of the gates over the ratio |
 | `make views` | both revisions' views and their comparison |
+| `make views-summary` | each timing model's insertion, clock to output, setup and hold per clock (build/views/summary.txt) |
 | `make signoff` | from a clean checkout: base, closure, ECO, both sign-off runs, own checks, views (not the extra DRC rules or the stricter antenna deck); with `SIGNOFF_RECORD=--record` both sign-off runs write runs/signoff.csv |
 | `make ci` | what CI runs |
 
