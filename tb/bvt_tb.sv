@@ -861,7 +861,9 @@ module bvt_tb;
       release_fabric_reset(0);
     wait_idle();
 
-    if (!core_domain)
+    if (core_domain)
+      stalled_core_reset();
+    else
       long_fabric_reset();
   endtask
 
@@ -894,6 +896,95 @@ module bvt_tb;
     stimulus.push_field(8, 6, STYLE_SCENE);
     stimulus.push_field(8, 6, STYLE_SCENE);
     wait_idle();
+  endtask
+
+  // A core reset while fab_wr_ready is held low with a beat of an open frame
+  // waiting. The fabric side must send that beat and then a close beat before
+  // its flag clears, however long the fabric waits. The beat is taken 30
+  // clk_fab cycles after rst_core_n falls (episode 0) or 40 after it rises
+  // (episode 1), both long after the fabric side's 16-cycle hold.
+  localparam int STALL_IN_RESET    = 30;
+  localparam int STALL_AFTER_RESET = 40;
+
+  task automatic stalled_core_reset();
+    lookup_percent    = 60;
+    stimulus.scene_vx = -18;
+    stimulus.scene_vy = 9;
+
+    for (int episode = 0; episode < 2; episode++) begin
+      longint start;
+      longint hold_edge;
+      longint held_beats;
+      longint cut_before;
+      bit     close_checked;
+      stimulus.configure_field(16, 10, 1'b1);
+      stimulus.push_field(16, 10, STYLE_SCENE);
+      stimulus.push_field(16, 10, STYLE_SCENE);
+      start = blocks_accepted;
+      wait_blocks(start + 200);
+
+      // hold fab_wr until it offers a beat that does not end its frame
+      forever begin
+        write_hold = 1'b1;
+        repeat (3) @(posedge clk_fab);
+        #(SAMPLE_DELAY);
+        if (fab_wr_valid === 1'b1 && fab_wr_last === 1'b0)
+          break;
+        write_hold = 1'b0;
+        repeat (2) @(posedge clk_fab);
+      end
+      hold_edge     = fabric_edge;
+      held_beats    = frame_check.beats;
+      cut_before    = frame_check.frames_cut;
+      close_checked = 1'b0;
+
+      // the waiting beat, then the close beat
+      fork
+        begin
+          while (frame_check.beats < held_beats + 1)
+            @(posedge clk_fab);
+          if (frame_check.frames_cut != cut_before)
+            fail($sformatf("stalled episode %0d: the first fab_wr beat after the hold ended a frame, so no beat of an open frame waited",
+                           episode));
+          while (frame_check.beats < held_beats + 2)
+            @(posedge clk_fab);
+          if (frame_check.frames_cut != cut_before + 1)
+            fail($sformatf("stalled episode %0d: the fab_wr beat after the waiting one is not a close beat",
+                           episode));
+          close_checked = 1'b1;
+        end
+      join_none
+
+      if (episode == 0) begin
+        fork
+          begin
+            @(negedge rst_core_n);
+            repeat (STALL_IN_RESET) @(posedge clk_fab);
+            write_hold = 1'b0;
+            $display("stalled episode 0: fab_wr held from clk_fab edge %0d, ready again at edge %0d, %0d edges after rst_core_n fell",
+                     hold_edge, fabric_edge, fabric_edge - core_fall_fabric_edge);
+          end
+        join_none
+      end
+      assert_core_reset();
+
+      stimulus.configure_field(16, 10, 1'b1);
+      stimulus.push_field(16, 10, STYLE_SCENE);
+      stimulus.push_field(16, 10, STYLE_SCENE);
+      release_core_reset(episode);
+      if (episode == 1) begin
+        if (write_hold !== 1'b1)
+          fail("stalled episode 1: fab_wr not held through the core reset");
+        repeat (STALL_AFTER_RESET) @(posedge clk_fab);
+        write_hold = 1'b0;
+        $display("stalled episode 1: fab_wr held from clk_fab edge %0d, ready again at edge %0d, %0d edges after rst_core_n fell",
+                 hold_edge, fabric_edge, fabric_edge - core_fall_fabric_edge);
+      end
+      wait_idle();
+
+      if (!close_checked)
+        fail($sformatf("stalled episode %0d: fewer than two fab_wr beats after the waiting one", episode));
+    end
   endtask
 
   // --------------------------------------------------------------------------
