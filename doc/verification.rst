@@ -34,7 +34,8 @@ test=workload         three 120 x 68 fields back to back, a block every two cycl
 test=stalls (2)       small random fields and configurations, random stalls on all
                       three streams
 test=reset_core       core resets alone in mid-traffic at both release phases,
-                      then one with every stream idle
+                      then one with every stream idle, then two with fab_wr
+                      held off on a beat of an open frame (section 1.3)
 test=reset_fab        the same for the fabric reset, then a reset of 700 to 2,500
                       cycles at a random phase with fields offered throughout
                       it, whose tags start at 1 after the release
@@ -82,9 +83,8 @@ fails test=workload. Dropping the later edge after a field with its
 previous field fails test=full_rate in field C, keeping it past two idle
 cycles fails in field G, and ending it at the next SOF fails in field M.
 
-The responses of the bench run at commit 57ff939 (``signoff run
-signoff/bvt.toml --only lock,design,bench -j 4 --out build/so_bench``, all
-eleven runs passing) are listed below.
+The responses of the bench run at commit a80d32c (``make bench``, all
+twelve runs passing, RTL of fbbae59) are listed below.
 
 ===================== ========= ================
 Run                   Checked   Window-dependent
@@ -92,7 +92,7 @@ Run                   Checked   Window-dependent
 test=workload         50,022    0
 test=stalls seed 1    16,218    32
 test=stalls seed 2    15,122    35
-test=reset_core       7,548     0
+test=reset_core       9,890     0
 test=reset_fab        10,273    8
 test=reset_fab_config 44,518    122
 test=slots            4,818     2
@@ -103,10 +103,9 @@ test=edges            10,010    0
 test=limits           2,466     3
 ===================== ========= ================
 
-The run test=reset_fab_config came later. Its figures are those of the RTL
-of cd11e32, on which it passes, and of fbbae59, which gives the same, and
-with the bench that added it the eleven other runs give the figures above
-unchanged, on the RTL of cd11e32 and on the RTL before it.
+The other eleven runs give the same figures as at commit 57ff939 and on
+the RTL of cd11e32. The figure of test=reset_core grew from 7,548 with the
+two stalled core resets of section 1.3.
 
 1.2 Configuration through a fabric reset
 ----------------------------------------
@@ -164,12 +163,60 @@ The RTL of fbbae59, which writes a packet accepted at the flush's edge a
 cycle later, passes the whole run; its episodes were not run one at a
 time.
 
+1.3 Core reset with fab_wr held off
+-----------------------------------
+
+A side that sees its peer's crossing-reset flag rise keeps its own flag
+until its port is idle, and the egress fabric side must send the beat that
+it offers and then a close beat for the open frame (specification 9.3 and
+9.4). In the earlier episodes of test=reset_core the waiting fab_wr beat is
+released seven clk_fab cycles after the hold begins, about three after
+rst_core_n falls and inside the fabric side's 16-cycle hold, so those
+episodes pass with a flag that clears too early.
+
+The run therefore ends with two more core resets. Each holds fab_wr_ready
+low until fab_wr offers a beat that does not end its frame, then lets
+rst_core_n fall. The fabric takes the beat 30 clk_fab cycles after the fall
+(episode 0, still in the reset) or 40 clk_fab cycles after the release
+(episode 1). The bench then requires that the first beat after the hold
+leaves the frame open and that the next one is a close beat. Both episodes
+pass on the RTL of fbbae59, with fab_wr_ready low until 30 and 80 clk_fab
+edges after the fall.
+
+The results of ``make bench`` in a copy of commit a80d32c with each case of
+tests/cases applied are listed below.
+
+================================ ============================================= ===================================
+Case                             Change                                        test=reset_core
+================================ ============================================= ===================================
+none                             none                                          pass
+crossing_release_port_idle.patch the crossing-reset flag clears whenever its   fail in episode 0, the next field's
+                                 port is idle, or after the hold with the port header after the waiting beat
+                                 busy (rtl/bvt_crossing_reset.sv, line 53)
+stalled_reset_no_beat.patch      the stalled resets come while fab_wr offers   fail in episode 0, the first beat
+                                 no beat                                       after the hold ends the frame
+================================ ============================================= ===================================
+
+In a temporary copy of the bench that ran the two stalled resets alone
+from power-up, each episode failed on its own with the RTL fault. The other
+eleven runs and the earlier episodes of test=reset_core pass with it. The
+faulty flag clears at once where the port is idle, and after the 16-cycle
+hold even with the port busy. Only the egress fabric side's port can stay
+busy for long, through a waiting fab_wr beat or an open frame. On the other
+three sides the fault only shortens the hold. Their transfers still wait
+while they see the peer's flag, which the peer's own reset of at least 32
+cycles keeps set. In the core the shorter flush lets the scatter clear
+start sooner, so me_ready rises 16 clk_core edges earlier after each reset
+(487 instead of 503 edges after the first core release of test=reset_core,
+measured with a temporary monitor of me_ready). The specification fixes no
+such time beyond the 480 cycles after a core reset, which both meet.
+
 2 Mutants
 =========
 
 The figures below come from ``make mutants`` (``signoff run
 signoff/bvt.toml --only mutants,coverage -j 4``) with the twelve runs of
-section 1, on the RTL of fbbae59 (commit 39a52ea).
+section 1, on the RTL of fbbae59 (commit a80d32c).
 
 =================== ======== ==================================================
 Draw                Caught   Other
@@ -179,10 +226,13 @@ all modules         29 of 30 one proved equivalent, four set aside by rule as
 control logic       18 of 20 two survivors
 =================== ======== ==================================================
 
-The same run covers 99.8% of the lines (1,416 of 1,419) and 99.1% of the
-branches (466 of 470); on the RTL of cd11e32 the figures were 29 of 30 and
-18 of 20 with the same survivors, and 99.8% of 1,414 lines and 99.1% of
-468 branches. Mutant 14, the lower width limit stuck true in one of the ingress's
+The same run covers 99.8% of the lines (1,416 of 1,419) and 99.4% of the
+branches (467 of 470). At commit 39a52ea, before the stalled core resets of
+section 1.3, it gave the same mutant figures and 466 of 470 branches. The
+draw holds no mutant of the crossing-reset release, and the fault of section
+1.3 was run as a case of its own. On the RTL of cd11e32 the figures were 29
+of 30 and 18 of 20 with the same survivors, and 99.8% of 1,414 lines and
+99.1% of 468 branches. Mutant 14, the lower width limit stuck true in one of the ingress's
 configuration write paths, gives width 2 only to a WIDTH packet in flight at
 a fabric reset, and only the size writes of test=reset_fab_config catch it.
 At commit 57ff939, on the RTL of aa574ee, the eleven runs then present
