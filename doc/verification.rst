@@ -83,7 +83,7 @@ fails test=workload. Dropping the later edge after a field with its
 previous field fails test=full_rate in field C, keeping it past two idle
 cycles fails in field G, and ending it at the next SOF fails in field M.
 
-The responses of the bench run at commit a80d32c (``make bench``, all
+The responses of the bench run at commit 35ae9ee (``make bench``, all
 twelve runs passing, RTL of fbbae59) are listed below.
 
 ===================== ========= ================
@@ -183,7 +183,7 @@ leaves the frame open and that the next one is a close beat. Both episodes
 pass on the RTL of fbbae59, with fab_wr_ready low until 30 and 80 clk_fab
 edges after the fall.
 
-The results of ``make bench`` in a copy of commit a80d32c with each case of
+The results of ``make bench`` in a copy of commit 35ae9ee with each case of
 tests/cases applied are listed below.
 
 ================================ ============================================= ===================================
@@ -216,7 +216,7 @@ such time beyond the 480 cycles after a core reset, which both meet.
 
 The figures below come from ``make mutants`` (``signoff run
 signoff/bvt.toml --only mutants,coverage -j 4``) with the twelve runs of
-section 1, on the RTL of fbbae59 (commit a80d32c).
+section 1, on the RTL of fbbae59 (commit 35ae9ee).
 
 =================== ======== ==================================================
 Draw                Caught   Other

@@ -85,7 +85,7 @@ its record.
 | DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
 | DRC, the kit's extra rules | clean | clean (sign-off's drc with the extra rules, as `make drc-extra-rules` runs it) | clean | clean (the same on the ECO revision, as `make drc-extra-rules-eco` runs it) |
 | Diode-only antenna deck (a report, no limit) | none | no gate over the ratio (`make antenna-strict`'s deck) | none | no gate over the ratio |
-| Bench (12 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines (1,416 of 1,419), 99.1% branches (466 of 470); with the bench of a80d32c (`make bench`, `make mutants`, RTL only) pass, 99.8% and 99.4% (467 of 470) | same | same RTL |
+| Bench (12 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines (1,416 of 1,419), 99.1% branches (466 of 470); with the bench of 35ae9ee (`make bench`, `make mutants`, RTL only) pass, 99.8% and 99.4% (467 of 470) | same | same RTL |
 | Mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
 | Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged (frozen check) |
 | Own checks: scan shift test, four-state reset check, floorplan, utilization, clocks, views | pass | pass: scan 9 chains (570 or 571, and 227), four-state check, placed 53.8%, closed 57.41% with 5.35% hold buffers, port-register spread 0.062 / 0.071 / 0.058 ns (estimator, interpolator, fabric; limits 0.148, 0.148, 0.150), macro read pins within 0.075 ns of their capture registers (limit 0.100) | pass | pass: scan 9 chains, the same lengths; port-register spread 0.069 / 0.080 / 0.067 ns; macro read pins within 0.082 ns; macros in the base's places (frozen-macro check); views alike in pins, outline and antenna pins |
@@ -172,7 +172,7 @@ timing covers 25,615 endpoints, 5,216 of them under a timing exception
   metal area for the block's own wire to the pin.
 - The bench's known weaknesses and the three surviving mutants are listed
   in the verification notes (sections 1 and 2).
-- The bench of a80d32c ends test=reset_core with two core resets during
+- The bench of 35ae9ee ends test=reset_core with two core resets during
   which fab_wr_ready stays low on a beat of an open frame (verification
   notes, section 1.3). It has run on the RTL (`make bench`, `make
   mutants`), but not yet in sign-off's gate-level runs on run 25's
