@@ -40,6 +40,7 @@ Run  Commit   Stage reached    Setup WNS (ns)      TNS (ns)      Hold     Overfl
 23   cd11e32  closed           +0.175              0             +0.022   10 (grt) none  0.642 mm2, 57.5%
 24   fbbae59  closed, ECO      +0.643              0             +0.022   81 (grt) none  0.639 mm2, 57.4%
 25   80091e5  closed, ECO      +0.542              0             +0.019   81 (grt) none  0.640 mm2, 57.4%
+26   35ae9ee  closed, ECO      +0.542              0             +0.019   81 (grt) none  0.640 mm2, 57.4%
 ==== ======== ================ =================== ============= ======== ======== ===== =========================
 
 Runs 01 to 03 give WNS and TNS per clock as clk_core / clk_fab with
@@ -105,7 +106,10 @@ the closure's last round, then makes the ECO revision again (record
 r25_clock_balance); runs/signoff.csv holds run 25's figures of both
 revisions.
 Both of run 25's revisions give SIGNOFF PASS, and every own check of its
-`make signoff` passes.
+`make signoff` passes. Run 26 is `make signoff` of 35ae9ee, whose bench
+adds two stalled core resets to test=reset_core, from an empty build
+folder. It repeats run 25's databases byte for byte, and both revisions
+give SIGNOFF PASS with the figures of runs/signoff.csv (record r26_rebuild).
 The table gives the base's figures.
 
 Records: r01_first_placement.rst, r02_rtl_timing.rst,
@@ -116,7 +120,7 @@ r12_gated_macro_clocks.rst, r13_release.rst, r14_gates_free.rst,
 r15_port_clocks.rst, r16_release.rst, r17_release.rst, r18_repeat.rst,
 r19_machines.rst, r20_rtl_mend.rst, r21_routed_check.rst,
 r22_fresh_route.rst, r23_config_flush.rst, r24_port_clocks.rst,
-r25_clock_balance.rst, and
+r25_clock_balance.rst, r26_rebuild.rst, and
 r17_checks.rst for the checks made on run 17's databases after release
 1.0 (the kit's extra DRC rules on both revisions, a stricter antenna deck,
 the count of excepted endpoints and the abstracts' antenna areas). The ECO

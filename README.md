@@ -48,6 +48,14 @@ the base and on the ECO revision (density not checked, macros as black
 boxes), and the diode-only antenna deck found no gate over
 the ratio on either revision. The figures below are run 25's.
 
+Run 26 is `make signoff` of 35ae9ee from an empty build folder, in a clean
+checkout. It wrote run 25's databases again byte for byte, both revisions
+gave SIGNOFF PASS (31 and 32 checks, the record check holding them to run
+25's figures in runs/signoff.csv), sign-off's gate-level runs passed with
+the bench of 35ae9ee, and `make signoff` ended with every step passed
+(record r26_rebuild). The `--release` runs, the extra DRC rules and the
+antenna deck were not run again in run 26.
+
 Run 24 laid out the same RTL with the flow of fbbae59: both revisions gave
 SIGNOFF PASS, but the project's clock check failed on both, since clock
 nets routed round the macro rows left seven interpolator port registers
@@ -85,7 +93,7 @@ its record.
 | DRC (kit deck, main rules), LVS, antennas, routing, grid | clean | clean | clean | clean |
 | DRC, the kit's extra rules | clean | clean (sign-off's drc with the extra rules, as `make drc-extra-rules` runs it) | clean | clean (the same on the ECO revision, as `make drc-extra-rules-eco` runs it) |
 | Diode-only antenna deck (a report, no limit) | none | no gate over the ratio (`make antenna-strict`'s deck) | none | no gate over the ratio |
-| Bench (12 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines (1,416 of 1,419), 99.1% branches (466 of 470); with the bench of 35ae9ee (`make bench`, `make mutants`, RTL only) pass, 99.8% and 99.4% (467 of 470) | same | same RTL |
+| Bench (12 runs), coverage | pass, 90% lines and branches | pass, 99.8% lines (1,416 of 1,419), 99.4% branches (467 of 470) with the bench of 35ae9ee (run 26; run 25's bench gave 466 of 470) | same | same RTL |
 | Mutants caught, all and control | 85% and 70% | 29 of 30 and 18 of 20 (three survivors, argued in the verification notes) | same | same RTL |
 | Equivalence, RTL match, crossings, gate-level runs | pass | pass | pass | pass; ports, pins, pin order, outline, clock tree and logic unchanged (frozen check) |
 | Own checks: scan shift test, four-state reset check, floorplan, utilization, clocks, views | pass | pass: scan 9 chains (570 or 571, and 227), four-state check, placed 53.8%, closed 57.41% with 5.35% hold buffers, port-register spread 0.062 / 0.071 / 0.058 ns (estimator, interpolator, fabric; limits 0.148, 0.148, 0.150), macro read pins within 0.075 ns of their capture registers (limit 0.100) | pass | pass: scan 9 chains, the same lengths; port-register spread 0.069 / 0.080 / 0.067 ns; macro read pins within 0.082 ns; macros in the base's places (frozen-macro check); views alike in pins, outline and antenna pins |
@@ -143,13 +151,10 @@ timing covers 25,615 endpoints, 5,216 of them under a timing exception
   nets kept to Metal3 to Metal5, or Metal4 and Metal5, detoured as much or
   more in scratch global routes (record r24_port_clocks). A change at the
   floorplan or the grid was not tried.
-- Not run on run 25: a rebuild on a second machine; rebuilds were shown
-  to repeat across machines for run 19 (records r18_repeat and
-  r19_machines), not for the flow at this commit. Run 25's stages up to
-  the routed base come from run 24's build folder, made from an empty
-  folder at fbbae59, whose files for those stages are those of this
-  commit; the first closure round, run again, wrote the same database as
-  run 24's.
+- Not run: a rebuild on a second machine; rebuilds were shown to repeat
+  across machines for run 19 (records r18_repeat and r19_machines), not
+  for the flow at this commit. Run 26 rebuilt run 25's databases from an
+  empty folder at 35ae9ee once, on one machine.
 - `make views-summary` reads only each timing model's arcs per clock
   (insertion, clock to output at the smallest load, largest setup and
   hold); the models were not loaded into a chip-level timer.
@@ -172,16 +177,12 @@ timing covers 25,615 endpoints, 5,216 of them under a timing exception
   metal area for the block's own wire to the pin.
 - The bench's known weaknesses and the three surviving mutants are listed
   in the verification notes (sections 1 and 2).
-- The bench of 35ae9ee ends test=reset_core with two core resets during
-  which fab_wr_ready stays low on a beat of an open frame (verification
-  notes, section 1.3). It has run on the RTL (`make bench`, `make
-  mutants`), but not yet in sign-off's gate-level runs on run 25's
-  netlists, which ran the bench before it.
 
 ## Runs
 
 The run table and a record of every run that decided something are in
-[runs/index.rst](runs/index.rst), run 25 in runs/r25_clock_balance.rst,
+[runs/index.rst](runs/index.rst), run 26 in runs/r26_rebuild.rst, run 25
+in runs/r25_clock_balance.rst,
 run 24 in runs/r24_port_clocks.rst, run 23 in runs/r23_config_flush.rst
 and run 22 in runs/r22_fresh_route.rst. The base is closed by a closure
 stage on the routed database (`make closure`): the ECO script's repair
